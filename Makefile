@@ -202,7 +202,7 @@ $(TOP)/pdn.odb: $(TOP)/pdn.hash
 	cat $(TOP)/pdn.rpt
 
 $(TOP)/place.hash: $(TOP)/pdn.odb FORCE
-	$(call input_hash,$@,$< $(TOP_VIEWS)/tsu_bank_ss.lib $(TOP_SDC) flow/tsu/place.tcl flow/tsu/bus_plan.tcl flow/common/scan.tcl $(TOP_SETUP))
+	$(call input_hash,$@,$< $(TOP_VIEWS)/tsu_bank_ss.lib $(TOP_SDC) flow/tsu/place.tcl flow/common/scan.tcl $(TOP_SETUP))
 
 $(TOP)/place.odb: $(TOP)/place.hash
 	SDC=$(TOP_SDC) $(TOP_RUN) -log $(TOP)/place.log flow/tsu/place.tcl
@@ -210,7 +210,7 @@ $(TOP)/place.odb: $(TOP)/place.hash
 
 # TOP CLOCK TREE, ROUTING AND STREAM
 # Stages with both corners read the partition's slow and fast views.
-TOP_TIMING := flow/tsu/corners.tcl flow/tsu/inputs.tcl flow/common/corners.tcl flow/tsu/bus_plan.tcl flow/tsu/clock_balance.tcl \
+TOP_TIMING := flow/tsu/corners.tcl flow/tsu/inputs.tcl flow/common/corners.tcl flow/tsu/clock_balance.tcl \
   flow/tsu_bank/clock_tree.tcl flow/tsu_bank/timing_report.tcl
 
 cts-top: $(TOP)/cts.odb
@@ -269,7 +269,7 @@ $(TOP)/r1.hash: $(TOP)/place.odb FORCE
 R1_ROUNDS := 10
 
 $(TOP)/r1.stamp: $(TOP)/r1.hash
-	SDC=$(TOP_SDC) CONGESTION_ROUNDS=$(R1_ROUNDS) $(TOP_RUN) -log $(TOP)/grt.log flow/tsu/grt_check.tcl || { cat $(TOP)/r1.rpt; exit 1; }
+	SDC=$(TOP_SDC) CONGESTION_ROUNDS=$(R1_ROUNDS) $(TOP_RUN) -log $(TOP)/r1.log flow/tsu/grt_check.tcl || { cat $(TOP)/r1.rpt; exit 1; }
 	cat $(TOP)/r1.rpt
 	touch $@
 
@@ -308,8 +308,8 @@ $(TOP)/r8.stamp: $(TOP)/tsu.lef $(TOP)/tsu_stock.lef $(TOP)/floorplan.odb flow/t
 check-floorplan: $(BANK)/placed.odb
 	DATABASE=$< $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
-# The check must fail on a placed database with one bus pin moved to the
-# left edge on M4.
+# The check must fail on a placed database with one re-driven pin moved off
+# its partner's coordinate.
 test-check-floorplan: $(BANK)/placed.odb
 	DATABASE=$< DAMAGED=$(BANK)/damaged_pin.odb $(OPENROAD_RUN) tests/cases/check_floorplan/move_pin.tcl
 	@if DATABASE=$(BANK)/damaged_pin.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(BANK)/damaged_pin.check; then \

@@ -32,6 +32,10 @@ set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
 
 # Inputs from top registers change no earlier than their clock-to-output, as
 # in functional mode.
-set_input_delay {*}$core -min 40 [get_ports {ctl_* rst_n wbus_data wbus_mask fill_word rbus_data}]
+set_input_delay {*}$core -min 40 [get_ports -filter "direction == input" {ctl_* rst_n wbus_data wbus_mask fill_word rbus_data bank_rdata_chain lane_chain}]
 set_output_delay {*}$core -max 6000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
+
+# Pins re-driven by a feedthrough from an entry pin that has 6 ns outside
+# leave 200 ps for the feedthrough.
+set_output_delay {*}$core -max 3773 [get_ports {*_thru lane_data bank_rdata}]

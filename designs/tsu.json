@@ -3,6 +3,7 @@
   "files": [
     "rtl/tsu_pkg.sv",
     "rtl/tsu_clock_gate.sv",
+    "rtl/tsu_feedthrough.sv",
     "rtl/tsu_sync.sv",
     "rtl/tsu_bank_cmd.sv",
     "rtl/tsu_slice_write.sv",

@@ -2,14 +2,16 @@
 module tsu_bank
   import tsu_pkg::*;
 (
+  // LEFT EDGE
   input  logic         clk,
-  input  logic         rst_n,
   input  logic [2:0]   bank_id,
-  input  logic         scan_en,
   input  logic [3:0]   scan_in,
   output logic [3:0]   scan_out,
+  output logic [1:0]   bist_fail,
 
-  // COMMANDS
+  // COMMANDS IN
+  input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         ctl_wr_la,
   input  logic         ctl_row_valid,
   input  logic         ctl_row_write,
@@ -36,14 +38,56 @@ module tsu_bank
   input  logic [6:0]   ctl_bist_addr,
   input  logic         ctl_bist_clear,
 
-  // DATA
+  // COMMANDS OUT
+  output logic         rst_n_thru,
+  output logic         scan_en_thru,
+  output logic         ctl_wr_la_thru,
+  output logic         ctl_row_valid_thru,
+  output logic         ctl_row_write_thru,
+  output logic         ctl_row_fill_thru,
+  output logic         ctl_row_parity_thru,
+  output logic [6:0]   ctl_row_addr_thru,
+  output logic         ctl_col_valid_thru,
+  output logic         ctl_col_write_thru,
+  output logic         ctl_col_parity_thru,
+  output logic [1:0]   ctl_col_tile_thru,
+  output logic [2:0]   ctl_col_strip_thru,
+  output logic [1:0]   ctl_col_group_thru,
+  output logic [1:0]   ctl_col_esize_thru,
+  output logic         ctl_pop_valid_thru,
+  output logic         ctl_pop_port_thru,
+  output logic [1:0]   ctl_pop_mode_thru,
+  output logic [1:0]   ctl_pop_esize_thru,
+  output logic [2:0]   ctl_pop_shift_thru,
+  output logic [5:0]   ctl_pop_index_thru,
+  output logic [7:0]   ctl_pop_lanes_thru,
+  output logic         ctl_bist_valid_thru,
+  output logic         ctl_bist_write_thru,
+  output logic         ctl_bist_data_thru,
+  output logic [6:0]   ctl_bist_addr_thru,
+  output logic         ctl_bist_clear_thru,
+
+  // WRITE BUS
   input  logic [511:0] wbus_data,
   input  logic [63:0]  wbus_mask,
-  input  logic [63:0]  fill_word,
+  output logic [511:0] wbus_data_thru,
+  output logic [63:0]  wbus_mask_thru,
+
+  // FILL WORDS
+  input  logic [191:0] fill_word,        // own word at [63:0]
+  output logic [127:0] fill_word_thru,
+
+  // RESULT LANES
+  input  logic [127:0] lane_chain,
+  output logic [191:0] lane_data,        // own lane at [63:0]
+
+  // READ BUS
   input  logic [511:0] rbus_data,
-  output logic [63:0]  bank_rdata,
-  output logic [63:0]  lane_data,
-  output logic [1:0]   bist_fail
+  output logic [511:0] rbus_data_thru,
+
+  // READ DATA
+  input  logic [127:0] bank_rdata_chain,
+  output logic [191:0] bank_rdata        // own queue head at [63:0]
 );
 
   // COMMANDS
@@ -147,7 +191,7 @@ module tsu_bank
     .write_lookahead (ctl_wr_la),
     .wbus_data       (wbus_data),
     .wbus_mask       (wbus_mask),
-    .fill_word       (fill_word),
+    .fill_word       (fill_word[63:0]),
     .row_fill        (row_fill),
     .row_rotate      (row_rotate),
     .col_row         (col_row),
@@ -284,7 +328,7 @@ module tsu_bank
     .head         (col_head)
   );
 
-  assign bank_rdata = pop_port ? col_head : row_head;
+  assign bank_rdata[63:0] = pop_port ? col_head : row_head;
 
   // READ SIDE
   tsu_slice_read u_slice_read (
@@ -298,7 +342,97 @@ module tsu_bank
     .pop_element_mask (pop_element_mask),
     .pop_lane_enable  (pop_lane_enable),
     .rbus_data        (rbus_data),
-    .lane_data        (lane_data)
+    .lane_data        (lane_data[63:0])
+  );
+
+  // FEEDTHROUGHS
+  // Bits that cross the copy are re-driven by kit cells, because a plain
+  // assign would leave both ports on one net with no buffer between them.
+  tsu_feedthrough #(.WIDTH(60)) u_command_thru (
+    .data_in  ({rst_n,
+                scan_en,
+                ctl_wr_la,
+                ctl_row_valid,
+                ctl_row_write,
+                ctl_row_fill,
+                ctl_row_parity,
+                ctl_row_addr,
+                ctl_col_valid,
+                ctl_col_write,
+                ctl_col_parity,
+                ctl_col_tile,
+                ctl_col_strip,
+                ctl_col_group,
+                ctl_col_esize,
+                ctl_pop_valid,
+                ctl_pop_port,
+                ctl_pop_mode,
+                ctl_pop_esize,
+                ctl_pop_shift,
+                ctl_pop_index,
+                ctl_pop_lanes,
+                ctl_bist_valid,
+                ctl_bist_write,
+                ctl_bist_data,
+                ctl_bist_addr,
+                ctl_bist_clear}),
+    .data_out ({rst_n_thru,
+                scan_en_thru,
+                ctl_wr_la_thru,
+                ctl_row_valid_thru,
+                ctl_row_write_thru,
+                ctl_row_fill_thru,
+                ctl_row_parity_thru,
+                ctl_row_addr_thru,
+                ctl_col_valid_thru,
+                ctl_col_write_thru,
+                ctl_col_parity_thru,
+                ctl_col_tile_thru,
+                ctl_col_strip_thru,
+                ctl_col_group_thru,
+                ctl_col_esize_thru,
+                ctl_pop_valid_thru,
+                ctl_pop_port_thru,
+                ctl_pop_mode_thru,
+                ctl_pop_esize_thru,
+                ctl_pop_shift_thru,
+                ctl_pop_index_thru,
+                ctl_pop_lanes_thru,
+                ctl_bist_valid_thru,
+                ctl_bist_write_thru,
+                ctl_bist_data_thru,
+                ctl_bist_addr_thru,
+                ctl_bist_clear_thru})
+  );
+
+  tsu_feedthrough #(.WIDTH(512)) u_wbus_data_thru (
+    .data_in  (wbus_data),
+    .data_out (wbus_data_thru)
+  );
+
+  tsu_feedthrough #(.WIDTH(64)) u_wbus_mask_thru (
+    .data_in  (wbus_mask),
+    .data_out (wbus_mask_thru)
+  );
+
+  tsu_feedthrough #(.WIDTH(128)) u_fill_word_thru (
+    .data_in  (fill_word[191:64]),
+    .data_out (fill_word_thru)
+  );
+
+  tsu_feedthrough #(.WIDTH(128)) u_lane_thru (
+    .data_in  (lane_chain),
+    .data_out (lane_data[191:64])
+  );
+
+  tsu_feedthrough #(.WIDTH(512)) u_rbus_data_thru (
+    .data_in  (rbus_data),
+    .data_out (rbus_data_thru)
+  );
+
+  tsu_feedthrough #(.WIDTH(128)) u_rdata_thru (
+    .data_in  (bank_rdata_chain),
+    .data_out (bank_rdata[191:64])
   );
 
   // SCAN

@@ -12,35 +12,33 @@ module tsu_slice_read (
   input  logic [2:0]       pop_element_mask,
   input  logic             pop_lane_enable,
 
-  // READ BUS
+  // READ BUS (E5)
   input  logic [511:0]     rbus_data,
 
   // RESULT LANE (E6)
   output logic [63:0]      lane_data
 );
 
-  // READ BUS AND SHAPE REGISTERS (E5)
-  logic            bus_enable;
-  logic            bus_clk;
-  logic [511:0]    bus_data;
+  // SHAPE REGISTERS (E5)
+  logic            shape_enable;
+  logic            shape_clk;
   logic [7:0][2:0] chunk;
   logic [2:0]      base;
   logic [2:0]      element_mask;
   logic            lane_enable;
 
   always_ff @(posedge clk) begin
-    bus_enable <= pop_lookahead || reset_stage0;
+    shape_enable <= pop_lookahead || reset_stage0;
   end
 
-  tsu_clock_gate u_bus_gate (
+  tsu_clock_gate u_shape_gate (
     .clk         (clk),
-    .enable      (bus_enable),
+    .enable      (shape_enable),
     .test_enable (scan_en),
-    .gated_clk   (bus_clk)
+    .gated_clk   (shape_clk)
   );
 
-  always_ff @(posedge bus_clk) begin
-    bus_data     <= rbus_data;
+  always_ff @(posedge shape_clk) begin
     chunk        <= pop_chunk;
     base         <= pop_base;
     element_mask <= pop_element_mask;
@@ -48,12 +46,14 @@ module tsu_slice_read (
   end
 
   // ELEMENT SELECT IN EVERY CHUNK
+  // The read bus is registered at E5 in the top's left band and reaches
+  // the selects through up to two copies.
   // Element byte e comes from byte base + e, with base a multiple of the
   // element size, so only the base bits above e take part.
   logic [7:0][63:0] bus_chunks;
   logic [63:0]      element [8];
 
-  assign bus_chunks = bus_data;
+  assign bus_chunks = rbus_data;
 
   for (genvar i = 0; i < 8; i++) begin : g_element_chunk
     for (genvar e = 0; e < 8; e++) begin : g_element_byte

@@ -121,14 +121,14 @@ foreach inst $srams {
 }
 
 # PINS
-# Edge pins on the bottom edge on their layer, bus pins as M6 area pins on
-# an M7 track away from the SRAM stack, supply pins on M6 only
-set edge_layer_bad {}
-set edge_side_bad {}
-set bus_bad {}
+# Every signal pin on the die edge, on a column layer at the top and bottom
+# edges and a row layer at the side edges. Each re-driven or chained pin
+# sits at the same coordinate on the opposite edge as its partner, and
+# supply pins are on M6 only.
+set placed {}
 set unplaced {}
-set edge_count 0
-set bus_count 0
+set off_edge {}
+set off_layer {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -141,35 +141,61 @@ foreach bterm [$block getBTerms] {
   }
   set box [lindex [[lindex $bpins 0] getBoxes] 0]
   set layer [[$box getTechLayer] getName]
-  set bus [regexp {^(wbus_data|wbus_mask|rbus_data|bank_rdata)\[} $name]
-  if {$bus} {
-    incr bus_count
-    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set on_track [expr {($centre_x - 16) % 64 == 0}]
-    set inside [expr {[$box xMin] > [$die xMin] && [$box yMin] > [$die yMin]
-      && [$box xMax] < [$die xMax] && [$box yMax] < [$die yMax]}]
-    set clear [expr {[$box xMax] < $stack_lx - round(($halo_x + $hold_strip_width) * $dbu)
-      || [$box yMax] < $stack_ly - round($halo_y * $dbu)}]
-    if {$layer ne $bus_pin_layer || !$on_track || !$inside || !$clear} {
-      lappend bus_bad "$name ($layer at [um $centre_x], [um [$box yMin]])"
-    }
+  if {[$box yMax] == [$die yMax]} {
+    set edge top
+    set along [expr {([$box xMin] + [$box xMax]) / 2}]
+    set layers $column_layers
+  } elseif {[$box yMin] == [$die yMin]} {
+    set edge bottom
+    set along [expr {([$box xMin] + [$box xMax]) / 2}]
+    set layers $column_layers
+  } elseif {[$box xMin] == [$die xMin]} {
+    set edge left
+    set along [expr {([$box yMin] + [$box yMax]) / 2}]
+    set layers $row_layers
+  } elseif {[$box xMax] == [$die xMax]} {
+    set edge right
+    set along [expr {([$box yMin] + [$box yMax]) / 2}]
+    set layers $row_layers
   } else {
-    incr edge_count
-    if {$layer ne $edge_pin_layer} {
-      lappend edge_layer_bad "$name ($layer)"
-    }
-    if {[$box yMin] != [$die yMin]} {
-      lappend edge_side_bad "$name (y [um [$box yMin]])"
-    }
+    lappend off_edge "$name ([um [$box xMin]], [um [$box yMin]])"
+    continue
   }
+  if {[lsearch -exact $layers $layer] < 0} {
+    lappend off_layer "$name ($layer, $edge)"
+  }
+  dict set placed $name [list $edge $along $layer]
 }
 verdict "pins placed" [expr {[llength $unplaced] == 0}] "[llength $unplaced] signal pins without a place [lrange $unplaced 0 4]"
-verdict "pins edge side" [expr {[llength $edge_side_bad] == 0}] \
-  "$edge_count edge pins, [llength $edge_side_bad] off the bottom edge [lrange $edge_side_bad 0 4]"
-verdict "pins edge layer" [expr {[llength $edge_layer_bad] == 0}] \
-  "[llength $edge_layer_bad] edge pins off $edge_pin_layer [lrange $edge_layer_bad 0 4]"
-verdict "pins bus" [expr {[llength $bus_bad] == 0 && $bus_count == 64 * [llength $bus_blocks]}] \
-  "$bus_count bus pins, [llength $bus_bad] off $bus_pin_layer, off an M7 track, on the die edge or over the SRAMs [lrange $bus_bad 0 4]"
+verdict "pins edge" [expr {[llength $off_edge] == 0}] \
+  "[dict size $placed] edge pins, [llength $off_edge] away from the die edge [lrange $off_edge 0 4]"
+verdict "pins layer" [expr {[llength $off_layer] == 0}] \
+  "[llength $off_layer] pins off their edge's layers [lrange $off_layer 0 4]"
+
+set opposite {top bottom bottom top left right right left}
+set pairs 0
+set unpaired {}
+foreach name [dict keys $placed] {
+  if {[regexp {^(.*)_thru(\[\d+\])?$} $name -> base index]} {
+    set partner $base$index
+  } elseif {[regexp {^(lane|bank_rdata)_chain(\[\d+\])$} $name -> base index]} {
+    set partner [expr {$base eq "lane" ? "lane_data" : "bank_rdata"}]$index
+  } else {
+    continue
+  }
+  incr pairs
+  if {![dict exists $placed $partner]} {
+    lappend unpaired "$name (no $partner)"
+    continue
+  }
+  lassign [dict get $placed $name] edge along layer
+  lassign [dict get $placed $partner] partner_edge partner_along partner_layer
+  if {[dict get $opposite $edge] ne $partner_edge || $along != $partner_along || $layer ne $partner_layer} {
+    lappend unpaired "$name ($edge [um $along] $layer, $partner $partner_edge [um $partner_along] $partner_layer)"
+  }
+}
+verdict "pins straight" [expr {$pairs > 0 && [llength $unpaired] == 0}] \
+  "$pairs pass-through pins, [llength $unpaired] off their partner's coordinate [lrange $unpaired 0 2]"
 set supply_layers {}
 foreach net {VDD VSS} {
   foreach bterm [[$block findNet $net] getBTerms] {
@@ -181,7 +207,7 @@ foreach net {VDD VSS} {
   }
 }
 set supply_layers [lsort -unique $supply_layers]
-verdict "pins supply" [expr {$supply_layers eq $bus_pin_layer}] "supply pins on $supply_layers, planned $bus_pin_layer"
+verdict "pins supply" [expr {$supply_layers eq "M6"}] "supply pins on $supply_layers, planned M6"
 
 # SCAN
 # No flop without its scan twin; every scan flop on scan_en and in exactly

@@ -24,9 +24,29 @@ modes = ["func"]
 input_ns = [0.0, 0.100]
 
 [[timing.port]]
-name = ["ctl_*", "rst_n"]
+name = ["ctl_wr_la", "ctl_pop_valid"]
+modes = ["func"]
+input_ns = [0.040, 0.450]
+
+[[timing.port]]
+name = ["ctl_*", "rst_n", "wbus_data", "wbus_mask", "fill_word"]
 modes = ["func"]
 input_ns = [0.040, 0.600]
+
+[[timing.port]]
+name = ["ctl_wr_la_thru", "ctl_pop_valid_thru"]
+modes = ["func"]
+output_ns = [0.0, 0.311]
+
+[[timing.port]]
+name = ["ctl_*_thru", "rst_n_thru", "wbus_data_thru", "wbus_mask_thru", "fill_word_thru"]
+modes = ["func"]
+output_ns = [0.0, 0.161]
+
+[[timing.port]]
+name = ["scan_en_thru"]
+modes = ["func"]
+output_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["scan_in"]
@@ -34,22 +54,28 @@ modes = ["func"]
 input_ns = [0.0, 0.650]
 
 [[timing.port]]
-name = ["wbus_data", "wbus_mask", "fill_word"]
-modes = ["func"]
-input_ns = [0.040, 0.700]
-
-[[timing.port]]
 name = ["rbus_data"]
 modes = ["func"]
-input_ns = [0.040, 0.700]
+input_ns = [0.0, 0.450]
 
 [[timing.port]]
-name = ["bank_rdata"]
+name = ["rbus_data_thru"]
 modes = ["func"]
-output_ns = [0.0, 0.580]
+output_ns = [0.0, 0.312]
 
 [[timing.port]]
-name = ["lane_data", "bist_fail", "scan_out"]
+name = ["bank_rdata_chain", "lane_chain"]
+modes = ["func"]
+input_ns = [0.040, 0.410]
+
+# The own slot, bits 63 to 0, has 0.560; the passed slots bind.
+[[timing.port]]
+name = ["bank_rdata", "lane_data"]
+modes = ["func"]
+output_ns = [0.0, 0.352]
+
+[[timing.port]]
+name = ["bist_fail", "scan_out"]
 modes = ["func"]
 output_ns = [0.0, 0.650]
 
@@ -60,7 +86,12 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["ctl_*", "rst_n", "wbus_data", "wbus_mask", "fill_word", "rbus_data"]
+name = ["*_thru", "lane_data", "bank_rdata"]
+modes = ["shift"]
+output_ns = [0.0, 3.773]
+
+[[timing.port]]
+name = ["ctl_*", "rst_n", "wbus_data", "wbus_mask", "fill_word", "rbus_data", "bank_rdata_chain", "lane_chain"]
 modes = ["shift"]
 input_ns = [0.040, 6.0]
 

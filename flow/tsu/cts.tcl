@@ -1,6 +1,5 @@
 source flow/tsu/corners.tcl
 source flow/tsu/geometry.tcl
-source flow/tsu/bus_plan.tcl
 source flow/tsu/clock_balance.tcl
 source flow/tsu_bank/clock_tree.tcl
 source flow/tsu_bank/timing_report.tcl
@@ -42,25 +41,30 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # PARTITION CLOCK TREE
-# One buffer for the bottom row, whose pins face the bottom band, and one in
-# the channel between rows 1 and 2, which the pins of rows 1 and 2 face.
-set bottom_pins {}
-set upper_pins {}
+# The clock pin sits at the middle of each copy's left edge. One buffer for
+# each column of copies, in the band or channel that their left edges face,
+# halfway up the column.
+set bank_w [dict get $geometry bank_w]
+set bank_h [dict get $geometry bank_h]
+set column_pins [dict create]
 foreach entry $bank_clock_pins {
   lassign $entry pin name y
   $pin connect $clock_net
-  if {$y < [um [lindex [dict get $geometry places] 3 1]]} {
-    lappend bottom_pins $name/clk
-  } else {
-    lappend upper_pins $name/clk
-  }
+  set box [[$block findInst $name] getBBox]
+  dict lappend column_pins [to_um [$box xMin]] [list $name/clk [to_um $y]]
 }
-set middle_x [expr {[lindex [dict get $geometry places] 1 0] + [dict get $geometry bank_w] / 2}]
-insert_buffer -net [$clock_net getName] -load_pins [get_pins $bottom_pins] -buffer_cell BUFx12_ASAP7_75t_L \
-  -location [list $middle_x [expr {[lindex [dict get $geometry places] 0 1] - 2.0}]] -buffer_name bank_clock_bottom
-insert_buffer -net [$clock_net getName] -load_pins [get_pins $upper_pins] -buffer_cell BUFx12_ASAP7_75t_L \
-  -location [list $middle_x [expr {[lindex [dict get $geometry result_channel] 1] + 6.0}]] -buffer_name bank_clock_upper
-set bank_roots [list [driver_input [lindex $bottom_pins 0]] [driver_input [lindex $upper_pins 0]]]
+set bank_roots {}
+set column 0
+foreach x [lsort -real [dict keys $column_pins]] {
+  set pins [dict get $column_pins $x]
+  set ys [lmap entry $pins {lindex $entry 1}]
+  set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys] + $bank_h) / 2.0}]
+  set loads [lmap entry $pins {lindex $entry 0}]
+  insert_buffer -net [$clock_net getName] -load_pins [get_pins $loads] -buffer_cell BUFx12_ASAP7_75t_L \
+    -location [list [expr {$x - 4.0}] $middle_y] -buffer_name bank_clock_column$column
+  lappend bank_roots [driver_input [lindex $loads 0]]
+  incr column
+}
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement

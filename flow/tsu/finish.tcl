@@ -17,10 +17,9 @@ global_connect
 check_placement -verbose
 
 # NAMES
-# The bus plan names each trunk, stub, source and lane buffer after the net
-# that it drives. In a SPEF of the top, a node of such a net then reads as a
-# pin of the buffer, and the net is only partly annotated. Each such buffer
-# takes the suffix _buf.
+# An inserted buffer may carry the name of a net. In a SPEF of the top, a
+# node of that net then reads as a pin of the buffer, and the net is only
+# partly annotated. Each such buffer takes the suffix _buf.
 set renamed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -42,12 +42,14 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 
 # ROWS
 # Top logic stands in the bands and the spine. Channels between partitions
-# get rows too, for repeaters and hold buffers, under a soft blockage that
-# keeps the placer's logic out of them. Rows keep one row height from the die
+# get rows too, for the chain ends' tie cells and for hold buffers, under a
+# soft blockage that keeps the placer's logic out of them. The strip along
+# column 2's right edge holds the tie cells of the read data chain ends
+# there. Rows keep one row height from the die
 # edge and the notch, so that their outer rails stay whole.
 set areas {}
-foreach rect [concat [list [dict get $geometry bottom_band] [dict get $geometry top_band] \
-  [dict get $geometry vertical_spine] [dict get $geometry horizontal_spine]] [dict get $geometry channels]] {
+foreach rect [concat [lmap name {left_band bottom_band top_band vertical_spine horizontal_spine tie_strip} {
+  dict get $geometry $name}] [dict get $geometry channels]] {
   lassign $rect x1 y1 x2 y2
   if {$y1 == 0.0} {
     set y1 $row_height
@@ -95,12 +97,8 @@ foreach row [$block getRows] {
   }
 }
 
-# The channel between rows 1 and 2 stays open: the result pipeline gathers
-# there, by the lanes of rows 1 and 2.
 foreach rect [dict get $geometry channels] {
-  if {$rect ne [dict get $geometry result_channel]} {
-    create_blockage -soft -region $rect
-  }
+  create_blockage -soft -region $rect
 }
 
 # TAPS
@@ -202,9 +200,10 @@ place_ports [ports_matching {fill_*}] bottom 0.0 5.0 [expr {$spine_x - 50.0}] {M
 place_ports [ports_matching {clk rst_n}] bottom 0.0 [expr {$spine_x - 46.0}] [expr {$spine_x - 42.0}] {M5 M7}
 place_ports [ports_matching {uop_*}] bottom 0.0 [expr {$spine_x - 20.0}] [expr {$channel_right + 10.0}] {M5 M7}
 
-# left edge: register port in the bottom band, scan in the top band
+# left edge: register port low in the left band, beside the register front
+# end, scan in the top band
 place_ports [ports_matching {reg_req reg_ack reg_write reg_addr* reg_wdata* reg_rdata*}] left 0.0 \
-  1.0 [expr {$band_top - 1.0}] {M4 M6}
+  1.0 [expr {$band_top + 40.0}] {M4 M6}
 place_ports [ports_matching {scan_*}] left 0.0 [expr {$top_band_bottom + 1.0}] [expr {$die_y - 1.0}] {M4 M6}
 
 # notch edges: operand on the vertical one, result on the horizontal one
@@ -227,7 +226,7 @@ puts $report [format "die_um %.3f %.3f %.3f %.3f" {*}$die]
 puts $report [format "partition_um %.3f %.3f" [dict get $geometry bank_w] [dict get $geometry bank_h]]
 puts $report [format "channel_um %.3f %.3f" [dict get $geometry channel_x] [dict get $geometry channel_y]]
 puts $report [format "notch_um %.3f %.3f %.3f %.3f" {*}[dict get $geometry notch]]
-foreach name {bottom_band top_band vertical_spine horizontal_spine} {
+foreach name {left_band bottom_band top_band vertical_spine horizontal_spine tie_strip} {
   set rect [dict get $geometry $name]
   puts $report [format "%s_um %.3f %.3f %.3f %.3f area %.1f" $name {*}$rect [rect_area $rect]]
 }

@@ -1,6 +1,5 @@
 source flow/tsu/corners.tcl
 source flow/tsu/geometry.tcl
-source flow/tsu/bus_plan.tcl
 source flow/tsu_bank/clock_tree.tcl
 source flow/tsu_bank/timing_report.tcl
 
@@ -19,17 +18,14 @@ set_propagated_clock [all_clocks]
 
 # ROUTING LAYERS
 # Clock nets keep to M4 and above, as the tree was estimated on M5. Over a
-# partition the top owns M7 alone, and M7 over each column of partitions
-# belongs to the bus trunks, channels included, so the global router gets
-# neither. M2 and M3 lose capacity to cell pins, but the top's cells stand at
-# half the partition's density and the column channels, which every net
-# between the bottom band and the spine must climb, hold only repeaters, so
-# they lose half what the partition allows.
+# partition the top owns M7 alone; the buses cross the partitions inside
+# them, so the top's bus wires are the straight hops across the channels and
+# the legs in the bands. M2 and M3 lose capacity to cell pins, but the top's
+# cells stand at half the partition's density.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4-M7 0.20
-lassign [dict get $geometry die] die_x1 die_y1 die_x2 die_y2
 set bank_w [dict get $geometry bank_w]
 set bank_h [dict get $geometry bank_h]
 foreach place [dict get $geometry places] {
@@ -38,9 +34,6 @@ foreach place [dict get $geometry places] {
     set_global_routing_region_adjustment [list $x $y [expr {$x + $bank_w}] [expr {$y + $bank_h}]] \
       -layer $layer -adjustment 1.0
   }
-}
-foreach x [lsort -unique -real [lmap place [dict get $geometry places] {lindex $place 0}]] {
-  set_global_routing_region_adjustment [list $x $die_y1 [expr {$x + $bank_w}] $die_y2] -layer M7 -adjustment 1.0
 }
 
 # CLOCK NET RULES
@@ -58,26 +51,11 @@ foreach net [$block getNets] {
 puts "non-default rules removed from $ndr_nets nets"
 
 # GLOBAL ROUTE
-# Every net but the trunks and stubs, which get their guides from the plan
-set bus_nets [bus_nets $block]
-set planned [dict create]
-foreach net $bus_nets {
-  dict set planned $net 1
-}
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [dict exists $planned $net]} {
-    continue
-  }
-  grt::add_net_to_route $net
-  incr routed
-}
 # Rip-up rounds are few: on the placed top each took two to seven minutes, and
 # eight rounds had not ended after 26 minutes. What overflow is left goes to
 # the detailed router, which reports it as violations.
 global_route -congestion_iterations [input CONGESTION_ROUNDS 5] -allow_congestion \
   -congestion_report_file $build_dir/grt_congestion.rpt -verbose
-set guided [bus_guides $block]
 estimate_parasitics -global_routing
 set routed_wns [sta::format_time [sta::worst_slack_cmd max] 1]
 set routed_hold_wns [sta::format_time [sta::worst_slack_cmd min] 1]
@@ -92,8 +70,6 @@ save_image -resolution 0.3 -display_option [list "Heat Maps/Routing Congestion" 
 # REPORTS
 set report [open $build_dir/grt.rpt w]
 puts $report "sdc $sdc_file, scan_en free, its setup left to the shift mode"
-puts $report "globally_routed_nets $routed"
-puts $report "planned_bus_nets $guided"
 puts $report "nets_without_their_non_default_rule $ndr_nets"
 puts $report "worst_setup_slack_ps $routed_wns"
 puts $report "worst_hold_slack_ps $routed_hold_wns"

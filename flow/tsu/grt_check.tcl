@@ -254,8 +254,8 @@ proc worst_path {label args} {
 }
 set banks [get_cells -filter "ref_name == tsu_bank" *]
 set paths {}
-lappend paths [worst_path read_bus -through [get_pins -of_objects $banks -filter "name =~ bank_rdata*"] \
-  -to [get_pins -of_objects $banks -filter "name =~ rbus_data*"]]
+lappend paths [worst_path read_data -through [get_pins -of_objects $banks -filter "name =~ bank_rdata*"]]
+lappend paths [worst_path read_bus -through [get_pins -of_objects $banks -filter "name =~ rbus_data*"]]
 lappend paths [worst_path write_bus -to [get_pins -of_objects $banks -filter "name =~ wbus_*"]]
 lappend paths [worst_path result_lane -through [get_pins -of_objects $banks -filter "name =~ lane_data*"]]
 lappend paths [worst_path fill_word -to [get_pins -of_objects $banks -filter "name =~ fill_word*"]]
@@ -286,12 +286,12 @@ if {[dict size $impossible] > 0} {
 puts $report "verdict $verdict"
 close $report
 
-foreach group {bank_rdata wbus_ lane_data} {
+foreach group {bank_rdata rbus_data wbus_ lane_data} {
   report_checks -path_delay max -through [get_pins -of_objects $banks -filter "name =~ $group*"] \
     -format full_clock_expanded -fields {capacitance slew fanout} -digits 1
 }
 
-write_db $build_dir/grt.odb
+write_db $build_dir/r1_grt.odb
 
 # PICTURE
 save_image -resolution 0.3 -display_option [list "Heat Maps/Routing Congestion" true] \

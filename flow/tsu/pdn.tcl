@@ -63,12 +63,12 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
-# M7 straps over each copy stand in the corridors that its bus pins leave
-# free: eight straps, VDD and VSS in turn, 9.216 um apart from 8.944 um of
-# its left edge (centres). They cross the partition's M6 supply pins.
-# Mirroring about x keeps them in place.
-set bank_strap_first 8.944
-set bank_strap_step 9.216
+# The buses cross the copies inside them, so M7 over a copy is free for
+# supply: VDD and VSS straps in turn, 2.304 um apart, cross the partition's
+# M6 supply pins. Each copy's current then reaches M7 through about 40
+# straps in place of the first pass's 8.
+set bank_strap_first 1.088
+set bank_strap_step 2.304
 define_pdn_grid -macro -name bank -cells tsu_bank -voltage_domains CORE -halo {0 0 0 0} \
   -grid_over_boundary
 add_pdn_stripe -grid bank -layer M7 -width $m7_width -pitch [expr {2 * $bank_strap_step}] \

@@ -2,7 +2,6 @@ source flow/tsu/setup.tcl
 source flow/tsu/geometry.tcl
 
 source flow/common/scan.tcl
-source flow/tsu/bus_plan.tcl
 
 read_db $build_dir/pdn.odb
 read_bank_timing
@@ -23,11 +22,6 @@ foreach inst [$block getInsts] {
     lappend scan_flops $inst
   }
 }
-
-# BUS TRUNKS
-set bus_counts [plan_buses $block $geometry]
-set bus_counts [dict merge $bus_counts [plan_lanes $block $geometry]]
-global_connect
 
 # CLOCK GATE INSERTION
 # With ideal clocks a gate's enable is timed as if the gate clocked with its
@@ -55,7 +49,6 @@ foreach inst [$block getInsts] {
 
 # GLOBAL PLACEMENT
 global_placement -density 0.6 -timing_driven
-bus_release $block
 
 # SCAN CHAINS
 # The clock of a flop is found by walking back through buffers and clock gates
@@ -162,13 +155,14 @@ foreach flops $chains {
 # net with hundreds of loads (the skid pointers, scan_en): 40 of them on the
 # fill skid's read pointer. The limit makes it build trees instead. The
 # partition views carry no slew limit, so the kit's 320 ps is set on every pin
-# and the buses into and out of the partitions get repeaters too.
+# and the long legs in the bands get repeaters too. Each chain-end input has
+# a tie cell of its own beside its pin.
 set_max_fanout 16 [current_design]
 set_max_transition 320 [current_design]
+repair_tie_fanout -separation 0.5 $tie_low/L
+repair_tie_fanout -separation 0.5 $tie_high/H
 estimate_parasitics -placement
 repair_design
-# Repeaters of nets that cross a partition land over it, where there are no
-# rows, so they may move as far as the nearest channel.
 detailed_placement -max_displacement {60 60}
 estimate_parasitics -placement
 
@@ -241,15 +235,12 @@ puts $report [format "slvt_cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * 
 puts $report "scan_flops $swapped"
 puts $report "clock_gates_on_scan_enable $gates"
 puts $report [format "clock_gate_leads %d gates, %.0f to %.0f ps" [llength $gate_leads] [tcl::mathfunc::min {*}$gate_leads] [tcl::mathfunc::max {*}$gate_leads]]
-dict for {key value} $bus_counts {
-  puts $report "bus_$key $value"
-}
 set chain 0
 foreach flops $chains {
   puts $report "scan_chain_$chain [llength $flops]"
   incr chain
 }
-foreach name {bottom_band top_band vertical_spine horizontal_spine} {
+foreach name {left_band bottom_band top_band vertical_spine horizontal_spine tie_strip} {
   lassign [region_density [dict get $geometry $name]] cells cell_area row_area
   puts $report [format "density %-16s cells %6d cell_area_um2 %8.1f row_area_um2 %8.1f utilization_pct %5.1f" \
     $name $cells $cell_area $row_area [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 0.0}]]

@@ -10,11 +10,10 @@ set dbu [$block getDefUnits]
 # DIE AND CORE
 set site_width 0.054
 set row_height 0.270
-set core_inner [expr {$bank_side - 2 * $core_margin}]
-set core_right [expr {$core_margin + floor($core_inner / $site_width + 1e-6) * $site_width}]
-set core_top [expr {$core_margin + floor($core_inner / $row_height + 1e-6) * $row_height}]
+set core_right [expr {$core_margin + floor(($bank_width - 2 * $core_margin) / $site_width + 1e-6) * $site_width}]
+set core_top [expr {$core_margin + floor(($bank_height - 2 * $core_margin) / $row_height + 1e-6) * $row_height}]
 initialize_floorplan \
-  -die_area [list 0 0 $bank_side $bank_side] \
+  -die_area [list 0 0 $bank_width $bank_height] \
   -core_area [list $core_margin $core_margin $core_right $core_top] \
   -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
@@ -97,87 +96,203 @@ proc on_strap {position origin offset pitch pair} {
 set m5_pair [expr {2 * $m5_width + $m5_spacing}]
 set m6_pair [expr {2 * $m6_width + $m6_spacing}]
 
-# EDGE PINS
-set edge_pins {}
-set scan_pins {}
-foreach pattern $edge_pin_order {
-  set group {}
+# PIN NAMES
+proc port_bits {block pattern} {
+  set names {}
   foreach bterm [$block getBTerms] {
-    if {[string match $pattern [$bterm getName]] && [$bterm getSigType] eq "SIGNAL"} {
-      lappend group [$bterm getName]
+    set name [$bterm getName]
+    regsub {\[\d+\]$} $name {} base
+    if {[string match $pattern $base] && [$bterm getSigType] eq "SIGNAL"} {
+      lappend names $name
     }
   }
-  foreach name [lsort -dictionary $group] {
-    if {[lsearch -exact $edge_pins $name] < 0} {
-      lappend edge_pins $name
+  return [lsort -dictionary $names]
+}
+
+proc bit {port index} {
+  return "$port\[$index\]"
+}
+
+# A chained group of three 64-bit slots puts bit b of every slot side by
+# side, so that the path from a slot to the next slot's re-driven pin moves
+# by one column only.
+proc slot_lines {first_edge_port second_edge_port second_slots} {
+  set lines {}
+  for {set b 0} {$b < 64} {incr b} {
+    for {set slot 0} {$slot < 3} {incr slot} {
+      set index [expr {64 * $slot + $b}]
+      set second [expr {$slot < $second_slots ? [bit $second_edge_port $index] : ""}]
+      lappend lines [list [bit $first_edge_port $index] $second]
+    }
+  }
+  return $lines
+}
+
+proc shared_lines {block patterns} {
+  set lines {}
+  foreach pattern $patterns {
+    foreach name [port_bits $block $pattern] {
+      if {[string match *_thru* $name]} {
+        continue
+      }
+      if {[regexp {^(.*)\[(\d+)\]$} $name -> base index]} {
+        set thru [bit ${base}_thru $index]
+      } else {
+        set thru ${name}_thru
+      }
+      lappend lines [list $name $thru]
+    }
+  }
+  return $lines
+}
+
+# Columns list {top pin, bottom pin}, rows {left pin, right pin}.
+set column_lines {}
+foreach group $column_groups {
+  switch $group {
+    lanes {
+      lappend column_lines {*}[slot_lines lane_data lane_chain 2]
+    }
+    commands {
+      lappend column_lines {*}[shared_lines $block {rst_n scan_en ctl_*}]
+    }
+    write_bus {
+      for {set chunk 0} {$chunk < 8} {incr chunk} {
+        for {set b 0} {$b < 8} {incr b} {
+          set index [expr {8 * $chunk + $b}]
+          lappend column_lines [list [bit wbus_mask $index] [bit wbus_mask_thru $index]]
+        }
+        for {set b 0} {$b < 64} {incr b} {
+          set index [expr {64 * $chunk + $b}]
+          lappend column_lines [list [bit wbus_data $index] [bit wbus_data_thru $index]]
+        }
+      }
+    }
+    fill {
+      foreach line [slot_lines fill_word fill_word_thru 2] {
+        lappend column_lines [list [lindex $line 1] [lindex $line 0]]
+      }
+    }
+    default {
+      error "unknown column group $group"
     }
   }
 }
-set m5_tracks {}
-set span_ux [expr {$bank_side - $edge_pin_margin}]
-for {set x [expr {0.012 + 0.048 * ceil(($edge_pin_margin - 0.012) / 0.048)}]} {$x <= $span_ux} {set x [expr {$x + 0.048}]} {
-  if {![on_strap $x $core_lx $m5_offset $m5_pitch $m5_pair]} {
-    lappend m5_tracks $x
+set row_lines {}
+foreach group $row_groups {
+  switch $group {
+    read_data {
+      lappend row_lines {*}[slot_lines bank_rdata bank_rdata_chain 2]
+    }
+    read_bus_low {
+      for {set i 0} {$i < 256} {incr i} {
+        lappend row_lines [list [bit rbus_data $i] [bit rbus_data_thru $i]]
+      }
+    }
+    read_bus_high {
+      for {set i 256} {$i < 512} {incr i} {
+        lappend row_lines [list [bit rbus_data $i] [bit rbus_data_thru $i]]
+      }
+    }
+    misc {
+      foreach pattern $misc_row_pins {
+        foreach name [port_bits $block $pattern] {
+          lappend row_lines [list $name ""]
+        }
+      }
+    }
+    default {
+      error "unknown row group $group"
+    }
   }
 }
 
-# Scan ports first, each chain's pair at the middle of its quarter
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set target [expr {($chain + 0.5) * $bank_side / $scan_chains}]
+# PIN SITES
+# Every other track of each layer, clear of the straps, the corners and,
+# for the lower layer, the SRAM stack and its halo.
+set tech [[ord::get_db] getTech]
+lassign $sram_halo halo_x halo_y
+set sram_lx [expr {$stack_lx - $halo_x - $hold_strip_width}]
+set sram_ly [expr {$stack_ly - $halo_y}]
+set site_lo $pin_margin
+
+set column_sites {}
+foreach layer $column_layers {
+  lassign [dict get $pin_tracks $layer] origin step
+  set step [expr {$step * [dict get $pin_track_step $layer]}]
+  for {set x [expr {$origin + $step * ceil(($site_lo - $origin) / $step)}]} {$x <= $bank_width - $pin_margin} {set x [expr {$x + $step}]} {
+    if {$layer eq "M5" && [on_strap $x $core_lx $m5_offset $m5_pitch $m5_pair]} {
+      continue
+    }
+    if {$layer eq "M3" && $x > $sram_lx - 0.3} {
+      continue
+    }
+    lappend column_sites [list $x $layer]
+  }
+}
+set column_sites [lsort -real -index 0 $column_sites]
+
+set row_sites {}
+foreach layer $row_layers {
+  lassign [dict get $pin_tracks $layer] origin step
+  set step [expr {$step * [dict get $pin_track_step $layer]}]
+  for {set y [expr {$origin + $step * ceil(($site_lo - $origin) / $step)}]} {$y <= $bank_height - $pin_margin} {set y [expr {$y + $step}]} {
+    if {$layer eq "M6" && [on_strap $y $core_ly $m6_offset $m6_pitch $m6_pair]} {
+      continue
+    }
+    if {$layer eq "M6" && $y > $sram_ly - 0.3 && [on_strap $y $core_ly $m6_offset $sram_m6_pitch $m6_pair]} {
+      continue
+    }
+    if {$layer eq "M4" && $y > $sram_ly - 0.3} {
+      continue
+    }
+    lappend row_sites [list $y $layer]
+  }
+}
+set row_sites [lsort -real -index 0 $row_sites]
+
+# PLACE
+# Lines spread evenly over the sites of their edges.
+proc pin_size {layer along} {
+  global pin_depth
+  set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+  set width [expr {[$tech_layer getWidth] / double([[ord::get_db_block] getDefUnits])}]
+  if {$along eq "x"} {
+    return [list $width $pin_depth]
+  }
+  return [list $pin_depth $width]
+}
+proc place_lines {lines sites along edges} {
+  global bank_width bank_height
+  if {[llength $sites] < [llength $lines]} {
+    error "[llength $lines] pin lines on [llength $sites] sites ($edges)"
+  }
+  set step [expr {double([llength $sites]) / [llength $lines]}]
   set index 0
-  while {[lindex $m5_tracks [expr {$index + 1}]] ne "" && [lindex $m5_tracks [expr {$index + 1}]] < $target} {
+  foreach line $lines {
+    lassign [lindex $sites [expr {int($index * $step)}]] position layer
+    foreach name $line edge $edges {
+      if {$name eq ""} {
+        continue
+      }
+      if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
+        error "pin $name of the pin plan is not a port"
+      }
+      switch $edge {
+        top {set location [list $position $bank_height]}
+        bottom {set location [list $position 0]}
+        left {set location [list 0 $position]}
+        right {set location [list $bank_width $position]}
+      }
+      place_pin -pin_name $name -layer $layer -location $location \
+        -pin_size [pin_size $layer $along] -force_to_die_boundary
+    }
     incr index
   }
-  foreach {name offset} [list "scan_in\[$chain\]" 0 "scan_out\[$chain\]" 4] {
-    set x [lindex $m5_tracks [expr {$index + $offset}]]
-    place_pin -pin_name $name -layer $edge_pin_layer -location [list $x 0] \
-      -pin_size $edge_pin_size -force_to_die_boundary
-    lappend scan_pins $name
-  }
-  set m5_tracks [lreplace $m5_tracks [expr {$index - 4}] [expr {$index + 8}]]
+  return $step
 }
-
-set edge_step [expr {double([llength $m5_tracks]) / [llength $edge_pins]}]
-if {$edge_step < 2} {
-  error "edge pins too dense: [llength $edge_pins] pins on [llength $m5_tracks] tracks"
-}
-set index 0
-foreach name $edge_pins {
-  set x [lindex $m5_tracks [expr {int($index * $edge_step)}]]
-  place_pin -pin_name $name -layer $edge_pin_layer -location [list $x 0] \
-    -pin_size $edge_pin_size -force_to_die_boundary
-  incr index
-}
-
-# BUS PINS
-set bus_pins {}
-set block_index 0
-foreach entry $bus_blocks {
-  lassign $entry bus first_bit row_centre
-  set first_track [expr {$bus_track_first + 64 * $block_index + $bus_pair_gap * ($block_index / 2)}]
-  set first_row [expr {0.016 + 0.064 * round(($row_centre - ($bus_stagger - 1) * $bus_row_step / 2 - 0.016) / 0.064)}]
-  for {set bit 0} {$bit < 64} {incr bit} {
-    set name "$bus\[[expr {$first_bit + $bit}]\]"
-    if {[$block findBTerm $name] eq "NULL"} {
-      error "bus pin $name not in the netlist"
-    }
-    set x [expr {0.016 + 0.064 * ($first_track + $bit)}]
-    set y [expr {$first_row + ($bit % $bus_stagger) * $bus_row_step}]
-    if {[on_strap $y $core_ly $m6_offset $m6_pitch $m6_pair]} {
-      error "bus pin $name at y $y lies on an M6 strap"
-    }
-    if {$x > $strip_ux - $hold_strip_width - 0.2 && $y > $stack_ly - $halo_y - 0.2} {
-      error "bus pin $name at ($x, $y) lies over the SRAM stack or its hold strip"
-    }
-    if {$x > $bank_side - 0.2} {
-      error "bus pin $name at x $x lies beyond the die"
-    }
-    place_pin -pin_name $name -layer $bus_pin_layer -location [list $x $y] \
-      -pin_size $bus_pin_size
-    lappend bus_pins $name
-  }
-  incr block_index
-}
+set column_step [place_lines $column_lines $column_sites x {top bottom}]
+set row_step [place_lines $row_lines $row_sites y {left right}]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] == 0} {
     error "pin [$bterm getName] has no place in the pin plan"
@@ -207,14 +322,22 @@ foreach inst [$block getInsts] {
     set flop_area_gain [expr {$flop_area_gain + $twin_area - $area}]
   }
 }
+# Pins that a feedthrough cell drives get no port buffer.
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set port_buffer_area [expr {[llength [$block getBTerms]] * [$port_buffer getWidth] * [$port_buffer getHeight] / double($dbu * $dbu)}]
+set buffered_ports 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match *_thru* $name] && ![regexp {^(lane_data|bank_rdata)\[(6[4-9]|[7-9]\d|1\d\d)\]$} $name]} {
+    incr buffered_ports
+  }
+}
+set port_buffer_area [expr {$buffered_ports * [$port_buffer getWidth] * [$port_buffer getHeight] / double($dbu * $dbu)}]
 set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
 set used [expr {$cell_area + $flop_area_gain + $port_buffer_area + $macro_area + $tap_area}]
-set side_for_target [expr {sqrt($used / ($utilization_target / 100.0)) + 2 * $core_margin}]
+set scale_for_target [expr {sqrt($used / ($utilization_target / 100.0) / $core_area)}]
 
 set report [open $build_dir/floorplan.rpt w]
-puts $report "die_um $bank_side x $bank_side"
+puts $report "die_um $bank_width x $bank_height"
 puts $report [format "core_um %.3f %.3f %.3f %.3f" $core_lx $core_ly $core_ux $core_uy]
 puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "scan_swap_area_um2 %.1f" $flop_area_gain]
@@ -222,39 +345,47 @@ puts $report [format "port_buffer_area_um2 %.1f" $port_buffer_area]
 puts $report [format "tap_area_um2 %.1f" $tap_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
 puts $report [format "utilization_estimate_pct %.1f" [expr {100.0 * $used / $core_area}]]
-puts $report [format "side_for_%.0f_pct_um %.2f" $utilization_target $side_for_target]
+puts $report [format "outline_for_%.0f_pct_um %.2f x %.2f" $utilization_target \
+  [expr {($core_ux - $core_lx) * $scale_for_target + 2 * $core_margin}] [expr {($core_uy - $core_ly) * $scale_for_target + 2 * $core_margin}]]
 foreach place $sram_places {
   lassign $place sram x y
   puts $report [format "sram %s %s at %.3f %.3f" $sram $sram_orientation $x $y]
 }
-puts $report "scan_pins [llength $scan_pins] on $edge_pin_layer, bottom, one pair under each chain's strip"
-puts $report "edge_pins [llength $edge_pins] on $edge_pin_layer, bottom, one every [format %.2f $edge_step] free tracks"
-puts $report "bus_pins [llength $bus_pins] on $bus_pin_layer"
+puts $report [format "columns %d on %d sites of %s, one every %.2f sites" \
+  [llength $column_lines] [llength $column_sites] $column_layers $column_step]
+puts $report [format "rows %d on %d sites of %s, one every %.2f sites" \
+  [llength $row_lines] [llength $row_sites] $row_layers $row_step]
 puts $report ""
 puts $report "pin plan"
-puts $report [format "%-12s %-10s %-6s %-22s %s" group bits layer x_um y_um]
-foreach pattern [concat $edge_pin_order {scan_in* scan_out*}] {
-  set xs {}
-  set count 0
-  foreach name [concat $edge_pins $scan_pins] {
-    if {[string match $pattern $name]} {
-      set bpin [lindex [[$block findBTerm $name] getBPins] 0]
-      set box [lindex [$bpin getBoxes] 0]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      incr count
-    }
+puts $report [format "%-18s %-6s %-6s %s" port pins edge span_um]
+set groups {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
   }
-  puts $report [format "%-12s %-10d %-6s %-22s %s" $pattern $count $edge_pin_layer \
-    [format "%.3f-%.3f" [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]] "0 (bottom edge)"]
+  regsub {\[\d+\]$} [$bterm getName] {} base
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set cx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set cy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {$cy < 0.5} {
+    set edge bottom
+    set along $cx
+  } elseif {$cy > $bank_height - 0.5} {
+    set edge top
+    set along $cx
+  } elseif {$cx < 0.5} {
+    set edge left
+    set along $cy
+  } else {
+    set edge right
+    set along $cy
+  }
+  dict lappend groups "$base $edge" $along
 }
-set block_index 0
-foreach entry $bus_blocks {
-  lassign $entry bus first_bit row_centre
-  set first_track [expr {$bus_track_first + 64 * $block_index + $bus_pair_gap * ($block_index / 2)}]
-  set x0 [expr {0.016 + 0.064 * $first_track}]
-  set x1 [expr {$x0 + 0.064 * 63}]
-  puts $report [format "%-12s %-10s %-6s %-22s %s" $bus "$first_bit-[expr {$first_bit + 63}]" $bus_pin_layer \
-    [format "%.3f-%.3f" $x0 $x1] [format "%.1f (area)" $row_centre]]
-  incr block_index
+foreach key [lsort -dictionary [dict keys $groups]] {
+  lassign $key base edge
+  set values [dict get $groups $key]
+  puts $report [format "%-18s %-6d %-6s %.3f-%.3f" $base [llength $values] $edge \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 close $report

@@ -107,8 +107,8 @@ foreach net {VDD VSS} {
 }
 
 # CHECKS
-# Bus pins sit between the M6 straps; a strap that the grid snapped onto one
-# would short it.
+# Pins sit between the M5 and M6 straps; a strap that the grid snapped onto
+# one would short it.
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
@@ -116,7 +116,7 @@ set straps {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach wire [$swire getWires] {
-      if {![$wire isVia] && [[$wire getTechLayer] getName] in [list $edge_pin_layer $bus_pin_layer]} {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] in [concat $column_layers $row_layers]} {
         lappend straps $wire
       }
     }

@@ -12,6 +12,40 @@ read_sdc $::env(SDC)
 # Every port gets a buffer of its own, which sign-off asks of a block.
 estimate_parasitics -placement
 buffer_ports
+
+# FEEDTHROUGHS
+# A feedthrough cell that drives a port is that port's buffer. Synthesis
+# puts a buffer behind it to split the port from the wrapper's net, and
+# buffer_ports another; both go, or every copy of a chain would pay for two
+# more stages.
+set extra_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match {*g_bit*u_buffer} [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set passed {}
+  while {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 2} {
+    set load {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set load [$iterm getInst]
+      }
+    }
+    if {$load eq {} || ![string match BUF* [[$load getMaster] getName]]} {
+      break
+    }
+    lappend passed [$load getName]
+    set net [[$load findITerm Y] getNet]
+  }
+  if {[llength [$net getBTerms]] == 1 && [llength [$net getITerms]] == 1} {
+    lappend extra_buffers {*}$passed
+  }
+}
+if {[llength $extra_buffers] > 0} {
+  remove_buffers {*}$extra_buffers
+}
+puts "buffers removed behind feedthrough cells: [llength $extra_buffers]"
 repair_design
 repair_tie_fanout -separation 1.0 $tie_low/L
 repair_tie_fanout -separation 1.0 $tie_high/H
@@ -71,6 +105,7 @@ puts $report [format "utilization_pct %.1f" [expr {100.0 * $used_area / $core_ar
 foreach flavour {R L SL} {
   puts $report [format "cells_%s %d (%.1f%%)" $flavour $flavours($flavour) [expr {100.0 * $flavours($flavour) / $cells}]]
 }
+puts $report "buffers_removed_behind_feedthroughs [llength $extra_buffers]"
 puts $report "worst_slack_after_repair_design_ps $design_repair_wns"
 puts $report "total_negative_slack_after_repair_design_ps $design_repair_tns"
 puts $report "worst_slack_ps [sta::format_time [sta::worst_slack_cmd max] 1]"

@@ -2,14 +2,19 @@ set build_dir build/tsu_bank
 set design tsu_bank
 
 # FLOORPLAN
-# The side comes from the first full synthesis: cell area with scan flops,
-# a buffer at every port, taps and both SRAMs at the specification's 47% of
-# the core. It is a multiple of the M6 and M7 pitch plus half a pitch, so
-# that copies mirrored at the top keep their M6 and M7 pins on the top's
-# tracks.
+# The outline comes from the synthesis with feedthroughs: cell area with
+# scan flops, a buffer at every port that no feedthrough cell drives, taps
+# and both SRAMs, at 45% of the core after placement, so that the clock
+# tree and hold repair bring the routed partition to the specification's
+# 47%. It is wider than tall: the top and bottom edges carry 1,020 pin
+# columns and the sides 718 pin rows, and the unit's bottom edge, which takes
+# the fill bus and micro-ops, then comes out longer than its left edge. The
+# width is a multiple of 0.576 um and the height of 0.192 um, the top's
+# placement grids.
 set utilization_target 47.0
 set utilization_tolerance 3.0
-set bank_side 82.592
+set bank_width 88.704
+set bank_height 81.024
 set core_margin 0.540
 
 set min_routing_layer M2
@@ -47,59 +52,26 @@ set m6_pitch 10.800
 set m6_offset 2.700
 set sram_m6_pitch 2.700
 
-# EDGE PINS
-# All on the bottom edge on M5, left to right: the result lane under the
-# read side, test and clock in the middle, commands, the fill word under the
-# write side, and the BIST flags nearest the SRAMs. The top mirrors a copy to face its pins to a band or
-# channel. The scan ports of each chain sit apart, at the foot of the strip
-# of flops that the chain runs through.
-set edge_pin_layer M5
-set edge_pin_size {0.024 0.144}
-set edge_pin_margin 2.0
-set edge_pin_order {
-  lane_data*
-  scan_en
-  rst_n
-  clk
-  bank_id*
-  ctl_*
-  fill_word*
-  bist_fail*
-}
-
-# BUS PINS
-# Every bus bit is an M6 pin under its own M7 track, so the top can climb a
-# column on M7 and drop onto each partition. A block holds 64 bits on 64
-# adjacent tracks, staggered over eight M6 rows. Blocks come in pairs, and
-# a gap of 16 tracks between pairs is left for the top's M7 straps. The row
-# is the centre of the block's band in um, between two M6 straps. Blocks
-# over the SRAM column and the hold strip lie below them.
-set bus_pin_layer M6
-set bus_pin_size {0.128 0.032}
-set bus_track_first 4
-set bus_pair_gap 16
-set bus_stagger 8
-set bus_row_step 0.128
-set bus_blocks {
-  {rbus_data 0    63.0}
-  {rbus_data 64   41.4}
-  {rbus_data 128  19.8}
-  {rbus_data 192  73.8}
-  {rbus_data 256  52.2}
-  {rbus_data 320  30.6}
-  {rbus_data 384  63.0}
-  {rbus_data 448  41.4}
-  {bank_rdata 0   52.2}
-  {wbus_mask 0    30.6}
-  {wbus_data 0    63.0}
-  {wbus_data 64   73.8}
-  {wbus_data 128  19.8}
-  {wbus_data 192  9.0}
-  {wbus_data 256  30.6}
-  {wbus_data 320  19.8}
-  {wbus_data 384  9.0}
-  {wbus_data 448  30.6}
-}
+# PIN PLAN
+# Every pin is an edge pin. A column crosses the partition from its top edge
+# to its bottom edge and a row from its left edge to its right edge, with
+# the pin of each end at the same coordinate, so that a bus hop to the next
+# copy is one straight wire. Columns use M3 and M5, rows M4 and M6, at two
+# tracks' spacing but one on M6, the widest pitch. Over the SRAM stack only
+# the layer above the SRAM remains (M5 for columns, M6 for rows), and there
+# the SRAM column's M6 supply straps take half the M6 tracks. Groups run
+# left to right and bottom to top in the order below; see floorplan.tcl for
+# the pins of each group. The commands sit nearest the spine, at the right
+# end, which shortens the look-ahead enables' way from the sequencer.
+set column_layers {M3 M5}
+set row_layers {M4 M6}
+set pin_track_step {M3 2 M4 2 M5 2 M6 1}
+set pin_tracks {M3 {0.009 0.036} M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064}} ;# offset, pitch
+set pin_margin 1.0
+set pin_depth 0.144
+set column_groups {lanes write_bus fill commands}
+set row_groups {read_data read_bus_low misc read_bus_high}
+set misc_row_pins {clk bank_id* bist_fail* scan_in* scan_out*}
 
 # PLACEMENT
 # Four scan chains of equal length, each walking its own vertical strip in

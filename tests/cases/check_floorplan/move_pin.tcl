@@ -7,8 +7,9 @@ foreach flavour {R L SL} {
 read_lef $sram_lef
 read_db $::env(DATABASE)
 
-# One read bus pin leaves its M6 area place for the left edge on M4.
-set bterm [[ord::get_db_block] findBTerm {rbus_data[0]}]
+# One re-driven read bus pin leaves its partner's coordinate on the right
+# edge for a place lower on the left edge.
+set bterm [[ord::get_db_block] findBTerm {rbus_data_thru[0]}]
 set bpin [lindex [$bterm getBPins] 0]
 odb::dbBPin_destroy $bpin
 set bpin [odb::dbBPin_create $bterm]
