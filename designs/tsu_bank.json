@@ -60,7 +60,7 @@
       "+test=registers +seed=4",
       "+test=illegal +seed=5",
       "+test=bist +seed=6",
-      "+test=bist +seed=7 +sram_fault=u_bank3*sram_odd +sram_fault_zero=u_bank5*sram_even",
+      "+test=bist +seed=7 +sram_fault=u_bank4*sram_odd +sram_fault_zero=u_bank5*sram_even",
       "+test=core_reset +seed=8",
       "+test=reg_reset +seed=9",
       "+test=partial_write +seed=10"

@@ -6,6 +6,11 @@ cases through it: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's own
 hazards. Findings R1 to R8 come from that review and R9 to R11 from a second
 review of the specification of resets, the register port and the floorplan.
+The first full pass showed R1 and R11 unsolvable with area pins, and the
+floorplan changed to buses that pass through the partitions. That revision
+had two reviews of its own: R12 to R16 on the plan, and R17 to R22 on the
+plan as written into the specification, with the partition's budgets and
+outline as built.
 Each finding was shown with a failing case, and the plan and the specification
 were fixed before the RTL.
 
@@ -164,6 +169,119 @@ The status column is kept current as the tests and runs land.
        top band.
      - The R1 global-route table, extended with M7.
      - open: the planned trunks climb every column on the pins' own tracks, 1,152 of the 1,291 M7 tracks over each partition with the stubs, 95% with the straps, against the 70% limit. Straight trunks on their pins' tracks leave the detailed router no choice to make there, so the table's limit is not met and the detailed route judges it
+   * - R12
+     - A write stage in the bands lands an ``RWRITE`` of tile 0 granted at
+       t in the even SRAM at t+3, where the ``RREAD`` of tile 0 granted at
+       t+1, which the interlock allows, also reads. The read misses the
+       write; ``LOAD`` then ``RREAD`` and ``CWRITE`` then a row read fail
+       alike.
+     - high
+     - The write bus, commands and fill words close in one cycle from their
+       heads, so a write still reaches its SRAM at E3. No write stage is
+       built.
+     - Bench cases ``RWRITE``, ``LOAD`` and ``CWRITE`` each followed at once
+       by a read of the same tile, with data checked, on RTL and the final
+       netlist; the partition's timing of the chained inputs.
+     - bench: see the verification plan; final netlist not yet run
+   * - R13
+     - With the first pass's budgets (bus inputs at 700 ps, read data out
+       by 580 ps) read data entering a copy at 700 ps must leave it by
+       282 ps, about -460 ps on 128 bits, and one copy must serve every
+       chain position.
+     - medium
+     - Each chained group has an input delay for the last position of a
+       three-deep chain, and its re-driven pin the output delay that leaves
+       the path between them exactly the feedthrough limit (100 ps), so no
+       path exception is needed. Flat timing checks whole chains.
+     - The partition's sign-off timing with these budgets; the project's
+       flat timing across the hierarchy at SS and FF.
+     - open: partition and flat runs on the new floorplan
+   * - R14
+     - The E1 issue register in the top band drives commands and write bus
+       into ``u_bank6`` about 25 um away, about 60 ps at SS. With 220 ps of
+       skew, 8 ps uncertainty and OCV, hold needs about 240 ps, so up to 700
+       entry bits per copy fall short, and a delay inside the copy would slow
+       every later position.
+     - high
+     - The top's tree keeps the head registers and the copies' leaves within
+       about 40 ps at SS, each chained input has a minimum input delay of
+       40 ps, and hold is repaired on the top's branch into the head copy.
+     - Hold at SS, TT and FF in the top's sign-off and flat timing, and the
+       skew between head registers and copy leaves.
+     - open: top clock tree on the new floorplan
+   * - R15
+     - The look-ahead enables are captured beside the root clock gates,
+       ahead of the leaves by the copy's insertion delay (about 190 ps), so a
+       look-ahead to ``u_bank0`` has about 680 ps, not the 862 ps that the
+       other commands get.
+     - medium
+     - The look-ahead enables get an input budget of 450 ps against 600 ps
+       for the other commands; with propagated clocks the partition's own
+       timing charges the insertion delay on top.
+     - The partition's sign-off timing on those pins and flat timing.
+     - open: partition run on the new floorplan
+   * - R16
+     - The right edges of ``u_bank2`` and ``u_bank5`` lie on the die edge,
+       so their 128 read data chain inputs each can be tied by no top cell.
+     - medium
+     - A strip of top rows 2.16 um wide runs along column 2's right edge and
+       holds their tie cells.
+     - The top's design checks (no floating input) and LVS.
+     - open: top run on the new floorplan
+   * - R17
+     - With the read bus register moved into the left band, ``rbus_data``
+       had 350 ps at the last copy: 124 ps of launch and skew, a fanout of
+       three over a row pitch and two feedthroughs arrive at 386 to 424 ps.
+     - high
+     - The split moves: ``rbus_data`` 450 ps at the last copy, leaving the
+       slice's selects 412 ps; the queue head's half still has about 200 ps
+       to spare.
+     - The partition's timing of ``rbus_data``; flat timing E5 to E6.
+     - open: partition run on the new floorplan
+   * - R18
+     - The read bus now starts at a top register and is captured behind the
+       head copy's selects. At FF, clock to output, a buffer and 24 ps of
+       skew give about 18 ps against a 40 ps minimum input delay.
+     - medium
+     - ``rbus_data`` has no minimum budget: three levels of selects stand
+       between the pin and the lane register inside every copy.
+     - Hold in the partition's and the top's sign-off and flat timing.
+     - open: partition and top runs
+   * - R19
+     - With one read bus register at row 1, the cut of the left band between
+       rows 0 and 1 carries 744 nets on a 24 um band: 76% of its vertical
+       tracks with supply and local logic.
+     - high
+     - The left band is 28.224 um wide.
+     - The top's cut table on the global route.
+     - open: top global route
+   * - R20
+     - The own-slot outputs had 262 ps; placement measured 300 ps from the
+       pop port register through the 2:1 select's buffer tree.
+     - medium
+     - The own slots get 302 ps (output delay 560 ps), the chain inputs
+       410 ps and the passed slots 352 ps; the read half E4 to E5 still
+       closes at about 640 ps against 802 ps.
+     - The partition's timing of ``bank_rdata`` and ``lane_data``.
+     - open: partition run on the new floorplan
+   * - R21
+     - Without the partitions' 512 read bus flops the partition placed at
+       about 42%, under 47% +/- 3.
+     - medium
+     - The outline is 88.704 um by 81.024 um, set from the synthesis without
+       them.
+     - The floorplan check on the placed partition and the utilization row
+       on the routed one.
+     - open: partition run on the new floorplan
+   * - R22
+     - The specification still named the RVT feedthrough cell (103 to 109 ps
+       against a 100 ps limit), the square outline, the E5 register in every
+       partition and the command pins at the left end.
+     - low
+     - The documents follow the design as built: LVT feedthrough cell,
+       outline, band register, commands at the right end.
+     - Reading.
+     - fixed in the specification and the partition page
 
 Points raised in the first review that the plan already handled:
 

@@ -165,8 +165,8 @@ from the edge that accepts the micro-op.
        empty), pop registered
      - partition
    * - E5
-     - read bus register in every partition
-     - partition
+     - read bus register
+     - top, left band
    * - E6
      - crossbar slice output (result lane)
      - partition
@@ -181,10 +181,21 @@ The column read latency is 8 cycles against the specification's limit of 9.
 Writes use E1 to E3 in the same way, with write data leaving the top at E1 and
 the partial-mask merge writing at E4. The micro-op crosses from its input
 register in the bottom band to the sequencer at the inner corner of the notch
-within the grant cycle, about 220 um. If the farthest read bus path (bank
-head register to the read bus register of the farthest partition) cannot close
-in one cycle, we add a register stage in the bands and the latency becomes 9,
-still within the limit.
+within the grant cycle, about 220 um.
+
+The read bus register is one 512-bit register in the left band at the middle
+row's height. From E4 to E5 a queue head passes at most two copies to the
+left and runs along the band to it. From E5 to E6 it drives the head of each
+row, and the bus passes at most two copies to the slice's selects and the
+lane register (see Floorplan, Chain timing). The first plan had a read bus
+register in every partition, which left one cycle to carry a queue head
+through four copies. The band register costs no cycle, because the slice now
+works on the read bus pins directly.
+
+The read bus register is loaded at E5 for every pop, so each load of a lane
+register at E6 takes the read bus of its own pop, and a lane register loads
+zero unless its lane enable is set. The read bus register therefore has no
+reset, since its contents from before the first pop never reach a result.
 
 Clocks and modes
 ----------------
@@ -362,15 +373,16 @@ during shift.
 
 - In each partition, root-level gates take look-ahead enables one cycle early
   and register them beside the gate. The groups are the write bus and fill
-  word registers (E2), each SRAM's clock (E3 and E4), the read bus and pop
-  shape registers (E5) and the lane register (E6). The
-  `Bank partition`_ page, section Clock gating, gives each enable.
+  word registers (E2), each SRAM's clock (E3 and E4), the pop shape
+  registers (E5) and the lane register (E6). The `Bank partition`_ page,
+  section Clock gating, gives each enable.
 - Each SRAM's clock and enables are gated apart from the command registers,
   so a load at half rate stops the SRAM clocks on idle cycles.
 - In the top, the entries of the operand, fill and result buffers are gated
-  by their load enables.
+  by their load enables. The read bus register's gate is inferred by
+  synthesis from its enable, the pop launched at E3 delayed by one register.
 - The flops left ungated are mainly the reset pipeline, the enable registers
-  and the synchronizers, a few hundred of about 32,000.
+  and the synchronizers, a few hundred of about 28,600.
 
 Scan
 ----
@@ -388,16 +400,16 @@ There are five chains and none crosses a clock domain.
    * - 0 to 3
      - ``clk``
      - top ``clk`` flops, then segment ``i`` of ``u_bank0`` to ``u_bank7``
-     - about 8,000 flops
+     - about 7,200 flops
    * - 4
      - ``reg_clk``
      - register port front end
      - about 100 flops
 
-Each partition is stitched once into four segments of about 790 flops, which
+Each partition is stitched once into four segments of about 660 flops, which
 the flow ties to ``scan_in[3:0]`` and ``scan_out[3:0]``. The top joins the
 segments of all eight copies in series. At 100 MHz a full load of the longest
-chain takes about 80 us.
+chain takes about 72 us.
 
 Floorplan
 ---------
@@ -407,20 +419,43 @@ That site is the notch, where the vector register file sits. The die is the
 bounding box, and the notch is a placement and routing blockage on every layer.
 The hand-off LEF leaves the notch free.
 
-- Partitions are about 88 um square at 47% utilization (from the first
-  synthesis, see Sizes below), with 12 um channels between them.
-- Copies are placed R0, MX, MY or R180 only, so pin layers keep their
-  direction. The SRAM pair sits in the same place in every copy, away from
-  the bus pins, with room for hold buffers along its pin edge.
-- A spine about 30 um wide runs along both notch edges. The operand pipeline
-  and the write bus driver sit on the vertical edge, the result pipeline on
-  the horizontal edge, and the sequencer and micro-op queue at the inner
-  corner.
-- Bands 24 um high run along the bottom edge and along the top edge of
-  columns 0 and 1. They carry most of the horizontal bus legs and hold the
-  fill pipeline, the micro-op input, the register port and the BIST
-  controller. The plan had 16 um; the global route of the bus legs needed
-  more (see Bus trunks below).
+.. list-table:: Partition sites
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - row
+     - column 0
+     - column 1
+     - column 2
+   * - 2 (top)
+     - ``u_bank6``
+     - ``u_bank7``
+     - notch
+   * - 1
+     - ``u_bank3``
+     - ``u_bank4``
+     - ``u_bank5``
+   * - 0 (bottom)
+     - ``u_bank0``
+     - ``u_bank1``
+     - ``u_bank2``
+
+- Partitions are 88.704 um wide and 81.024 um tall, set from the synthesis
+  with feedthroughs for 47% utilization (see Sizes and margins). The outline
+  is wider than tall so that the unit's bottom edge, which takes the fill
+  bus and the micro-ops, is longer than its left edge.
+- Channels are 11.52 um between columns and 11.904 um between rows, within
+  the specification's 12 um, because the copies stand on the top's placement
+  grid (see Partition pins). They carry the straight chain hops, the clock,
+  scan and a few control nets.
+- Every copy is placed R0, so that a pin on one copy's edge faces the
+  matching pin of its neighbour across the channel.
+- The SRAM pair stays stacked at the right edge of the partition, odd above
+  even, about 17.8 um wide and 46.4 um tall with its halo. It closes M1 to
+  M4 over itself, so feedthroughs that cross it use M5 or M6.
+- The top owns a left band, a top band, a spine along both notch edges, a
+  bottom band and a tie strip along column 2's right edge. Their widths come
+  from the track budget below.
 - Partitions route on M1 to M6, the top on M1 to M7. M8 and M9 are power.
 
 .. list-table:: Port edges
@@ -437,101 +472,696 @@ The hand-off LEF leaves the notch free.
    * - ``reg_*``, ``scan_*``
      - outer left edge
 
-Partition bus pins are M6 area pins reached from M7 as the buses climb each
-column. The other partition pins sit on edges that face a channel or the
-spine. Columns stand on a 192 nm grid, a multiple of the M5 and M7 track
-pitches, so that every copy's pins lie on the top's tracks; the column
-channels are therefore 11.872 um wide and the row channels 11.908 um.
+The bottom and left edges are the L's two long outer edges. Fill and
+micro-ops enter on the bottom one because the fill pipeline and the micro-op
+queue sit in the bottom band, under the heads of the fill chains and below
+the channel that leads up to the sequencer. With the partition outline and
+the widths below, the bottom edge is about 319.6 um long and the left edge
+about 315.1 um, so the bottom edge is the longer one.
 
-Bus trunks
-~~~~~~~~~~
+Buses through the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top builds each bus bit as a planned tree, since the global router does
-not climb a column to an area pin. In each column a trunk buffer in a band or
-channel drives an M7 trunk straight over the column on the track of the bit's
-pins, which is the same in every copy. A leg joins the three trunk buffers
-along that band or channel. A read bus bit starts at a stub buffer in the same
-band or channel, fed on M7 from its partition's ``bank_rdata`` pin, and a
-write bus or mask bit at a buffer in the vertical spine. Trunk and stub nets
-are routed from guides that the plan writes; M7 over the columns is theirs.
+The first full pass made every bus pin of a partition an M6 area pin under
+the top's M7 tracks, and the buses climbed each column on M7. That plan did
+not route. Each copy had 1,152 bus pins under the 1,291 M7 tracks over it, so
+the trunks needed 89% of M7 over every column, 95% with the supply straps.
+OpenROAD's global router does not drop onto an area pin from above. It moves
+the pin to the block's edge instead, so the trunks had to be built and guided
+by the flow, and every other net between the bottom band and the upper rows
+climbed the column channels. The top's global route overflowed by 74,804
+after five rip-up rounds, 58% of it vertical M3 in the column channels, and
+the detailed route kept 373,007 violations, most of them on M6, V6 and M7
+where the trunks met the pins (runs, Top routing).
 
-.. list-table:: Legs
+Every partition pin is therefore an edge pin, and every bus passes through
+the partitions. A bus bit that enters a copy on one edge leaves it on the
+opposite edge, re-driven by one buffer inside the copy (``tsu_feedthrough``,
+one BUFx2_ASAP7_75t_L for each bit, 1,532 in a copy). The flow removes the
+buffers that synthesis and the port buffering put behind a feedthrough cell
+that drives a port, so each copy adds one input buffer and the feedthrough
+cell to a chained bit. The top drives the head of each chain from a band or
+the spine and takes its tail. A chain is at most three copies deep. M7 over
+the partitions is left to supply straps and a few long top nets.
+
+.. list-table:: Chains
+   :header-rows: 1
+   :widths: 20 10 10 12 18 16 14
+
+   * - group
+     - bits in, out
+     - edges in, out
+     - direction
+     - head, driven from
+     - tail
+     - tie-offs
+   * - shared: ``wbus_data``, ``wbus_mask``, ``ctl_*``, ``rst_n``,
+       ``scan_en``
+     - 636, 636
+     - top, bottom
+     - down each column
+     - ``u_bank6``, ``u_bank7`` from the top band, ``u_bank5`` from the
+       horizontal spine
+     - ``*_thru`` of ``u_bank0``, ``u_bank1``, ``u_bank2``, unconnected
+     - none
+   * - fill words (``fill_word``, ``fill_word_thru``)
+     - 192, 128
+     - bottom, top
+     - up each column
+     - ``u_bank0``, ``u_bank1``, ``u_bank2`` from the bottom band
+     - ``fill_word_thru`` of ``u_bank6``, ``u_bank7``, ``u_bank5``,
+       unconnected
+     - ``fill_word[191:128]`` of the five copies above row 0 and of
+       ``u_bank2``, in the channel or band below each
+   * - result lanes (``lane_chain``, ``lane_data``)
+     - 128, 192
+     - bottom, top
+     - up each column
+     - ``u_bank0``, ``u_bank1``, ``u_bank2``
+     - ``u_bank6`` and ``u_bank7`` into the top band, ``u_bank5`` (two
+       slots) into the horizontal spine
+     - ``lane_chain`` of row 0, in the bottom band
+   * - read bus (``rbus_data``, ``rbus_data_thru``)
+     - 512, 512
+     - left, right
+     - right along each row
+     - ``u_bank0``, ``u_bank3``, ``u_bank6`` from the read bus register in
+       the left band
+     - ``rbus_data_thru`` of ``u_bank2``, ``u_bank5``, ``u_bank7``,
+       unconnected
+     - none
+   * - read data (``bank_rdata_chain``, ``bank_rdata``)
+     - 128, 192
+     - right, left
+     - left along each row
+     - ``u_bank2``, ``u_bank5``, ``u_bank7``
+     - ``u_bank0``, ``u_bank3`` (three slots) and ``u_bank6`` (two slots)
+       into the read bus register in the left band
+     - ``bank_rdata_chain`` of ``u_bank2`` and ``u_bank5`` in the tie strip,
+       of ``u_bank7`` from the vertical spine
+
+The fill words go up the columns while the write bus goes down. Fill enters
+on the bottom edge and the fill pipeline sits in the bottom band, so the heads
+of the fill chains are the copies of row 0, and the 512 fill bits are never
+carried to the top band.
+
+The gather and scatter groups carry one 64-bit slot for each copy. Bits
+[63:0] belong to the copy itself, and a copy passes slot s of its chain input
+on as slot s + 1 of its output (``bank_rdata[64 + j]`` is
+``bank_rdata_chain[j]``, and the same for ``lane_data``). Fill words run the
+other way: ``fill_word_thru[j]`` is ``fill_word[64 + j]``. At the ends of the
+chains this gives ``u_bank0.fill_word`` = {word 6, word 3, word 0},
+``u_bank6.lane_data`` = {lane 0, lane 3, lane 6} and ``u_bank0.bank_rdata`` =
+{read data 2, read data 1, read data 0}. The `Bank partition`_ page gives the
+ports.
+
+Pin rules:
+
+- A pass-through pin sits at the same coordinate and on the same layer on
+  both edges of the copy. The hop across a channel is then one straight wire
+  on one track, and so is the copy's own wire.
+- In the gather and scatter groups the channel hop is straight and the
+  copy's internal path shifts by one slot. The pins of the three slots are
+  interleaved bit by bit on neighbouring sites, so bit k of slot s sits next
+  to bit k of slot s + 1 and the shift is one pin site.
+  For example ``u_bank1.bank_rdata[k]`` faces ``u_bank0.bank_rdata_chain[k]``,
+  which ``u_bank0`` drives out as ``bank_rdata[64 + k]`` from the next site.
+- The tied inputs at the start of each chain get tie cells in the top. The
+  right edges of ``u_bank2`` and ``u_bank5`` lie on the die edge, so the tie
+  strip holds theirs (R16).
+
+Partition pins
+~~~~~~~~~~~~~~
+
+A column is a pair of pins at one coordinate on the top and bottom edges, and
+a row a pair on the left and right edges. Columns use M3 and M5, rows M4 and
+M6, at two tracks' spacing on M3, M4 and M5 and at every track on M6, the
+widest pitch. Over the SRAM stack only the layer above the SRAM remains: M5
+for the columns over the SRAM column (M3 stops short of the hold strip) and
+M6 for the rows in the stack's rows. Sites under the partition's M5 and M6
+straps are left out, and in the stack's rows the M6 straps come every 2.7 um.
+At ASAP7's pitches (M2 36 nm, M3 36, M4 48, M5 48, M6 64, M7 64) the outline
+has 1,433 column sites and 1,132 row sites, and the pins are spread evenly
+over them.
+
+.. list-table:: Pins on each partition edge (as built)
    :header-rows: 1
 
-   * - bits
-     - leg
-   * - read bus of row 0 (192)
-     - bottom band
-   * - read bus of row 1 (192)
-     - channel between rows 0 and 1
-   * - read bus of row 2 (128), write bus and mask (576)
-     - top band, with column 2's trunk buffers in the spine above it
+   * - edge
+     - layers
+     - pins
+     - sites
+     - use
+   * - top
+     - M3, M5
+     - 956: shared inputs 636, ``fill_word_thru`` 128, ``lane_data`` 192
+     - 1,433
+     - 67%
+   * - bottom
+     - M3, M5
+     - 956: shared ``_thru`` outputs 636, ``fill_word`` 192,
+       ``lane_chain`` 128
+     - 1,433
+     - 67%
+   * - left
+     - M4, M6
+     - 718: ``rbus_data`` 512, ``bank_rdata`` 192, clock, ``bank_id``, scan
+       and ``bist_fail`` 14
+     - 1,132
+     - 63%
+   * - right
+     - M4, M6
+     - 640: ``rbus_data_thru`` 512, ``bank_rdata_chain`` 128
+     - 1,132
+     - 57%
 
-The channel between rows 1 and 2 carries no leg: the lanes and fill words of
-the five partitions whose edge pins face it run there, and each result lane
-bit gets a buffer there, by which the result pipeline gathers.
+A slot that has a pin on one edge only still takes its column or row, so the
+copy has 1,020 columns and 718 rows. The even spread puts 604 columns on M3
+and 416 on M5, 126 of them over the SRAM column, and 199 rows on M4 and 519
+on M6, 251 of them in the stack's rows.
 
-With these figures the bounding box is about 300 um by 320 um and the L about
-0.09 mm2. The floorplan script fixes the exact outline. With 82.6 um
-partitions and 24 um bands it is 271.6 um by 319.7 um, and the L is
-81,122 um2.
+The groups follow the data flow. Columns run left to right: lanes, write bus
+(each chunk's eight mask bits ahead of its 64 data bits), fill words and
+commands. Rows run bottom to top: read data, read bus bits 0 to 255, the
+unchained pins (``clk``, ``bank_id``, ``bist_fail``, ``scan_in``,
+``scan_out``) and read bus bits 256 to 511.
 
-Horizontal routing
-~~~~~~~~~~~~~~~~~~
+Two placements matter for the timing estimates below. The command pins sit at
+the right end of the top and bottom edges, nearest the spine. At the left end
+they would add about 60 um of top band to the look-ahead enables of
+``u_bank0``, about 28 ps. The read data lie in one block at the foot of the
+side edges, within about 13 um of the bottom corner, and the read bus spreads
+over the rest of the edge. Row 0's read data therefore climb a little more
+than a row pitch of the left band to the read bus register, which the chain
+timing below includes.
 
-Over a partition the top has only M7, which is vertical. Horizontal top wires
-therefore use M2, M4 and M6 in top-owned area. At pitches of 36, 48 and 64 nm
-that is 27.8 + 20.8 + 15.6 = 64 tracks per um of height.
+Column pitch is a multiple of 576 nm (the M3, M5 and M7 pitches) and row
+pitch a multiple of 192 nm (M4 and M6), so that every copy's pins lie on the
+top's tracks. The outline is on the same grids, so the channels come out at
+11.52 um and 11.904 um. The left and bottom band widths are rounded up to the
+same grids.
 
-.. list-table:: Tracks at the column cuts
+Top-owned regions
+~~~~~~~~~~~~~~~~~
+
+.. list-table:: Top-owned regions
    :header-rows: 1
+   :widths: 14 22 30 8 26
+
+   * - region
+     - place
+     - holds
+     - width (um)
+     - set by
+   * - left band
+     - outer left edge, full height
+     - register port, BIST controller, read bus register at the middle
+       row's height
+     - 28.224
+     - 744 vertical nets between rows 0 and 1 at 70% (R19)
+   * - top band
+     - above columns 0 and 1
+     - repeaters and hold cells for the heads ``u_bank6`` and ``u_bank7``
+     - 32
+     - 1,040 horizontal nets at the spine end at 64%
+   * - spine
+     - right of ``u_bank7`` and above ``u_bank5``, from the partition edge
+     - operand pipeline and write bus driver (vertical arm), result pipeline
+       (horizontal arm), sequencer at the inner corner
+     - 42
+     - 1,040 and 1,050 nets at 67% and 68%
+   * - bottom band
+     - outer bottom edge, full width
+     - micro-op input and queue, fill pipeline
+     - 16
+     - 370 horizontal nets at 65%, and the fill pipeline's cells
+   * - tie strip
+     - column 2's right edge (die edge), rows 0 and 1
+     - tie cells for the read data chain inputs of ``u_bank2`` and
+       ``u_bank5``
+     - 2.16
+     - 256 tie cells in rows of 40 sites
+   * - channels
+     - between partitions
+     - chain hops, clock, scan, repeaters
+     - 11.52 between columns, 11.904 between rows
+     - the specification's limit of 12, on the top's placement grid
+
+The left band takes the read data of the three rows (192, 192 and 128 bits)
+into the read bus register at the middle row's height and drives its 512 bits
+into the three row heads. Each read bus bit runs from the register down to
+row 0 and up to row 2, so every horizontal cut through the band is crossed by
+512 read bus nets, and by the read data of the row beyond it. At 24 um the
+cut between rows 0 and 1 would use 76% of the band's vertical tracks (R19).
+
+The top band carries the write bus, mask and commands to the heads of columns 0
+and 1, and the lanes of both columns to the result pipeline on the horizontal
+spine. The vertical spine takes the operand bus in from the notch edge and
+carries the write bus and commands up to the top band and down to ``u_bank5``,
+and the lanes of columns 0 and 1 down to the result pipeline. The bottom band's
+fill pipeline is laid out bit by bit under column 1, and the fill word
+registers sit under the column that each word goes to, so only the 192 fill
+bits of column 0 and the 128 of column 2 run along the band.
+
+With these widths and the partition outline the die is about 319.6 um wide
+and 315.1 um tall, and the L about 95,700 um2, 57,500 um2 of it partitions.
+The spine's 7,700 um2 hold about 5,300 flops and 3,400 um2 of cells (R4),
+about 44% before the clock tree. The floorplan script snaps each width to
+its grid and computes the die from the partition's abstract.
+
+Track budget
+~~~~~~~~~~~~
+
+We count tracks at cuts through every band, channel and partition. A vertical
+cut is crossed by the horizontal layers (M2, M4, M6) and a horizontal cut by
+the vertical layers (M3, M5, M7). A layer's use at a cut is its supply share,
+plus the local logic's share of the tracks left, plus the nets that cross the
+cut. No layer may exceed 70%, M7 included. Supply shares:
+
+- M2 rails on every cell row, one track in 7.5: 13%, in the top and the
+  partition.
+- Partition M5 straps, pairs 0.120 um wide every 2.7 um: 8 of 56 tracks,
+  14%.
+- Partition M6 straps, pairs 0.288 um wide every 10.8 um: 12 of 169 tracks,
+  7%. Over the SRAM stack they come every 2.7 um, 28%.
+- Top M7 straps, pairs 0.544 um wide every 10.8 um over the bands, spine and
+  channels: 20 of 169 tracks, 12%. Now that the buses are off M7, the top
+  adds straps over the partitions, pairs every 5.4 um, 24%. M7 over a copy
+  could take straps up to about 60% of its tracks before it reaches the
+  limit.
+
+Where the top places logic (left band, spine, bottom band) we take the local
+demand from the partition's own global route at depth 14 (17,505 placed
+cells): M2 45%, M3 45%, M4 21%, M5 19%, M6 1% of the tracks left by supply.
+The top band, the channels and the tie strip hold only repeaters, hold cells
+and tie cells, and we take a third of those figures there. Crossing nets are
+spread over the layers of their direction so that each layer ends at the same
+share, except at partition edges, where the pin layers fix them.
+
+.. list-table:: Tracks used at each cut (planning estimate)
+   :header-rows: 1
+   :widths: 34 8 8 8 8 8 8 8 10
 
    * - cut
-     - top-owned height
-     - tracks
-     - at 70%
+     - span (um)
      - nets
-     - use
-   * - channels only
-     - 2 x 12 = 24 um
-     - 1,540
-     - 1,080
-     - about 1,600
-     - 104%
-   * - columns 1 and 2
-     - 24 + 16 (bottom band) = 40 um
-     - 2,570
-     - 1,800
-     - about 1,660
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - left band, horizontal, between rows 0 and 1
+     - 28.224
+     - 744
+     -
+     - 70%
+     -
+     - 70%
+     -
+     - 70%
+   * - left band, horizontal, between rows 1 and 2
+     - 28.224
+     - 680
+     -
+     - 66%
+     -
+     - 66%
+     -
+     - 66%
+   * - left band, vertical, one row
+     - 81.024
+     - 718
+     - 52%
+     -
+     - 37%
+     -
+     - 37%
+     -
+   * - top band, vertical, at the spine
+     - 32
+     - 1,040
+     - 64%
+     -
+     - 64%
+     -
+     - 64%
+     -
+   * - top band, vertical, between columns 0 and 1
+     - 32
+     - 848
+     - 55%
+     -
+     - 55%
+     -
+     - 55%
+     -
+   * - top band, horizontal, over one column
+     - 88.704
+     - 956
+     -
+     - 28%
+     -
+     - 28%
+     -
+     - 28%
+   * - vertical spine, horizontal
+     - 42
+     - 1,040
+     -
+     - 67%
+     -
+     - 67%
+     -
+     - 67%
+   * - vertical spine, vertical
+     - 82.4
+     - 598
+     - 52%
+     -
+     - 32%
+     -
+     - 32%
+     -
+   * - horizontal spine, vertical, at the inner corner
+     - 42
+     - 1,050
+     - 68%
+     -
+     - 68%
+     -
+     - 68%
+     -
+   * - horizontal spine, horizontal, under the notch
+     - 59.8
+     - 787
+     -
+     - 49%
+     -
+     - 49%
+     -
+     - 49%
+   * - bottom band, vertical
+     - 16
+     - 370
      - 65%
-   * - columns 0 and 1
-     - 24 + 32 (both bands) = 56 um
-     - 3,600
-     - 2,520
-     - about 1,530
-     - 43%
+     -
+     - 65%
+     -
+     - 65%
+     -
+   * - bottom band, horizontal, under column 1
+     - 88.704
+     - 714
+     -
+     - 45%
+     -
+     - 38%
+     -
+     - 38%
+   * - column channel, horizontal
+     - 11.52
+     - 80
+     -
+     - 22%
+     -
+     - 22%
+     -
+     - 22%
+   * - column channel, vertical, one row
+     - 81.024
+     - 640
+     - 26%
+     -
+     - 17%
+     -
+     - 38%
+     -
+   * - row channel, horizontal, one column
+     - 88.704
+     - 892
+     -
+     - 37%
+     -
+     - 26%
+     -
+     - 12%
+   * - channel between rows 1 and 2, vertical
+     - 11.904
+     - 120
+     - 29%
+     -
+     - 29%
+     -
+     - 29%
+     -
+   * - tie strip, vertical, one copy
+     - 81.024
+     - 128
+     - 13%
+     -
+     - 3%
+     -
+     - 6%
+     -
+   * - partition, horizontal, below the SRAM stack
+     - 88.704
+     - 1,020
+     -
+     - 70%
+     -
+     - 53%
+     -
+     - 24%
+   * - partition, horizontal, through the SRAM rows
+     - 70.3 (M3)
+     - 1,020
+     -
+     - 76%
+     -
+     - 53%
+     -
+     - 24%
+   * - partition, vertical, left of the SRAM
+     - 81.024
+     - 704
+     - 52%
+     -
+     - 32%
+     -
+     - 49%
+     -
+   * - partition, vertical, beside the SRAM stack
+     - 33.8
+     - 453
+     - 52%
+     -
+     - 48%
+     -
+     - 58%
+     -
+   * - partition, vertical, over the SRAM stack
+     - 46.4
+     - 251
+     -
+     -
+     -
+     -
+     - 63%
+     -
 
-The nets at the cut between columns 1 and 2 are the write bus (576, data and
-mask), the read bus (512), the result lanes of columns 0 and 1 (384), the fill
-words of column 2 (128) and the commands (about 60). Between columns 0 and 1
-the lanes and fill words of column 0 (192 each) cross instead. The fill
-figures assume the fill pipeline in the bottom band under column 1. Channels
-alone cannot carry the buses, which is why the bands exist. The floorplan is
-accepted on a global route of the top's nets with the partitions as blocks,
-with at most 70% of each horizontal layer used at each cut and the longest bus
-paths timed, before the partition pin plan is frozen. If it overflows, the
-partitions get buffered feedthroughs for the horizontal bus legs.
+The nets at the main cuts:
 
-Vertical routing
-~~~~~~~~~~~~~~~~
+- Left band between rows 0 and 1: the 512 read bus bits going down to
+  ``u_bank0``, the 192 read data bits of row 0 going up to the read bus
+  register, and about 40 others. Between rows 1 and 2: the 512 read bus bits
+  going up to ``u_bank6``, the 128 read data bits of row 2 coming down, and
+  about 40 others.
+- Top band at the spine: write bus and mask (576) and the shared commands,
+  reset and scan enable (60) going left, the lanes of columns 0 and 1 (384)
+  going right, and about 20 others. Between columns 0 and 1 the lanes of
+  column 1 have left the band.
+- Vertical spine: the same 636 shared bits, each one run from the top band
+  down to the horizontal spine, the 384 lanes down, and about 20 flags
+  between the operand pipeline and the sequencer.
+- Horizontal spine at the inner corner: the 636 shared bits to ``u_bank5``,
+  the 384 lanes of columns 0 and 1 and about 30 result pipeline and
+  sequencer nets.
+- Bottom band: 192 fill bits to column 0, 128 to column 2, and the micro-op,
+  fill handshake and reset nets, about 50.
+- Channel between rows 1 and 2: the nets between the register port and BIST
+  controller in the left band and the sequencer, about 120.
+- Inside a copy, the 892 vertical feedthroughs and up to 128 own-slot nets
+  cross a horizontal cut, 604 of them on M3 and 416 on M5 as the pins lie
+  (see Partition pins). The 640 horizontal feedthroughs and the 64 own read
+  data bits cross a vertical cut, 189 on M4 and 515 on M6. Through the SRAM
+  column 251 of them pass over the stack on M6 and the rest beside it.
 
-M7 over an 88 um partition gives 88 / 0.064 = 1,375 tracks. Over the middle
-partitions of columns 0 and 1 it carries the nets that climb from the bottom
-band to the upper partition: the write bus (576), the read bus (512), a fill
-word (64) and the commands (about 60). About 1,200 nets use 87% of the
-tracks before any power strap. We therefore feed the upper partitions partly
-from the top band, and M7 with its real straps is part of the 70% acceptance
-table of the global route.
+The worst cut of the top is the left band between rows 0 and 1, at 69.6%,
+just within the limit. Inside a copy, M3 through the SRAM rows comes to about
+76% by this estimate, over the limit. The plan had about 440 columns on M3,
+and the even spread of the pins as built puts 604 there, because the M3
+sites are the denser ones. The partition's global route is the measure of
+that cut.
+
+The floorplan is accepted at placement and global route on these figures: no
+area pin on any partition, every chain hop straight, at most 70% of each
+layer's tracks used at every cut, the longest one-cycle chained path closing
+at SS with placement parasitics, and the column read latency at most 9.
+
+Chain timing
+~~~~~~~~~~~~
+
+Every chained path must close in one cycle at SS. A write reaches its SRAM at
+E3 (see Pipeline), so the write bus, commands and fill words close from their
+head registers (E1) to the E2 registers of the last copy of each chain. A read
+takes two cycles on the read bus: from a queue head register (E4) to the read
+bus register in the left band (E5), and from there to the lane register (E6)
+of every copy. The estimates use these figures, for SS and from single-stage
+calculations in OpenSTA with the kit's SS libraries and the flow's layer RC:
+
+- Launch takes 65 ps from clock to output (DFFHQNx1), plus 40 ps of skew
+  allowed between a top register and a copy's leaves (R14).
+- A repeated wire with BUFx12f every 150 to 200 um takes about 45 ps per
+  100 um on M7 and 50 on M6, against 60 to 70 on M4 and M5 and 80 on M3, so
+  long top runs use M6 and M7.
+- A copy's feedthrough (its input buffer and BUFx2_ASAP7_75t_L), 90 um
+  inside and the 12 um hop, takes 92 ps when the next copy is its load and
+  81 ps into the top.
+- An own-slot output takes the partition's budget of 302 ps, plus 25 ps for
+  the chain's load of about 18 fF against the 5 fF of the partition's own
+  view.
+- Everything outside the partition's own budgets gets a 5% late derate, and
+  the head branches get the hold delays listed below.
+
+Each path is held to the partition's input budget at the last copy (the
+`Bank partition`_ page, section Budgets). The lanes and the read data are
+held to the 862 ps of the result and read bus registers less 20 ps of setup
+and 40 ps of skew.
+
+.. list-table:: One-cycle estimates of the chained paths at SS (ps)
+   :header-rows: 1
+   :widths: 40 20 8 10 22
+
+   * - path
+     - top wire
+     - copies
+     - budget
+     - arrival, margin
+   * - write bus, vertical spine to ``u_bank0``
+     - 257 um
+     - 2
+     - 600
+     - 420, +180
+   * - write bus, vertical spine to ``u_bank2``
+     - 168 um
+     - 1
+     - 600
+     - 281, +319
+   * - commands, sequencer to ``u_bank0``
+     - 240 um
+     - 2
+     - 600
+     - 412, +188
+   * - fill words, bottom band to ``u_bank6``
+     - 10 um, 73 ps hold delay
+     - 2
+     - 600
+     - 380, +220
+   * - look-ahead enables, sequencer to ``u_bank0``
+     - 240 um
+     - 2
+     - 450
+     - 412, +38
+   * - look-ahead enables, sequencer to ``u_bank1``
+     - 137 um
+     - 2
+     - 450
+     - 363, +87
+   * - read, source half: ``u_bank2`` through ``u_bank1`` and ``u_bank0`` to
+       the read bus register (E4 to E5)
+     - band leg to row 1, up to about 130 um
+     - 2
+     - 802
+     - about 600 to 640, +160 to +200
+   * - read, far half: read bus register to the last copy of each row
+       (E5 to E6)
+     - band leg, fanout of three, about a row pitch
+     - 2
+     - 450
+     - about 390 to 420 at the last copy, +30 to +60
+   * - lanes, ``u_bank0`` to the result output register
+     - 335 um
+     - 2
+     - 802
+     - 710, +92
+
+These are estimates. The tightest paths are the look-ahead enables to
+``u_bank0`` (+38) and the far half of the read (+30 to +60). The far half's
+450 ps at the last copy leaves the slice 412 ps for its element and chunk
+selects and the lane register's setup (R17). The LVT feedthrough cell counts
+against no target, since only SLVT is limited.
+
+In the first plan the read bus register stood in every copy, and one cycle
+carried a queue head from ``u_bank2`` through four copies and the left band
+to ``u_bank5``. The read bus register in the left band splits that path and
+takes the place of the copies' registers, so the column read latency stays
+at 8 cycles. Writes take no band register, because a write landing one cycle
+late would meet a read of the same parity that the interlock grants one cycle
+after it (R12).
+
+Hold is budgeted at the head position (R14). Every chained input of a copy but
+the read bus has a minimum input delay of 40 ps, so the top delivers it at
+least 40 ps after the head copy's mean leaf clock. The top's tree keeps the
+registers that drive chain heads within about 40 ps of the copies' leaves at
+SS, about 24 ps at FF if the skew scales with the top's latency (269 against
+442 ps). A head register close to its head copy then falls short at FF, since
+30 ps from clock to output less 24 ps of skew is far below 40 ps. Hold is
+repaired on the top's branch into the head copy only, never inside a copy,
+where a delay would slow every position of the chain. The read data and lane
+chains start at copy registers and cross at least one copy before any capture,
+so they need no repair. The read bus starts at the band register, and in every
+copy three levels of selects stand between its pins and the lane register, so
+it has no minimum input delay (R18).
+
+.. list-table:: Hold at the chain heads (planning estimate, ps)
+   :header-rows: 1
+
+   * - head
+     - driven from
+     - arrival at FF
+     - short
+     - delay at FF, its cost at SS
+   * - fill words into ``u_bank0``, ``u_bank1``, ``u_bank2``
+     - fill word registers under each column, about 10 um
+     - 7
+     - 33
+     - 35, about 75
+   * - write bus into ``u_bank5``
+     - vertical spine, 25 um and more
+     - 14
+     - 26
+     - 30, about 60
+   * - write bus into ``u_bank7``
+     - vertical spine, 55 um and more
+     - 24
+     - 16
+     - 20, about 45
+   * - commands into ``u_bank5``
+     - sequencer, about 100 um
+     - 39
+     - 1
+     - a few
+   * - commands into ``u_bank7``, every group into ``u_bank6``
+     - 137 um and more
+     - 51 and more
+     - none
+     - none
+
+Delay cells take about 2.2 times as long at SS as at FF (HB1xp67: 26 and
+58 ps), and the setup estimates above include these costs. At SS the same
+heads arrive at least 23 ps after the leaves, and the repair for FF covers
+them.
 
 Power
 -----
@@ -560,16 +1190,18 @@ At full load every SRAM is accessed every cycle, the transposed parity by
 reads and the loaded parity by writes. At 3 mW each (an estimate for the
 SRAM, which has only an abstract model) the 16 SRAMs draw 48 mW. In the
 partial phase eight SRAMs work at half rate, about 12 mW. At the plan's
-estimate of about 1.45 W/mm2 the unit draws about 130 mW at full load. The
+estimate of about 1.45 W/mm2 the L of about 94,500 um2 draws about 140 mW at
+full load. The
 sign-off figures come from the full-load window of the workload run, on the
 final netlist with parasitics.
 
 Power comes from bumps on a 50 um grid over the L, VDD and VSS alternating,
 so each rail has one bump per 5,000 um2 (about 18 per rail over the L). M8
 and M9 carry it, fed at each bump's pad area. The top has M7 straps that reach
-the partitions' supply pins on M6. Partitions have M1 rails and M5 and M6
-straps, with M6 straps four times as dense over the SRAMs, where no bus pin
-lies. SRAM pairs sit under bumps where the grid allows.
+the partitions' supply pins on M6, in pairs every 10.8 um over the bands and
+the spine and every 5.4 um over the partitions, where no bus runs on M7.
+Partitions have M1 rails and M5 and M6 straps, with M6 straps four times as
+dense over the SRAM stack. SRAM pairs sit under bumps where the grid allows.
 
 .. list-table:: Static IR drop budget
    :header-rows: 1
@@ -637,19 +1269,21 @@ partition size and utilization are set from it.
    * - write bus and mask register (E2) and fill word
      - partition
      - 640
-   * - read bus register (E5) and lane register (E6)
+   * - read bus register (E5), in the left band
+     - top
+     - 512
+   * - lane register (E6)
      - partition
-     - 576
+     - 64
    * - merge registers, 2 x (64 + 8)
      - partition
      - 144
 
-A partition thus has about 3,150 flops with its control and the top about
-7,000, about 32,000 in the unit. The partition's flops take about
-3,150 x 0.3645 = 1,150 um2 as SDFHx1. With about 18,000 other cells at a
-mean of 0.12 um2 the partition has about 3,300 um2 of standard cells. The
-88 um square less the SRAM pair (2 x 16.7 x 21.6 um) leaves about 7,020 um2,
-and 3,300 um2 fills 47% of it.
+A partition thus has about 2,640 flops with its control and the top about
+7,500, about 28,600 in the unit. The partition's flops take about
+2,640 x 0.3645 = 960 um2 as SDFHx1. With about 18,000 other cells at a mean
+of 0.12 um2 the partition has about 3,100 um2 of standard cells, which at 47%
+need about 6,600 um2 of core beside the SRAM pair (2 x 16.7 x 21.6 um).
 
 Read-return queue depth
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -693,16 +1327,24 @@ so the logic beside the flops is about 10,500 cells at synthesis and about
 planned size. The partition edge follows from the measured size at 47%
 utilization, 82.6 um in place of the planned 88 um.
 
+The feedthroughs add 1,532 buffers to each copy (one for each pass-through
+bit, see Floorplan), and the read bus register left the partition for the
+left band. The outline is set from the synthesis with both changes, for 47%
+after the clock tree and hold repair: 88.704 um wide and 81.024 um tall, on
+the top's placement grids (R21). It is wider than tall so that the unit's
+bottom edge comes out longer than its left edge (see Floorplan).
+
 Result FIFO depth
 ~~~~~~~~~~~~~~~~~
 
 The top launches a pop only when it holds a free place in the result FIFO, and
 a place frees at a result transfer. A beat whose pop leaves the top at E3 still
-passes the pop register (E4), the read bus register (E5) and the lane register
-(E6) before it reaches the output stage at E7, so four beats are in flight
-after a pop. The FIFO has four entries behind the output register, which keeps
-one beat a cycle while the free places travel round the loop. This is the
-2,880 flops in the table above, and the main reason for the spine's width.
+passes the pop register (E4), the read bus register in the left band (E5) and
+the lane register (E6) before it reaches the output stage at E7, so four beats
+are in flight after a pop. The FIFO has four entries behind the output
+register, which keeps one beat a cycle while the free places travel round the
+loop. This is the 2,880 flops in the table above, and the main reason for the
+spine's width.
 
 .. _Interface: interface.html
 .. _Bank partition: partition.html

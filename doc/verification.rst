@@ -48,9 +48,10 @@ Runs
 ----
 
 The sign-off command runs at most twelve runs of the bench, all together under
-40 seconds. The bench has eleven, which took 3.0 s of simulation together in
-the top's function check (``signoff run signoff/tsu.toml --only
-lock,design,bench``).
+40 seconds. The bench has eleven. Run one after another on the RTL they take
+about 18 s together, the longest (``+test=core_reset``) under 5 s. In the top's
+function check (``signoff run signoff/tsu.toml --only lock,design,bench``),
+three at a time on a loaded machine, they took 31 s.
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +61,9 @@ lock,design,bench``).
      - content
      - findings
    * - ``+test=workload``
-     - the column read latency probe, the three power phases, the transpose
-       and load spans, the 75% ready pattern and a full read-back
+     - the column read latency probe, one uncontended ``RWRITE``, ``LOAD``
+       and ``CWRITE`` with their beats waiting, the three power phases, the
+       transpose and load spans, the 75% ready pattern and a full read-back
      -
    * - ``+test=uops +seed=1``
      - every micro-op at every legal element size, all mask kinds, lane
@@ -85,6 +87,7 @@ lock,design,bench``).
    * - ``+test=bist +seed=6``
      - a run behind earlier work with ``uop_ready`` low, beats taken during
        the run, a second start ignored, tiles read as zero, a second run
+       whose ``BIST_FAIL`` reads zero just after it starts
      -
    * - ``+test=bist +seed=7 +sram_fault=u_bank3*sram_odd
        +sram_fault_zero=u_bank5*sram_even``
@@ -93,7 +96,9 @@ lock,design,bench``).
        must find its fault; exactly ``BIST_FAIL`` bits 7 and 10 are set
      -
    * - ``+test=core_reset +seed=8``
-     - accesses on every port at power-up release and after 16 mid-traffic
+     - a three-cycle ``scan_en`` pulse in the power-up reset, after which
+       both resets are held for their power-up lengths again,
+       accesses on every port at power-up release and after 16 mid-traffic
        core resets, the readies low until after R + 4, four resets after
        settled writes with every ``opnd_mask`` bit set on the idle operand
        port and all tiles read back, a reset during BIST, and a 4-cycle core
@@ -107,9 +112,13 @@ lock,design,bench``).
      - R10
    * - ``+test=partial_write +seed=10``
      - port buffer capacity, write throughput with each run's tiles read
-       back, and the ``RWRITE`` then ``CWRITE`` partial write with the
-       operand FIFO full, both tiles read back
-     - R6
+       back, the ``RWRITE`` then ``CWRITE`` partial write with the
+       operand FIFO full, both tiles read back, and 36 writes (``RWRITE``,
+       ``LOAD`` or ``CWRITE``, one to three beats, some with a partial last
+       beat) each followed at once by a read of the same tile, by the same
+       engine or the other, whose first beat takes the word that the last
+       write beat stored
+     - R6, R12
 
 Two cases are not checked, because the bench cannot line them up at the
 ports: a register write in the same cycle as a counter event, and a W1C of
@@ -120,6 +129,71 @@ The gate-level runs of sign-off repeat every run on the synthesized netlist
 and on the final netlist, from three random starts and from all ones. That
 gives the random start that ``+test=reg_reset`` and the reset runs need, and
 covers R2 at gate level.
+
+Chain run
+~~~~~~~~~
+
+Every bus passes through the partitions in chains of up to three copies, so
+most partition inputs are driven by another copy and not by the top. The
+sign-off runs see only the unit's ports, which cannot show a word that reaches
+the right result by a wrong chain or in a wrong cycle. The chain run builds
+the same bench with a tap (``tsu_chain_tap``) bound into every ``tsu_bank``
+instance. The tap takes the copy's chain ports at each falling edge of
+``clk``, so the bench compares what the next rising edge samples, at every
+edge after the power-up reset has acted:
+
+- ``rst_n``, ``scan_en``, every ``ctl_`` input, ``wbus_data`` and
+  ``wbus_mask`` of each copy equal those of the head of its column
+  (``u_bank6``, ``u_bank7`` and ``u_bank5``) in the same cycle, and the three
+  heads are equal.
+- ``rst_n`` of every copy is the core reset input of two edges earlier, the
+  partition entry stage of the specification's reset pipeline, and
+  ``scan_en`` of every copy is the unit's ``scan_en`` in the same cycle.
+- Slot ``k`` of ``fill_word`` of the copy at level ``l`` of a column is slot
+  ``l + k`` of the column's bottom copy, as the top launched it, and zero
+  above the column. At every ``LOAD`` beat, ``fill_word[63:0]`` of bank ``b``
+  is chunk ``(b - row) mod 8`` of the fill beat that the ``LOAD`` consumes.
+- ``ctl_wr_la`` of every copy is high in the cycle before each write that
+  the copy takes.
+- ``lane_data`` of ``u_bank6``, ``u_bank7`` and ``u_bank5`` holds the own lane
+  of every copy of its column in the same cycle, and every ``lane_chain`` is
+  ``lane_data[127:0]`` of the copy below, or zero in row 0.
+- ``bank_rdata`` of ``u_bank0``, ``u_bank3`` and ``u_bank6`` holds the own
+  read data of every copy of its row in the same cycle, and every
+  ``bank_rdata_chain`` is ``bank_rdata[127:0]`` of the copy to the right, or
+  zero at the end of the row.
+- ``rbus_data`` of every copy equals that of the head of its row (``u_bank0``,
+  ``u_bank3`` and ``u_bank6``) in the same cycle, and the three row heads are
+  equal. Which read data the bus carries is left to the result checks.
+- ``bank_id`` of every copy is its instance number.
+
+In the chain run, ``+test=workload`` also checks that the first command of
+each of its probe micro-ops (four ``CREAD``, one ``RWRITE``, ``LOAD`` and
+``CWRITE``) reaches every copy at E2, and the ``CREAD`` pops at E4. In
+``+test=core_reset`` the power-up ``scan_en`` pulse must be seen at every copy
+for its three cycles. In ``+test=partial_write`` each write-then-read case
+must show its read of the last written word at one copy or more in the next
+cycle, or two cycles on after a partial beat. After a hand-over to the other
+engine either is accepted. A mismatch fails the run, and the run ends with a line that
+counts the compared cycles, the cycles with ``rst_n`` low and ``scan_en``
+high, the ``LOAD`` beats whose fill words were compared, the writes checked
+against their look-ahead, and the reads of a word written one or two cycles
+before.
+
+The tap reaches inside the unit, which the sign-off bench must not do, so the
+chain run is not one of the sign-off runs. The sign-off runs print that the
+chain checks are off and keep every other check. The tap finds a partition's
+ports by name, so the chain run can take a partition netlist in place of the
+RTL. So far it has run on the RTL only, with all eleven run settings.
+
+We saw the chain run fail on each of nine faults planted in a copy of the
+top's RTL, each at the first edge at which it showed: a row address bit
+inverted into ``u_bank0``, the two fill slots into ``u_bank3`` swapped, the
+two lanes into ``u_bank6`` swapped, a read bus bit inverted into ``u_bank2``,
+a read data bit from ``u_bank2`` lost on the way to ``u_bank1``, the partition
+reset one edge late at every head, ``ctl_wr_la`` held low at every head, the
+fill words of banks 3 and 6 swapped at the top, and a tied read data chain
+input at 1.
 
 Workload and figures
 ~~~~~~~~~~~~~~~~~~~~
@@ -165,8 +239,9 @@ changed to remove one. A test that fails stays in, listed as a miss.
 With the bench as described above, ``signoff run signoff/tsu_bank.toml
 --only mutants`` (signoff 1.6d, default draw) catches 28 of 30 partition
 mutants over all modules and 20 of 20 in control logic. The same run of
-``signoff/tsu.toml`` catches 30 of 30 and 20 of 20. Two partition mutants
-survive, and no check at the ports can catch either:
+``signoff/tsu.toml`` on the RTL with the partition feedthroughs catches 29 of
+30 and 20 of 20. Two partition mutants survive, and no check at the ports can
+catch either:
 
 - 8, the test enable of the odd SRAM's clock gate inverted. The gate is then
   always open, but the SRAM enable is still asserted only at the edges for
@@ -181,6 +256,15 @@ survive, and no check at the ports can catch either:
 Both change only SRAM activity (clock pulses or enable cycles without an
 access), which is for the SRAM enable check to judge and which the bench
 cannot see. The sign-off command's own analysis did not set them aside.
+
+The top's survivor, 22, holds ``ctl_bist_clear`` at 0 where it enters the
+feedthrough of ``u_bank7``, so ``u_bank4`` and ``u_bank1`` keep the fail flags
+of an earlier BIST run. The chain run catches it at the first clear. At the
+ports it shows only while an SRAM of column 1 carries a planted fault, when
+the read of ``BIST_FAIL`` just after the second start of ``+test=bist`` finds
+that flag still set. We saw this with the fault in the odd SRAM of bank 4. The
+run with planted faults puts them in banks 3 and 5, so the sign-off runs miss
+it.
 
 RTL freeze
 ----------
@@ -322,6 +406,12 @@ Every finding of the design review has at least one run or script above.
      - ``+test=reg_reset``, and at gate level from random starts
    * - R11
      - global route table with M7
+   * - R12
+     - ``+test=partial_write``, on the RTL and both netlists, and the chain
+       run for the read's cycle
+   * - R16
+     - the chain run (tied chain inputs read zero), the top's design checks
+       and LVS
 
 .. _Interface: interface.html
 .. _Design review: design_review.html

@@ -1,5 +1,66 @@
+package tsu_chain_pkg;
+
+  typedef struct packed {
+    logic       wr_la;
+    logic       row_valid;
+    logic       row_write;
+    logic       row_fill;
+    logic       row_parity;
+    logic [6:0] row_addr;
+    logic       col_valid;
+    logic       col_write;
+    logic       col_parity;
+    logic [1:0] col_tile;
+    logic [2:0] col_strip;
+    logic [1:0] col_group;
+    logic [1:0] col_esize;
+    logic       pop_valid;
+    logic       pop_port;
+    logic [1:0] pop_mode;
+    logic [1:0] pop_esize;
+    logic [2:0] pop_shift;
+    logic [5:0] pop_index;
+    logic [7:0] pop_lanes;
+    logic       bist_valid;
+    logic       bist_write;
+    logic       bist_data;
+    logic [6:0] bist_addr;
+    logic       bist_clear;
+  } chain_ctl_t;
+
+  // field names and widths of chain_ctl_t, from its top bit down
+  localparam int CTL_FIELDS = 25;
+  localparam string CTL_NAME [CTL_FIELDS] = '{
+    "ctl_wr_la", "ctl_row_valid", "ctl_row_write", "ctl_row_fill", "ctl_row_parity",
+    "ctl_row_addr", "ctl_col_valid", "ctl_col_write", "ctl_col_parity", "ctl_col_tile",
+    "ctl_col_strip", "ctl_col_group", "ctl_col_esize", "ctl_pop_valid", "ctl_pop_port",
+    "ctl_pop_mode", "ctl_pop_esize", "ctl_pop_shift", "ctl_pop_index", "ctl_pop_lanes",
+    "ctl_bist_valid", "ctl_bist_write", "ctl_bist_data", "ctl_bist_addr", "ctl_bist_clear"};
+  localparam int CTL_WIDTH [CTL_FIELDS] = '{
+    1, 1, 1, 1, 1, 7, 1, 1, 1, 2, 3, 2, 2, 1, 1, 2, 2, 3, 6, 8, 1, 1, 1, 7, 1};
+
+  // SAMPLES
+  // Each tap writes its copy's slot at every falling edge of clk, so a slot
+  // holds the values that the next rising edge samples.
+  longint       tap_samples [8] = '{default: 0};
+  logic [2:0]   tap_bank_id [8];
+  logic         tap_rst_n [8];
+  logic         tap_scan_en [8];
+  chain_ctl_t   tap_ctl [8];
+  logic [511:0] tap_wbus_data [8];
+  logic [63:0]  tap_wbus_mask [8];
+  logic [191:0] tap_fill_word [8];
+  logic [127:0] tap_lane_chain [8];
+  logic [191:0] tap_lane_data [8];
+  logic [511:0] tap_rbus_data [8];
+  logic [127:0] tap_bank_rdata_chain [8];
+  logic [191:0] tap_bank_rdata [8];
+
+endpackage
+
 package tsu_bench_pkg;
   import tsu_model_pkg::*;
+  import tsu_chain_pkg::*;
   import tsu_random_pkg::*;
 
   localparam int REG_IDLE = 0;
@@ -85,6 +146,30 @@ package tsu_bench_pkg;
     bit bist_watch /* verilator public */ = 1'b0;
     longint bist_ack_edge /* verilator public */ = 0;
     longint bist_end_edge /* verilator public */ = 0;
+
+    // CHAIN CHECKS
+    int scan_hold /* verilator public */ = 0;  // edges still to sample scan_en high
+    longint scan_last /* verilator public */ = -1;  // last edge that sampled scan_en high
+    bit rst_level [8] /* verilator public */;  // rst_n as sampled at each edge, by edge mod 8
+    bit scan_level [8] /* verilator public */;
+    longint chain_seen /* verilator public */ = 0;  // tap samples already checked
+    longint chain_cycles /* verilator public */ = 0;
+    longint chain_reset_cycles /* verilator public */ = 0;
+    longint chain_scan_cycles /* verilator public */ = 0;
+    longint chain_fill_beats /* verilator public */ = 0;
+    longint chain_lookahead /* verilator public */ = 0;
+    logic [511:0] chain_fill[$] /* verilator public */;  // fill beats accepted and not yet launched
+    bit chain_la_prev [8] /* verilator public */;
+    bit chain_probe /* verilator public */ = 1'b0;
+    longint chain_cmd_edge [8] /* verilator public */;
+    longint chain_pop_edge [8] /* verilator public */;
+    // writes of the last two cycles at each copy, by [copy][row, column][age]
+    bit chain_wr_valid [8][2][2] /* verilator public */;
+    int chain_wr_kind [8][2][2] /* verilator public */;
+    bit chain_wr_parity [8][2][2] /* verilator public */;
+    logic [6:0] chain_wr_word [8][2][2] /* verilator public */;
+    // reads of a word written one or two cycles before, by [RWRITE, LOAD, CWRITE][distance - 1][row, column read]
+    longint chain_write_read [3][2][2] /* verilator public */;
 
     // REGISTER PORT DRIVER STATE
     int reg_state /* verilator public */ = REG_IDLE;
@@ -175,6 +260,314 @@ package tsu_bench_pkg;
       end
     endfunction
 
+    // CHAIN CHECKS
+    // Columns run up from row 0, with u_bank6, u_bank7 and u_bank5 at the top.
+    // Rows run left from the die edge to u_bank0, u_bank3 and u_bank6.
+    function int column_copies(int copy);
+      return (copy % 3 == 2) ? 2 : 3;
+    endfunction
+
+    function int row_copies(int copy);
+      return (copy / 3 == 2) ? 2 : 3;
+    endfunction
+
+    function bit chain_on();
+      return tap_samples[0] > 0;
+    endfunction
+
+    function void chain_differs(string port, int copy, string expected_from, logic [511:0] seen, logic [511:0] expected);
+      fail($sformatf("chain: %s of u_bank%0d is %0h, expected %0h (%s)", port, copy, seen, expected, expected_from));
+    endfunction
+
+    function string ctl_difference(chain_ctl_t seen, chain_ctl_t expected);
+      logic [63:0] seen_bits;
+      logic [63:0] expected_bits;
+      logic [63:0] field_mask;
+      string text;
+      int low;
+      seen_bits = 64'(seen);
+      expected_bits = 64'(expected);
+      text = "";
+      low = $bits(chain_ctl_t);
+      for (int f = 0; f < CTL_FIELDS; f++) begin
+        low -= CTL_WIDTH[f];
+        field_mask = (64'h1 << CTL_WIDTH[f]) - 64'h1;
+        if (((seen_bits >> low) & field_mask) != ((expected_bits >> low) & field_mask)) begin
+          text = {text, $sformatf(" %s %0h against %0h", CTL_NAME[f], (seen_bits >> low) & field_mask,
+                                  (expected_bits >> low) & field_mask)};
+        end
+      end
+      return text;
+    endfunction
+
+    // shared groups of one copy against another in the same cycle
+    function void chain_shared(int copy, int source);
+      string from;
+      from = $sformatf("u_bank%0d in the same cycle", source);
+      if (tap_rst_n[copy] != tap_rst_n[source]) chain_differs("rst_n", copy, from, 512'(tap_rst_n[copy]), 512'(tap_rst_n[source]));
+      if (tap_scan_en[copy] != tap_scan_en[source]) chain_differs("scan_en", copy, from, 512'(tap_scan_en[copy]), 512'(tap_scan_en[source]));
+      if (tap_ctl[copy] != tap_ctl[source]) begin
+        fail($sformatf("chain: commands of u_bank%0d differ from %s:%s", copy, from, ctl_difference(tap_ctl[copy], tap_ctl[source])));
+      end
+      if (tap_wbus_data[copy] != tap_wbus_data[source]) chain_differs("wbus_data", copy, from, tap_wbus_data[copy], tap_wbus_data[source]);
+      if (tap_wbus_mask[copy] != tap_wbus_mask[source]) chain_differs("wbus_mask", copy, from, 512'(tap_wbus_mask[copy]), 512'(tap_wbus_mask[source]));
+    endfunction
+
+    // Checks the ports that each copy's tap took before edge cur_edge.
+    function void chain_step();
+      longint x;
+      int column;
+      int level;
+      int count;
+      int head;
+      int tail;
+      int source;
+      bit settled;
+      bit expected_rst;
+      bit expected_scan;
+      bit read;
+      bit read_parity;
+      bit [2:0][1:0][1:0] hits;
+      logic [6:0] read_word;
+      logic [63:0] expected_word;
+      logic [511:0] beat;
+      chain_ctl_t ctl;
+      x = cur_edge;
+      if (tap_samples[0] == chain_seen) return;
+      for (int b = 1; b < 8; b++) begin
+        if (tap_samples[b] != tap_samples[0]) begin
+          fail($sformatf("chain: u_bank%0d's ports were sampled %0d times, u_bank0's %0d", b, tap_samples[b], tap_samples[0]));
+          return;
+        end
+      end
+      chain_seen = tap_samples[0];
+      if (x < 3) return;
+      chain_cycles++;
+      // registers of a netlist hold scan data up to two edges after a shift
+      settled = x > scan_last + 2;
+
+      // TIED BANK NUMBERS
+      for (int b = 0; b < 8; b++) begin
+        if (tap_bank_id[b] != 3'(b)) chain_differs("bank_id", b, "its instance number", 512'(tap_bank_id[b]), 512'(b));
+      end
+
+      // SHARED GROUPS DOWN EACH COLUMN
+      for (int b = 0; b < 8; b++) begin
+        head = b % 3 + 3 * (column_copies(b) - 1);
+        if (b != head) chain_shared(b, head);
+      end
+      chain_shared(7, 6);
+      chain_shared(5, 6);
+
+      // PARTITION RESET, TWO EDGES BEHIND THE CORE RESET INPUT
+      expected_rst = rst_level[(x - 2) & 7];
+      for (int b = 0; b < 8; b++) begin
+        if (settled && tap_rst_n[b] != expected_rst) begin
+          fail($sformatf("chain: rst_n of u_bank%0d is %b at edge %0d, but the core reset input was %b at edge %0d",
+                         b, tap_rst_n[b], x, expected_rst, x - 2));
+        end
+      end
+      if (settled && !expected_rst) chain_reset_cycles++;
+
+      // SCAN ENABLE IN THE SAME CYCLE
+      expected_scan = scan_level[x & 7];
+      for (int b = 0; b < 8; b++) begin
+        if (tap_scan_en[b] != expected_scan) chain_differs("scan_en", b, "the scan_en input in the same cycle", 512'(tap_scan_en[b]), 512'(expected_scan));
+      end
+      if (expected_scan) chain_scan_cycles++;
+
+      // FILL WORDS UP EACH COLUMN
+      // Slot k of a copy carries the word of the copy k levels above it, and zero above the column.
+      for (int b = 0; b < 8; b++) begin
+        column = b % 3;
+        level = b / 3;
+        count = column_copies(b);
+        for (int k = 0; k < 3; k++) begin
+          expected_word = (level + k < count) ? tap_fill_word[column][64 * (level + k) +: 64] : 64'h0;
+          if (tap_fill_word[b][64 * k +: 64] != expected_word) begin
+            chain_differs($sformatf("fill_word[%0d:%0d]", 64 * k + 63, 64 * k), b,
+                          (level + k < count) ? $sformatf("the slot launched for bank %0d into u_bank%0d", b + 3 * k, column) : "tied to zero",
+                          512'(tap_fill_word[b][64 * k +: 64]), 512'(expected_word));
+          end
+        end
+      end
+
+      // FILL WORD OF EVERY LOAD BEAT
+      // Bank b takes chunk (b - row) mod 8 of the fill beat.
+      ctl = tap_ctl[0];
+      if (settled && ctl.row_valid && ctl.row_write && ctl.row_fill) begin
+        if (chain_fill.size() == 0) begin
+          fail("chain: a LOAD beat was launched with no fill beat accepted");
+        end else begin
+          beat = chain_fill.pop_front();
+          for (int b = 0; b < 8; b++) begin
+            expected_word = beat[64 * ((b - int'(ctl.row_addr[2:0])) & 7) +: 64];
+            if (tap_fill_word[b][63:0] != expected_word) begin
+              chain_differs("fill_word[63:0]", b, $sformatf("chunk %0d of fill beat %0d, row %0d", (b - int'(ctl.row_addr[2:0])) & 7,
+                            chain_fill_beats, ctl.row_addr[4:0]), 512'(tap_fill_word[b][63:0]), 512'(expected_word));
+            end
+          end
+          chain_fill_beats++;
+        end
+      end
+      if (x > rst_first_low && x <= closed_until) chain_fill.delete();
+
+      // WRITE LOOK-AHEAD ONE CYCLE EARLY
+      for (int b = 0; b < 8; b++) begin
+        ctl = tap_ctl[b];
+        if (((ctl.row_valid && ctl.row_write) || (ctl.col_valid && ctl.col_write)) && x > 3 && settled) begin
+          if (!chain_la_prev[b]) fail($sformatf("chain: u_bank%0d takes a write at edge %0d with ctl_wr_la low at edge %0d", b, x, x - 1));
+          if (b == 0) chain_lookahead++;
+        end
+        chain_la_prev[b] = ctl.wr_la;
+      end
+
+      // LANES UP EACH COLUMN
+      for (int b = 0; b < 8; b++) begin
+        level = b / 3;
+        count = column_copies(b);
+        if (level == 0 && tap_lane_chain[b] != 128'h0) chain_differs("lane_chain", b, "tied to zero", 512'(tap_lane_chain[b]), 512'h0);
+        if (level > 0 && tap_lane_chain[b] != tap_lane_data[b - 3][127:0]) chain_differs("lane_chain", b, $sformatf("lane_data[127:0] of u_bank%0d", b - 3), 512'(tap_lane_chain[b]), 512'(tap_lane_data[b - 3][127:0]));
+        if (level == count - 1) begin
+          for (int k = 0; k < count; k++) begin
+            source = b - 3 * k;
+            if (tap_lane_data[b][64 * k +: 64] != tap_lane_data[source][63:0]) begin
+              chain_differs($sformatf("lane_data[%0d:%0d]", 64 * k + 63, 64 * k), b, $sformatf("own lane of u_bank%0d", source),
+                            512'(tap_lane_data[b][64 * k +: 64]), 512'(tap_lane_data[source][63:0]));
+            end
+          end
+        end
+      end
+
+      // READ DATA LEFT ALONG EACH ROW
+      for (int b = 0; b < 8; b++) begin
+        tail = 3 * (b / 3);
+        count = row_copies(b);
+        if (b == tail + count - 1) begin
+          if (tap_bank_rdata_chain[b] != 128'h0) chain_differs("bank_rdata_chain", b, "tied to zero", 512'(tap_bank_rdata_chain[b]), 512'h0);
+        end else if (tap_bank_rdata_chain[b] != tap_bank_rdata[b + 1][127:0]) begin
+          chain_differs("bank_rdata_chain", b, $sformatf("bank_rdata[127:0] of u_bank%0d", b + 1), 512'(tap_bank_rdata_chain[b]), 512'(tap_bank_rdata[b + 1][127:0]));
+        end
+        if (b == tail) begin
+          for (int k = 0; k < count; k++) begin
+            if (tap_bank_rdata[b][64 * k +: 64] != tap_bank_rdata[b + k][63:0]) begin
+              chain_differs($sformatf("bank_rdata[%0d:%0d]", 64 * k + 63, 64 * k), b, $sformatf("own read data of u_bank%0d", b + k),
+                            512'(tap_bank_rdata[b][64 * k +: 64]), 512'(tap_bank_rdata[b + k][63:0]));
+            end
+          end
+        end
+      end
+
+      // READ BUS RIGHT ALONG EACH ROW
+      for (int b = 0; b < 8; b++) begin
+        head = 3 * (b / 3);
+        if (b != head && tap_rbus_data[b] != tap_rbus_data[head]) begin
+          chain_differs("rbus_data", b, $sformatf("u_bank%0d in the same cycle", head), tap_rbus_data[b], tap_rbus_data[head]);
+        end
+      end
+      if (tap_rbus_data[3] != tap_rbus_data[0]) chain_differs("rbus_data", 3, "u_bank0 in the same cycle", tap_rbus_data[3], tap_rbus_data[0]);
+      if (tap_rbus_data[6] != tap_rbus_data[0]) chain_differs("rbus_data", 6, "u_bank0 in the same cycle", tap_rbus_data[6], tap_rbus_data[0]);
+
+      // COMMAND TIMING PROBE
+      if (chain_probe) begin
+        for (int b = 0; b < 8; b++) begin
+          ctl = tap_ctl[b];
+          if ((ctl.row_valid || ctl.col_valid) && chain_cmd_edge[b] < 0) chain_cmd_edge[b] = x;
+          if (ctl.pop_valid && chain_pop_edge[b] < 0) chain_pop_edge[b] = x;
+        end
+      end
+
+      // WRITE THEN READ OF ONE WORD
+      // A column beat of strip c holds row (b - c) mod 8 of its group in bank b.
+      hits = '0;
+      for (int b = 0; b < 8; b++) begin
+        ctl = tap_ctl[b];
+        for (int engine = 0; engine < 2; engine++) begin
+          if (engine == 0) begin
+            read = ctl.row_valid && !ctl.row_write;
+            read_parity = ctl.row_parity;
+            read_word = ctl.row_addr;
+          end else begin
+            read = ctl.col_valid && !ctl.col_write;
+            read_parity = ctl.col_parity;
+            read_word = {ctl.col_tile, ctl.col_group, 3'((b - int'(ctl.col_strip)) & 7)};
+          end
+          for (int age = 0; age < 2; age++) begin
+            for (int side = 0; side < 2; side++) begin
+              if (read && chain_wr_valid[b][side][age] && chain_wr_parity[b][side][age] == read_parity
+                  && chain_wr_word[b][side][age] == read_word) begin
+                hits[chain_wr_kind[b][side][age]][age][engine] = 1'b1;
+              end
+            end
+          end
+        end
+        for (int side = 0; side < 2; side++) begin
+          chain_wr_valid[b][side][1] = chain_wr_valid[b][side][0];
+          chain_wr_kind[b][side][1] = chain_wr_kind[b][side][0];
+          chain_wr_parity[b][side][1] = chain_wr_parity[b][side][0];
+          chain_wr_word[b][side][1] = chain_wr_word[b][side][0];
+        end
+        chain_wr_valid[b][0][0] = ctl.row_valid && ctl.row_write;
+        chain_wr_kind[b][0][0] = ctl.row_fill ? 1 : 0;
+        chain_wr_parity[b][0][0] = ctl.row_parity;
+        chain_wr_word[b][0][0] = ctl.row_addr;
+        chain_wr_valid[b][1][0] = ctl.col_valid && ctl.col_write;
+        chain_wr_kind[b][1][0] = 2;
+        chain_wr_parity[b][1][0] = ctl.col_parity;
+        chain_wr_word[b][1][0] = {ctl.col_tile, ctl.col_group, 3'((b - int'(ctl.col_strip)) & 7)};
+      end
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int age = 0; age < 2; age++) begin
+          for (int engine = 0; engine < 2; engine++) begin
+            if (hits[kind][age][engine]) chain_write_read[kind][age][engine]++;
+          end
+        end
+      end
+    endfunction
+
+    function void chain_probe_start();
+      for (int b = 0; b < 8; b++) begin
+        chain_cmd_edge[b] = -1;
+        chain_pop_edge[b] = -1;
+      end
+      chain_probe = 1'b1;
+    endfunction
+
+    // The first command of a micro-op accepted at E0 on an idle unit reaches every copy at E2, its pop at E4.
+    function void chain_probe_check(string what, bit pop);
+      chain_probe = 1'b0;
+      if (!chain_on()) return;
+      for (int b = 0; b < 8; b++) begin
+        if (chain_cmd_edge[b] != probe_uop_edge + 2) begin
+          fail($sformatf("chain: the %s accepted at edge %0d reaches u_bank%0d at edge %0d, not at E2 (edge %0d)",
+                         what, probe_uop_edge, b, chain_cmd_edge[b], probe_uop_edge + 2));
+        end
+        if (pop && chain_pop_edge[b] != probe_uop_edge + 4) begin
+          fail($sformatf("chain: the pop of the %s accepted at edge %0d reaches u_bank%0d at edge %0d, not at E4 (edge %0d)",
+                         what, probe_uop_edge, b, chain_pop_edge[b], probe_uop_edge + 4));
+        end
+      end
+    endfunction
+
+    function void chain_summary();
+      longint next;
+      longint after;
+      if (chain_cycles == 0) begin
+        $display("tsu_tb: chain checks off, no tap in this build");
+        return;
+      end
+      next = 0;
+      after = 0;
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int engine = 0; engine < 2; engine++) begin
+          next += chain_write_read[kind][0][engine];
+          after += chain_write_read[kind][1][engine];
+        end
+      end
+      $display("tsu_tb: chain checks on %0d cycles: rst_n low at every copy in %0d, scan_en high in %0d, fill words of %0d LOAD beats, %0d writes behind their look-ahead, a read of the word written the cycle before in %0d and two cycles before in %0d",
+               chain_cycles, chain_reset_cycles, chain_scan_cycles, chain_fill_beats, chain_lookahead, next, after);
+    endfunction
+
     // CORE SIDE, ONE CYCLE
     // Runs a quarter period after each clk edge and prepares the next edge: the
     // ready and valid outputs seen now are those that the next edge samples.
@@ -183,6 +576,7 @@ package tsu_bench_pkg;
       bit low;
       bit discard;
       bit hold_back;
+      longint rules_from;
       bit closed;
       bit uop_go;
       bit fill_go;
@@ -195,6 +589,7 @@ package tsu_bench_pkg;
         fail($sformatf("watchdog: the run exceeded its cycle budget (micro-ops queued %0d, fill %0d and operand %0d missing, register access state %0d, traffic left %0d)",
                        uop_queue.size(), model.fill_missing(), model.opnd_missing(), reg_state, traffic_left));
       end
+      chain_step();
 
       // CORE RESET
       if (both_core_later) begin
@@ -205,6 +600,11 @@ package tsu_bench_pkg;
       low = rst_hold > 0;
       if (low) rst_hold--;
       vif.rst_n = !low;
+      rst_level[e & 7] = !low;
+      vif.scan_en = scan_hold > 0;
+      if (scan_hold > 0) scan_hold--;
+      scan_level[e & 7] = vif.scan_en;
+      if (vif.scan_en) scan_last = e;
       if (low && !rst_low_prev) begin
         rst_first_low = e;
         model.core_reset();
@@ -223,12 +623,14 @@ package tsu_bench_pkg;
       discard = e >= rst_first_low && e <= closed_until;
       // nothing is offered at the first edges of a reset, where a transfer may still be taken and discarded
       hold_back = e >= rst_first_low && e < rst_first_low + 3;
-      closed = e >= rst_first_low + 3 && e <= closed_until;
+      // A shift leaves every flop of a netlist at scan data, so the port rules of the reset start again after it.
+      rules_from = (scan_last >= rst_first_low) ? scan_last + 1 : rst_first_low;
+      closed = e >= rules_from + 3 && e <= closed_until;
       if (closed && (vif.uop_ready || vif.fill_ready || vif.opnd_ready)) begin
         fail($sformatf("ready high at edge %0d, within the core reset or four edges after it (uop %b fill %b opnd %b)",
                        e, vif.uop_ready, vif.fill_ready, vif.opnd_ready));
       end
-      if (e >= rst_first_low + 2 && e <= closed_until && vif.res_valid) begin
+      if (e >= rules_from + 2 && e <= closed_until && vif.res_valid) begin
         fail("res_valid high after the core reset took effect");
       end
 
@@ -331,6 +733,7 @@ package tsu_bench_pkg;
         last_progress = e;
         if (!discard) begin
           model.accept_fill(vif.fill_data);
+          chain_fill.push_back(vif.fill_data);
           log_fill_edge.push_back(e);
         end
       end
@@ -870,14 +1273,34 @@ package tsu_bench_pkg;
         probe_uop_edge = -1;
         probe_res_edge = -1;
         probe_armed = 1'b1;
+        chain_probe_start();
         issue(OP_CREAD, (3 * i) % 8, i % 3, 8'hff, 9 * i, 0, 0);
         wait_quiet();
         probe_armed = 1'b0;
+        chain_probe_check("CREAD", 1'b1);
         latency = int'(probe_res_edge - probe_uop_edge);
         if (latency != 8) fail($sformatf("column read latency %0d cycles, not 8", latency));
         if (latency > worst) worst = latency;
       end
       $display("FIGURE column_latency_cycles %0d", worst);
+
+      // WRITES REACH THE LAST COPY OF EACH CHAIN AT E2
+      for (int i = 0; i < 3; i++) begin
+        if (i == 1) begin
+          fill_queue.push_back(rng_test.next512());
+        end else begin
+          opnd_data_queue.push_back(rng_test.next512());
+          opnd_mask_queue.push_back(make_mask(0));
+        end
+        cycle(8);
+        probe_uop_edge = -1;
+        probe_armed = 1'b1;
+        chain_probe_start();
+        uop_queue.push_back(uop_word((i == 0) ? OP_RWRITE : ((i == 1) ? OP_LOAD : OP_CWRITE), 5 * i % 8, i % 3 == 2 ? 1 : 0, 0, 7 * i, 0, 0));
+        wait_quiet();
+        probe_armed = 1'b0;
+        chain_probe_check((i == 0) ? "RWRITE" : ((i == 1) ? "LOAD" : "CWRITE"), 1'b0);
+      end
 
       // IDLE
       $display("FIGURE idle_start_ns %0.3f", $realtime);
@@ -1343,6 +1766,7 @@ package tsu_bench_pkg;
     endtask
 
     task test_bist();
+      logic [31:0] data;
       edge_limit = 40000;
       start_up();
       load_all();
@@ -1383,6 +1807,10 @@ package tsu_bench_pkg;
       wait_quiet();
       register_write(REG_BIST_CTRL, 32'h1);
       if (!bist_watch) fail("second BIST start not taken");
+      // The run clears every flag as it starts and meets a planted fault only at word 5 of its
+      // second pass, about 138 cycles in, so a read at once finds them all clear.
+      register_read(REG_BIST_FAIL, data);
+      if (data != 32'h0) fail($sformatf("BIST_FAIL reads %h %0d cycles after a start, before the run reached a fault", data, cur_edge - bist_ack_edge));
       bist_wait(1'b0, bist_ack_edge - 32);
       wait_quiet();
       reg_check(REG_STATUS);
@@ -1400,6 +1828,19 @@ package tsu_bench_pkg;
       int tile;
       bit overlap;
       edge_limit = 120000;
+
+      // SCAN ENABLE PULSE IN THE POWER-UP RESET
+      // On the final netlist the pulse shifts every chain, so both resets
+      // are held their power-up lengths again after it.
+      cycle(2);
+      scan_hold = 3;
+      cycle(5);
+      if (chain_on() && chain_scan_cycles != 3) fail($sformatf("scan_en seen high at every copy in %0d cycles, not 3", chain_scan_cycles));
+      rst_hold = 20;
+      reg_rst_hold = 2;
+      reg_grace = 4;
+      while (reg_rst_hold > 1 && !failed) cycle(1);
+      rst_hold = 12;
 
       // ACCESSES OFFERED AT THE POWER-UP RELEASE
       release_stimulus();
@@ -1721,6 +2162,76 @@ package tsu_bench_pkg;
       wait_quiet();
     endtask
 
+    // A write of one to three beats of tile t (RWRITE, LOAD or CWRITE), then a read of t whose
+    // first beat takes the word that the last write beat stored, from the same engine or the
+    // other. The write's beats wait in the unit beforehand, so the read beat follows the last
+    // write beat in the next cycle, or two cycles on after a partial beat. The hand-over to the
+    // other engine may take either.
+    task write_then_read(int kind, bit other_engine, bit partial);
+      int tile;
+      int esize;
+      int count;
+      int first;
+      int last;
+      int beat;
+      int engine;
+      longint prior_next;
+      longint prior_after;
+      bit next;
+      bit after;
+      logic [31:0] write_word;
+      logic [31:0] read_word;
+      string name;
+      tile = rng_test.below(8);
+      esize = rng_test.below(3);
+      count = rng_test.below(3);
+      first = rng_test.below(32 - count);
+      last = first + count;
+      if (kind == 1) partial = 1'b0;
+      for (int k = 0; k <= count; k++) begin
+        if (kind == 1) begin
+          fill_queue.push_back(rng_test.next512());
+        end else begin
+          opnd_data_queue.push_back(rng_test.next512());
+          opnd_mask_queue.push_back(make_mask((partial && k == count) ? 2 : 0));
+        end
+      end
+      cycle(8);
+
+      // READ FROM THE LAST WORD WRITTEN
+      if (kind == 2) begin
+        write_word = uop_word(OP_CWRITE, tile, esize, 0, first, count, 0);
+        if (other_engine) begin
+          read_word = uop_word(OP_RREAD, tile, 0, 8'hff, 8 * (last % 4), rng_test.below(8), 0);
+        end else begin
+          read_word = uop_word(OP_CREAD, tile, esize, 8'hff, last, rng_test.below(3) % (32 - last), 0);
+        end
+      end else begin
+        write_word = uop_word((kind == 1) ? OP_LOAD : OP_RWRITE, tile, 0, 0, first, count, 0);
+        if (other_engine) begin
+          beat = 4 * rng_test.below(8) + last / 8;
+          read_word = uop_word(OP_CREAD, tile, esize, 8'hff, beat, rng_test.below(3) % (32 - beat), 0);
+        end else begin
+          read_word = uop_word(OP_RREAD, tile, 0, 8'hff, last, rng_test.below(3) % (32 - last), 0);
+        end
+      end
+      engine = (kind == 2) != other_engine;
+      prior_next = chain_write_read[kind][0][engine];
+      prior_after = chain_write_read[kind][1][engine];
+      uop_queue.push_back(write_word);
+      uop_queue.push_back(read_word);
+      wait_quiet();
+      next = chain_write_read[kind][0][engine] != prior_next;
+      after = chain_write_read[kind][1][engine] != prior_after;
+      if (chain_on() && !(partial ? after : (next || (other_engine && after)))) begin
+        name = (kind == 0) ? "RWRITE" : ((kind == 1) ? "LOAD" : "CWRITE");
+        if (partial) name = {"partial ", name};
+        fail($sformatf("the first beat of %h, a %s read, took the word of the last %s beat of %h %s",
+                       read_word, engine ? "column" : "row", name, write_word,
+                       next ? "the cycle after it" : (after ? "two cycles after it" : "neither one nor two cycles after it")));
+      end
+    endtask
+
     // BACK-TO-BACK PARTIAL WRITES OF BOTH PARITIES
     task test_partial_write();
       int tile_a;
@@ -1794,6 +2305,12 @@ package tsu_bench_pkg;
         wait_quiet();
       end
 
+      // A READ RIGHT BEHIND EACH KIND OF WRITE TO ITS TILE
+      for (int it = 0; it < 36; it++) begin
+        write_then_read(it % 3, (it / 3) % 2 == 1, (it / 6) % 3 == 2);
+      end
+      readback_all();
+
       // THE SAME WITH GAPS AND BACK-PRESSURE IN A RANDOM STREAM OF WRITES
       res_ready_pct = 70;
       opnd_gap = 20;
@@ -1836,6 +2353,26 @@ package tsu_bench_pkg;
       string test_arg;
       string fault_arg;
       vif = vif_in;
+      for (int b = 0; b < 8; b++) begin
+        rst_level[b] = 1'b0;
+        scan_level[b] = 1'b0;
+        chain_la_prev[b] = 1'b0;
+        chain_cmd_edge[b] = -1;
+        chain_pop_edge[b] = -1;
+        for (int side = 0; side < 2; side++) begin
+          for (int age = 0; age < 2; age++) begin
+            chain_wr_valid[b][side][age] = 1'b0;
+            chain_wr_kind[b][side][age] = 0;
+            chain_wr_parity[b][side][age] = 1'b0;
+            chain_wr_word[b][side][age] = '0;
+          end
+        end
+      end
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int age = 0; age < 2; age++) begin
+          for (int engine = 0; engine < 2; engine++) chain_write_read[kind][age][engine] = 0;
+        end
+      end
       if ($value$plusargs("period_ns=%f", period_arg)) clk_period = period_arg;
       if ($value$plusargs("seed=%d", seed_arg)) seed = seed_arg;
       if ($value$plusargs("test=%s", test_arg)) test_name = test_arg;
@@ -1860,6 +2397,7 @@ package tsu_bench_pkg;
       run_test();
       if (!failed) begin
         $display("tsu_tb: %0d result beats checked, %0d clk cycles", results_checked, cur_edge);
+        chain_summary();
         $display("BENCH PASS");
       end
     endtask

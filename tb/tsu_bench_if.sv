@@ -23,4 +23,5 @@ interface tsu_bench_if;
   logic [7:0]   reg_addr = '0;
   logic [31:0]  reg_wdata = '0;
   logic [31:0]  reg_rdata;
+  logic         scan_en = 1'b0;
 endinterface

@@ -28,6 +28,7 @@ module tsu_tb;
   logic port_reg_write;
   logic [7:0] port_reg_addr;
   logic [31:0] port_reg_wdata;
+  logic port_scan_en;
 
   initial begin
     forever begin
@@ -45,6 +46,7 @@ module tsu_tb;
       port_reg_write = bus.reg_write;
       port_reg_addr = bus.reg_addr;
       port_reg_wdata = bus.reg_wdata;
+      port_scan_en = bus.scan_en;
       #(0.01);
     end
   end
@@ -74,7 +76,7 @@ module tsu_tb;
     .reg_addr   (port_reg_addr),
     .reg_wdata  (port_reg_wdata),
     .reg_rdata  (bus.reg_rdata),
-    .scan_en    (1'b0),
+    .scan_en    (port_scan_en),
     .scan_in    (5'b00000),
     .scan_out   (scan_out)
   );
@@ -111,3 +113,4 @@ module tsu_tb;
   end
 
 endmodule
+
