@@ -382,3 +382,4 @@ pictures: $(BANK)/final.odb $(TOP)/final.odb
 	  $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(BANK)/picture.log 2>&1
 	convert $(BANK)/final.png -resize 700x -colors 64 runs/partition_routed.png
 	convert $(TOP)/final.png -resize 700x -colors 64 runs/top_routed.png
+include scripts/chain_run.mk

@@ -41,6 +41,11 @@ if [[ $MUTANTS == 1 ]]; then
   done
 fi
 
+# CHAIN RUN
+# The bench with its tap in every copy: each bus reaches every copy of its
+# chain in the stated cycle.
+step chain-run make NUM_THREADS="$THREADS" chain-run
+
 # PARTITION THROUGH PLACEMENT
 # Global placement fails on an unconstrained endpoint, an SDC name that
 # matches nothing, an illegal macro or an unconnected supply pin. The
