@@ -226,8 +226,9 @@ The status column is kept current as the tests and runs land.
      - medium
      - A strip of top rows 2.16 um wide runs along column 2's right edge and
        holds their tie cells.
-     - The top's design checks (no floating input) and LVS.
-     - open: top run on the new floorplan
+     - The chain run, which checks every chain-end input at zero in every
+       cycle (its test raises one tie and sees it fail), and LVS of the top.
+     - chain run: passes on the RTL; LVS open: top run on the new floorplan
    * - R17
      - With the read bus register moved into the left band, ``rbus_data``
        had 350 ps at the last copy: 124 ps of launch and skew, a fanout of
