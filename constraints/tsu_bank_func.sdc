@@ -70,8 +70,10 @@ set_output_delay {*}$core -min 0 [get_ports {ctl_wr_la_thru ctl_pop_valid_thru}]
 # bits, passes at most two copies to the left and climbs the band to the
 # register. From E5 to E6 the register drives each row's head, and the bus
 # passes at most two copies before the slice's selects and the lane
-# register. The sender keeps 302 ps, each feedthrough 100 ps, and the
-# receiver 412 ps for the element and chunk selects. The read bus comes
+# register. The sender keeps 342 ps, since the pop port's select drives all
+# 64 bits of the 2:1 multiplexer, and the receiver 452 ps for the element
+# and chunk selects: with 302 and 412 ps the routed partition missed both by
+# 35 ps at SS. Each feedthrough keeps at least 100 ps. The read bus comes
 # from a top register straight into the head copy and meets three levels of
 # selects before the lane register, so it has no minimum budget.
 set own_slot {}
@@ -83,20 +85,20 @@ for {set bit 0} {$bit < 192} {incr bit} {
     lappend passed_slots "bank_rdata\[$bit\]" "lane_data\[$bit\]"
   }
 }
-set_output_delay {*}$core -max 560 [get_ports $own_slot]
+set_output_delay {*}$core -max 520 [get_ports $own_slot]
 set_output_delay {*}$core -min 0 [get_ports $own_slot]
 set_input_delay {*}$core -max 410 [get_ports {bank_rdata_chain lane_chain}]
 set_input_delay {*}$core -min 40 [get_ports {bank_rdata_chain lane_chain}]
 set_output_delay {*}$core -max 352 [get_ports $passed_slots]
 set_output_delay {*}$core -min 0 [get_ports $passed_slots]
-set_input_delay {*}$core -max 450 [get_ports rbus_data]
+set_input_delay {*}$core -max 410 [get_ports rbus_data]
 set_input_delay {*}$core -min 0 [get_ports rbus_data]
 set_output_delay {*}$core -max 312 [get_ports rbus_data_thru]
 set_output_delay {*}$core -min 0 [get_ports rbus_data_thru]
 
 # result lanes
 # The lane register is loaded at E6 and the top's result output register at
-# E7. A lane leaves its copy with the same 302 ps as a queue head and climbs
+# E7. A lane leaves its copy with the same 342 ps as a queue head and climbs
 # its column through at most two copies into the top band or the spine,
 # which then has about 350 ps to reach the result pipeline. The lane figures
 # stand with the read data above.

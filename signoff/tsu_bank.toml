@@ -56,7 +56,7 @@ input_ns = [0.0, 0.650]
 [[timing.port]]
 name = ["rbus_data"]
 modes = ["func"]
-input_ns = [0.0, 0.450]
+input_ns = [0.0, 0.410]
 
 [[timing.port]]
 name = ["rbus_data_thru"]
@@ -68,7 +68,7 @@ name = ["bank_rdata_chain", "lane_chain"]
 modes = ["func"]
 input_ns = [0.040, 0.410]
 
-# The own slot, bits 63 to 0, has 0.560; the passed slots bind.
+# The own slot, bits 63 to 0, has 0.520; the passed slots bind.
 [[timing.port]]
 name = ["bank_rdata", "lane_data"]
 modes = ["func"]

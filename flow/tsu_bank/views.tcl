@@ -1,6 +1,7 @@
 source flow/common/platform.tcl
 source flow/tsu_bank/settings.tcl
 source flow/tsu_bank/clock_tree.tcl
+source flow/common/extraction.tcl
 
 set_thread_count $::env(NUM_THREADS)
 set corner $::env(CORNER)
@@ -44,7 +45,7 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_routed $platform_dir $views_dir/tsu_bank_$corner_name.spef
 } else {
   estimate_parasitics -placement
 }
@@ -73,7 +74,7 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/tsu_bank.lef
   write_verilog $views_dir/tsu_bank.v
   if {$routed} {
-    write_spef $views_dir/tsu_bank.spef
+    file copy -force $views_dir/tsu_bank_$corner_name.spef $views_dir/tsu_bank.spef
   }
 }
 
