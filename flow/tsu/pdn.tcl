@@ -127,58 +127,38 @@ foreach bump $bumps {
   incr pins
 }
 
-# STRAPS AGAINST BUS PINS
-# No M7 supply wire may cover a partition pin on M6, or the top could not
-# drop onto it.
-set m7 [$tech findLayer M7]
-set covered 0
-set supply_m7 {}
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach wire [$swire getWires] {
-      if {![$wire isVia] && [$wire getTechLayer] eq $m7} {
-        lappend supply_m7 [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
-      }
-    }
-  }
-}
-set keep [expr {[$m7 getSpacing] + [$m7 getWidth] / 2}]
+# PARTITION PINS
+# Every partition pin is an edge pin, reached across the channel on its own
+# layer; M7 straps may then cross the copies anywhere. An area pin would
+# need a drop from M7 that the straps could cover.
+set area_pins 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
     continue
   }
-  set box [$inst getBBox]
-  set flipped [expr {[$inst getOrient] in {MY R180}}]
+  set width [$master getWidth]
+  set height [$master getHeight]
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] in {POWER GROUND}} {
       continue
     }
     foreach mpin [$mterm getMPins] {
       foreach shape [$mpin getGeometry] {
-        if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne "M6"} {
-          continue
-        }
-        set local [expr {([$shape xMin] + [$shape xMax]) / 2}]
-        set x [expr {$flipped ? [$box xMax] - $local : [$box xMin] + $local}]
-        foreach wire $supply_m7 {
-          lassign $wire x1 y1 x2 y2
-          if {$x > $x1 - $keep && $x < $x2 + $keep && [$box yMin] < $y2 && [$box yMax] > $y1} {
-            incr covered
-            break
-          }
+        if {[$shape xMin] > 0 && [$shape yMin] > 0 && [$shape xMax] < $width && [$shape yMax] < $height} {
+          incr area_pins
         }
       }
     }
   }
 }
-if {$covered > 0} {
-  error "$covered partition pins on M6 lie under M7 supply straps"
+if {$area_pins > 0} {
+  error "$area_pins partition pin shapes lie inside the partition, away from its edges"
 }
 
 # REPORT
 set report [open $build_dir/pdn.rpt w]
-puts $report "bank_pins_under_m7_straps $covered"
+puts $report "partition_area_pins $area_pins"
 
 puts $report [format "bump_origin_um %.3f %.3f" $bump_x0 $bump_y0]
 foreach net_name {VDD VSS} {

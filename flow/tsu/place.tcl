@@ -48,13 +48,19 @@ foreach inst [$block getInsts] {
 }
 
 # GLOBAL PLACEMENT
-global_placement -density 0.6 -timing_driven
+# Not timing driven. Timing-driven placement stopped in the placer's virtual
+# repair, rebuffering a long wire that crosses the partitions, where no
+# buffer can stand (RSZ-2008), whether its changes were kept or not; an
+# incremental timing-driven pass after a first repair left a net of 3.4 pF
+# unbuffered (RSZ-0090). The repair below does the timing.
+global_placement -density 0.6
 
 # SCAN CHAINS
 # The clock of a flop is found by walking back through buffers and clock gates
 # to a port. reg_clk flops form chain 4; clk flops are cut into chains 0 to 3
-# in an order that sweeps the die in 10 um strips. Each chain goes between its
-# scan_in port and whatever that port drove before.
+# in an order that sweeps the die in 10 um strips. Chains 0 to 3 run through
+# the partitions as the RTL connects them and then through the top's flops to
+# scan_out; chain 4 runs from its scan_in port to its scan_out port.
 proc clock_port {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -114,22 +120,36 @@ lappend chains [sweep [dict get $domains reg_clk]]
 
 set chain 0
 foreach flops $chains {
-  set input [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set loads [$input getITerms]
-  set previous $input
-  foreach inst $flops {
-    [$inst findITerm SI] connect $previous
-    set previous [[$inst findITerm QN] getNet]
-  }
-  if {$loads ne {}} {
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $previous
+  set output [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set partition_end {}
+  foreach iterm [$output getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set partition_end $iterm
     }
+  }
+  if {$partition_end ne {}} {
+    # the top's flops follow the last partition's chain, so that every
+    # partition's scan pins stay as synthesized, and a buffer drives the port
+    $partition_end disconnect
+    set previous [odb::dbNet_create $block "scan_top_$chain"]
+    $partition_end connect $previous
+    foreach inst $flops {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}[[lindex $flops end] getLocation]
+    $buffer setPlacementStatus PLACED
   } else {
-    # a chain that no partition continues ends on its port, in place of the
-    # tie cell that the RTL leaves there
-    set output [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    # a chain that no partition continues runs from its input port and ends
+    # on its output port, in place of the tie cell that the RTL leaves there
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach inst $flops {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
     foreach iterm [$output getITerms] {
       set driver [$iterm getInst]
       set input_pin [$driver findITerm A]
