@@ -53,10 +53,12 @@ test-scan-shift: $(SCAN_BANK_NETLIST) $(CHECK_MODELS)
 
 # FOUR-STATE SIMULATION
 FOUR_STATE = $(PYTHON_EXE) scripts/four_state/four_state.py --testbench scripts/four_state/tsu_four_state_tb.sv
-FOUR_STATE_RTL_MODELS := scripts/scan_shift/clock_gate.v models/fakeram7_128x64.sv
+FOUR_STATE_RTL_MODELS := $(CHECK_MODELS)
 FOUR_STATE_TOP_NETLIST ?= build/tsu/synth.v
 
-four-state:
+# The RTL instantiates kit cells too (the feedthrough buffers and the clock
+# gates), so it takes the same models as the netlists.
+four-state: $(CHECK_MODELS)
 	$(FOUR_STATE) --design designs/tsu.json $(addprefix --models ,$(FOUR_STATE_RTL_MODELS)) \
 	  --out $(CHECKS_DIR)/four_state/rtl
 
