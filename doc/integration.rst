@@ -8,47 +8,194 @@ placed by the unit's own flow, so chip integration sees one block with one
 set of views. Its behaviour at the ports is specified in the `Interface`_
 page and its organisation in the `Specification`_.
 
-The design is not yet signed off. No layout has been built, so none of the
-views below exists yet, and every size and figure in these notes is a planning
-estimate.
+The design is not signed off. The floorplan described here is the one that
+the flow builds now, with every bus passing through the partitions. Its top
+has been placed and globally routed but not detail-routed, so the top-level
+views cannot be built from it yet (see Open items).
 
 Views
 -----
 
-The Makefile builds every view from a clean checkout with the installed tools.
-Views are build outputs and are not kept in the repository.
+``make handoff`` builds the views of each level from its final database into
+``build/handoff/LEVEL/``, where ``LEVEL`` is ``tsu`` or ``tsu_bank``. Views are
+build outputs and are not kept in the repository. The partition's views are
+needed to build the top's, and they also serve a reader who times inside a
+partition.
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 26 64
 
    * - view
-     - content
+     - files
+     - how it is made
    * - GDS
-     - the whole unit, partitions included
+     - ``LEVEL.gds``
+     - copy of the level's final GDS, the top's with the partitions in it.
+       The SRAMs stay empty cells, since the kit has no layout for
+       fakeram7_128x64.
    * - LEF
-     - abstract of ``tsu`` with the L outline. The notch is left free on every
-       layer, either as a rectilinear outline or with obstructions that cover
-       only the L.
+     - ``LEVEL.lef``
+     - The partition's comes from ``write_abstract_lef`` in the slow-corner
+       views session. The top's is the notch-free abstract described below.
    * - Liberty
-     - one timing model for each corner (SS, TT and FF), ``func`` mode
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - one corner a session, from the ``func`` SDC without
+       ``set_driving_cell``, with extracted parasitics and propagated clocks
    * - netlist
-     - final Verilog netlist of ``tsu`` with the partitions as instances
+     - ``LEVEL.v``
+     - copy of the final netlist. The top's holds the partitions as
+       instances of ``tsu_bank``.
    * - SPEF
-     - parasitics of the top and of the partition, extracted from the final
-       layout
+     - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - extracted from the final layout. The top's holds its own nets only,
+       and each partition's wires stay in the partition's SPEF.
    * - SDC
-     - one file for each mode, ``func`` and ``shift``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - copies of the level's constraints for each mode
+
+Each Liberty model is written in its own session, because with several
+corners loaded every view takes the slow clock-to-output. The parasitics are
+extracted, written to SPEF and read back, which is what sign-off reads. The
+models have no driver at their inputs, so the receiver's own drivers are
+timed against them. The top's session times the copies by the partition's
+Liberty of the same corner and stops if the copies in its database differ in
+size or pins from the partition's LEF. The SRAM has only a typical Liberty
+view, so its arcs are the same in all three corners and the SS and FF
+figures of paths through an SRAM are estimates.
+
+The kit's extraction rules have one process corner, so the three SPEF files
+carry the same wires.
+
+The SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which
+counts the port budgets from the mean clock arrival at the port registers.
+The receiver needs that procedure, or one with the same meaning, to read
+them.
+
+The stock abstract of the top blocks every layer over the whole bounding box,
+notch included (`Design review`_, R8). The top's LEF is therefore the
+abstract of ``flow/tsu/abstract.tcl``, which cuts every obstruction back to
+the L. ``make`` copies it into the hand-off only after the notch check has
+passed on it and failed on the stock abstract. The check places a block the
+size of the notch beside the unit and looks for overlaps on every layer. The
+abstract is copied only when it was made from the routed database, so the
+hand-off is run with ``TOP_ABSTRACT_SOURCE=build/tsu/final.odb``. Before the
+top is routed the abstract comes from its placement, for the notch check
+alone.
+
+``make handoff-bank`` builds the partition's views. ``make handoff-top`` needs
+them and the routed top, which the current floorplan has not reached, since
+its top stops at global route. No top-level view of the current design exists.
 
 Placement
 ---------
 
-The bounding box is about 300 um by 320 um, and the L covers about 0.09 mm2.
-The vector register file goes in the notch at the top right. The unit's
-operand pins are on the vertical notch edge and its result pins on the
-horizontal notch edge, facing the register file. Micro-op, fill, clock and
-reset pins are on the bottom edge, and the register port and scan pins on the
-left edge. The unit uses M1 to M7 for signals and M8 and M9 for its power grid,
-so chip-level signals do not cross it below M8.
+The unit is an L made of a 3 by 3 grid of partition sites less the top right
+one, which is the notch. The die is the bounding box. The vector register file
+goes in the notch, which is a placement and routing blockage on every layer,
+and the unit's LEF leaves it free. The figures below come from the floorplan
+report of the current build (``build/tsu/floorplan.rpt``), which the floorplan
+script derives from the partition's abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die (bounding box, the LEF's ``SIZE``)
+     - 319.572 um wide, 315.090 um tall
+   * - notch
+     - from (259.200, 232.200) to the die's top right corner, 60.372 um by
+       82.890 um
+   * - unit area (the L)
+     - 95,690 um2
+   * - partitions
+     - eight copies of 88.704 um by 81.024 um, all placed R0
+   * - channels between partitions
+     - 11.520 um between columns, 11.904 um between rows
+
+Every partition pin is an edge pin, and the buses pass through the partitions
+from copy to copy (`Specification`_, Floorplan). The top owns the regions
+around the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place
+     - width (um)
+   * - left band
+     - outer left edge, full height
+     - 28.224
+   * - bottom band
+     - outer bottom edge, full width
+     - 16.128
+   * - top band
+     - above columns 0 and 1
+     - 32
+   * - spine
+     - along both notch edges, right of ``u_bank7`` and above ``u_bank5``
+     - 42
+   * - tie strip
+     - column 2's right edge, on the die edge
+     - 2.16
+
+The widths are those of the floorplan script. The die edges are snapped to
+the row and site grid, so the top band, the spine and the tie strip come out
+up to 0.12 um wider in the report.
+
+The unit's ports sit on the edges below, each group spread evenly over its
+span. Each pin is 0.4 um deep on a routing track, the pins of a group
+alternate between two layers, and the bits of a beat go in byte order with
+each byte's mask bit beside it. The spans were read back from the floorplan
+database of the current build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - span (um)
+     - layers
+   * - bottom (y = 0)
+     - ``reg_clk``, ``reg_rst_n``
+     - x 1.5 to 2.4
+     - M5, M7
+   * - bottom
+     - ``fill_*``
+     - x 5.1 to 167.0
+     - M5, M7
+   * - bottom
+     - ``clk``, ``rst_n``
+     - x 172.1 to 174.1
+     - M5, M7
+   * - bottom
+     - ``uop_*``
+     - x 197.7 to 238.0
+     - M5, M7
+   * - left (x = 0)
+     - ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr``,
+       ``reg_wdata``, ``reg_rdata``
+     - y 1.4 to 55.7
+     - M4, M6
+   * - left
+     - ``scan_*``
+     - y 285.4 to 312.7
+     - M4, M6
+   * - notch, vertical (x = 259.2)
+     - ``opnd_*``
+     - y 233.2 to 314.0
+     - M4, M6
+   * - notch, horizontal (y = 232.2)
+     - ``res_*``
+     - x 260.2 to 318.5
+     - M5, M7
+
+The bottom edge, which takes the fill bus and the micro-ops, is the longer
+outer edge (319.6 um against the left edge's 315.1 um). The operand and
+result pins face the register file in the notch. The unit uses M1 to M7 for
+signals and M8 and M9 for its power grid, so chip-level signals do not cross
+it below M8.
 
 Clocks and resets
 -----------------
@@ -104,25 +251,35 @@ each output.
      - bottom
      - 445 ps of ``clk``
    * - ``reg_*``, ``reg_rst_n``
-     - left
+     - left (``reg_rst_n`` bottom)
      - 2.2 ns of ``reg_clk``
    * - ``scan_*``
      - left
-     - 400 ps in ``func``, 4.0 ns in ``shift``
+     - 400 ps in ``func`` (``reg_clk`` for chain 4), 4.0 ns in ``shift``
 
-Every output comes from a register or from registers through logic, and no
-output depends combinationally on an input.
+In ``shift`` every port has 4.0 ns. Every output comes from a register or from
+registers through logic, and no output depends combinationally on an input.
 
 Power
 -----
 
 The unit has one supply pair, VDD and VSS. Bumps on a 50 um grid over the L
-feed its M8 and M9 straps directly, VDD and VSS alternating, about 36 bumps in
-all. The notch has no unit power, and the register file there needs its own.
+feed its M8 and M9 straps directly, VDD and VSS alternating. The current
+build places 38 bumps, 19 for each rail, with 16 um pads. The grid is
+centred on the die, with the first VDD bump at (9.786, 32.545) and no pad
+over the notch (``build/tsu/pdn.rpt``). The M9 straps lie under these pads, so the unit must
+be placed where the chip's bumps fall on these sites. The notch has no unit
+power, and the register file there needs its own.
+
 The static IR budget is 2.0% in the unit's top grid and 0.4% in each
 partition, 2.4% at full load and 3% at 1.25 times full load. The chip's bump
-and package drop comes on top of that. Full-load power is estimated at about
-130 mW, including 48 mW for the 16 SRAMs at an estimated 3 mW each.
+and package drop comes on top of that.
+
+Full-load power is about 133 mW, an estimate. On the routed top of the first
+full pass the whole unit's standard cells drew 86.8 mW at SS over the
+workload's full-load window (runs, Phase power and SRAM enables), and the 16
+SRAMs add about 46.5 mW at an estimated 3 mW each at full access. The
+current floorplan has not been measured.
 
 Scan
 ----
@@ -136,18 +293,23 @@ mode, and while it is high every clock gate in the unit is held open.
    * - chain
      - ports
      - clock
-     - planned length
+     - length
    * - 0 to 3
      - ``scan_in[3:0]``, ``scan_out[3:0]``
      - ``clk``
-     - about 8,000 flops each
+     - about 7,900 flops each, 2,066 in the top and then 731 in each of
+       the eight partitions
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``reg_clk``
-     - about 100 flops
+     - 80 flops
 
-Both clocks shift at 100 MHz from the tester. The SRAMs are not on the chains.
-They are tested by the unit's memory BIST through the register port.
+The lengths come from the placement reports of the current build
+(``build/tsu/place.rpt`` for the top, ``build/tsu_bank/global_place.rpt`` for
+the partition). Both clocks shift at 100 MHz from the
+tester, so a full load of chains 0 to 3 takes about 79 us. The SRAMs are not
+on the chains. They are tested by the unit's memory BIST through the register
+port.
 
 Register port
 -------------
@@ -172,12 +334,24 @@ access pending at a core reset is performed exactly once after it.
 Open items
 ----------
 
-- No view has been built and no figure has been measured. Timing, power and
-  IR drop are not yet known.
-- Every finding of the `Design review`_ is still open until its test or run
-  passes.
-- The unit is not signed off. These notes will state the measured figures
-  and any remaining misses when the first full sign-off run is done.
+The top is not signed off. Each miss stands in ``signoff/pending`` with its
+figure. On the current floorplan:
+
+- The global route overflows by 15,769 after five rip-up rounds (74,804 on
+  the first full pass with area pins), and 26 nets still take guides over
+  the partitions below M7. The top has not been detail-routed.
+- On the global routes setup slack is -362.4 ps at SS and hold slack
+  -43.2 ps at FF (``build/tsu/grt.rpt``).
+- The top's register clock arrivals spread over 476 ps at SS (242.5 to
+  718.2 ps), and hold repair adds 13,785 buffers (runs, Top placement on the
+  pass-through floorplan).
+- IR drop, DRC, LVS, slew, equivalence and flat timing have not been rerun
+  on this floorplan. The first full pass read a static drop of 4.39% on VDD
+  against the top's 2.0% share.
+- No top-level hand-off view can be built until the top is routed.
+
+The partition's status is being re-established on the rebuilt partition with
+feedthroughs. The README gives the current verdict.
 
 .. _Interface: interface.html
 .. _Specification: specification.html

@@ -1190,7 +1190,7 @@ At full load every SRAM is accessed every cycle, the transposed parity by
 reads and the loaded parity by writes. At 3 mW each (an estimate for the
 SRAM, which has only an abstract model) the 16 SRAMs draw 48 mW. In the
 partial phase eight SRAMs work at half rate, about 12 mW. At the plan's
-estimate of about 1.45 W/mm2 the L of about 94,500 um2 draws about 140 mW at
+estimate of about 1.45 W/mm2 the L of about 95,700 um2 draws about 140 mW at
 full load. The
 sign-off figures come from the full-load window of the workload run, on the
 final netlist with parasitics.

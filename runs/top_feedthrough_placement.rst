@@ -60,3 +60,62 @@ sequencer at the inner corner to the write bus clock gate in the spine has
 nine levels of logic, about 220 um of wire and the gate's 180 ps lead in one
 cycle, and without timing-driven placement its logic zig-zags through both
 bands. The committed flow places by wire length with no held registers.
+
+Clock tree and global route
+---------------------------
+
+The committed flow (placement by wire length, partition views of the first
+routed partition with feedthroughs) went on through the clock tree and the
+global route. Figures from ``build/tsu/cts.rpt``, ``grt.rpt`` and ``grt.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first full pass (area pins)
+     - pass-through floorplan
+   * - setup WNS at SS after the tree
+     - -22 ps
+     - -277.6 ps
+   * - setup WNS at SS on global routes
+     - -
+     - -362.4 ps
+   * - hold WNS at FF on global routes
+     - -
+     - -43.2 ps
+   * - register clock arrivals at SS
+     - 220 ps of skew
+     - 242.5 to 718.2 ps (mean 546.7)
+   * - hold buffers
+     - 11,393
+     - 13,785
+   * - global route overflow
+     - 74,804
+     - 15,769
+
+The overflow falls to a fifth, and the congestion map shows where the rest
+lies: the top band above columns 0 and 1, the spine's inner corner and the
+left band beside the read bus register, where the placement by wire length
+left the top's logic. The channels carry their straight hops with room to
+spare. The clock tree is the new problem: the top's own registers stand
+546 ps deep on average, with 476 ps between the earliest and the latest,
+because the units' registers are spread over both bands and the spine; the
+latency balance then delayed the partitions' branch by 78 ps to meet that
+mean, and hold repair added 13,785 buffers. The next step is timing-driven
+placement (see above) or fences for the units, then a tree built per unit.
+
+The R1 cut table on this placement (``make r1-top``, ``build/tsu/r1.rpt``)::
+
+  between_columns_01  M6  tracks  4923 supply 1140 signal  1776 used_pct  59.2 pass
+  row_2               M3  tracks  2272 supply    0 signal   844 used_pct  37.1 pass
+  over_u_bank0        M7  tracks  1386 supply  386 signal     0 used_pct  27.8 pass
+  nets_with_wires_over_partitions_below_m7 26
+  path read_bus     slack_ps  -100.3 from read_bus[173]/QN to u_bank7/rbus_data[173]
+  path command      slack_ps    33.7 from u_sequencer.ctl_row_valid/QN to u_bank2/ctl_row_valid
+
+Every cut of every layer is within 70%, and M7 over each copy is 27.8% used,
+all of it supply (R11: 95% with area pins). The table still fails on the 26
+nets that the congested global route sent over the partitions below M7 and
+on the read bus path into ``u_bank7``, two copies from the band register,
+timed against the partition view whose extraction read 57 ps optimistic
+(``partition_feedthroughs.rst``).
