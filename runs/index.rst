@@ -189,6 +189,66 @@ from the stage reports under ``build/LEVEL/``, sign-off figures from
      - -
      - -
      - ``bench_clock_race.rst``
+   * - feedthroughs, first placement
+     - tsu_bank
+     - placement
+     - -159.4
+     - -154,365
+     - -
+     - -
+     - -
+     - 44.2%, 20,183 cells
+     - ``partition_feedthroughs.rst``
+   * - series buffers removed
+     - tsu_bank
+     - placement
+     - -118.2
+     - -99,847
+     - -
+     - -
+     - -
+     - 41.2%, 17,130 cells
+     - ``partition_feedthroughs.rst``
+   * - read bus register in the left band, 88.704 x 81.024 um
+     - tsu_bank
+     - GDS, whole sign-off run (SIGNOFF FAIL: slack, ir, record)
+     - -35.8 (sign-off)
+     - -
+     - +4.3 FF (sign-off)
+     - 0
+     - 0 (router), DRC and LVS pass
+     - 49.1%, 18,464 cells
+     - ``partition_feedthroughs.rst``
+   * - pass-through floorplan, placement by wire length
+     - tsu
+     - placement (placed partition views)
+     - -316.5
+     - -2,398
+     - -
+     - -
+     - -
+     - 95,690 um2 L
+     - ``top_feedthrough_placement.rst``
+   * - register port and BIST held in the left band
+     - tsu
+     - placement (placed partition views)
+     - -454.9
+     - -141,749
+     - -
+     - -
+     - -
+     - -
+     - ``top_feedthrough_placement.rst``
+   * - pass-through floorplan, routed partition views
+     - tsu
+     - global route, R1 table
+     - -362.4
+     - -147,572
+     - -43.2 FF
+     - 15,769
+     - -
+     - 45,926 cells, 13,785 hold buffers
+     - ``top_feedthrough_placement.rst``
 
 The checks that the flow makes on its own databases are shown failing in
 ``global_place_checks.rst``, and the scan shift and four-state simulations in

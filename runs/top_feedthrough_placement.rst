@@ -30,6 +30,8 @@ and a real ``repair_design`` stopped in the next repair instead::
 The top is therefore placed by wire length and repaired afterwards. That
 leaves its control paths spread out.
 
+.. image:: top_placed.png
+
 .. list-table::
    :header-rows: 1
 
@@ -93,8 +95,10 @@ global route. Figures from ``build/tsu/cts.rpt``, ``grt.rpt`` and ``grt.log``:
      - 74,804
      - 15,769
 
-The overflow falls to a fifth, and the congestion map shows where the rest
-lies: the top band above columns 0 and 1, the spine's inner corner and the
+.. image:: top_feedthrough_congestion.png
+
+The overflow falls to a fifth, and the congestion map above shows where the
+rest lies: the top band above columns 0 and 1, the spine's inner corner and the
 left band beside the read bus register, where the placement by wire length
 left the top's logic. The channels carry their straight hops with room to
 spare. The clock tree is the new problem: the top's own registers stand

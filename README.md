@@ -7,96 +7,82 @@ elements. The design is in ASAP7 at 1.125 GHz: one top level (`tsu`) with
 eight hardened bank partitions (`tsu_bank`, two fakeram7_128x64 SRAMs each),
 laid out as an L around the vector register file.
 
-![Top level after detailed routing](runs/top_routed.png)
+![Top level placed on the pass-through floorplan](runs/top_placed.png)
 
-**Not signed off.** The partition (`tsu_bank`) is signed off: its whole
-`signoff run` ends in `SIGNOFF PASS`. The top (`tsu`) is routed to GDS, but
-its global route overflows (review finding R1) and its detailed route keeps
-the violations that this leaves; its whole `signoff run` ends in `SIGNOFF OPEN`:
-every failed item is listed in `signoff/pending`. The RTL is frozen at `8414c00`.
+**Not signed off.** The first full pass showed that the top could not reach
+the partitions' M6 area pins (review findings R1 and R11), so every bus now
+passes through the partitions on edge pins, re-driven by a buffer in each
+copy. On that design the partition is routed to GDS but its whole
+`signoff run` does not pass yet (figures below), and the top is placed and
+globally routed, not detail-routed. Every open item stands in
+`signoff/pending`. The RTL freeze was reopened for the pass-through ports and
+the read bus register in the left band; it is not yet declared again.
 
 ## Targets and results
 
+Figures name their run; the runs are listed in [runs/index.rst](runs/index.rst).
 Partition figures come from its whole sign-off run on the tree of commit
-`2063eea` (the flow and constraints that built it are unchanged since
-`bf46473`; the run before the bench's port drive change, at `e11c193`, gave
-the same figures), recorded in `runs/signoff.csv` and
-[runs/partition_ir.rst](runs/partition_ir.rst). Top figures come from the
-runs in [runs/top_route.rst](runs/top_route.rst) on the tree of commit
-`e74283e` (the bench of `de24c28`). Every run is listed in [runs/index.rst](runs/index.rst).
+`8a9ea2f` (the first routed partition with feedthroughs; record
+[runs/partition_feedthroughs.rst](runs/partition_feedthroughs.rst)), top
+figures from the flow's reports of the top on the same tree and flow as
+commit `c42e250`, through global route (record
+[runs/top_feedthrough_placement.rst](runs/top_feedthrough_placement.rst)),
+and bench figures from the bench of commit `b1010c1`. Top rows marked "first
+pass" come from the area-pin design of commit `e74283e`
+([runs/top_route.rst](runs/top_route.rst)) and were not rerun.
 
 | target | specification | partition (`tsu_bank`) | top (`tsu`) |
 |---|---|---|---|
-| setup at SS, 1.125 GHz (888.9 ps) | slack at least 0 | +4.0 ps (sign-off; TT +56.7, FF +83.6) | -383.2 ps, 944 of 25,425 endpoints (sign-off; TT -159.3, FF -23.4); flat across the hierarchy -383.2 ps, 1,352 endpoints, partition to partition -320.4 ps |
-| hold at SS and FF | slack at least 0 | +10.2 ps SS, +3.8 ps FF (sign-off) | SS -12.9 ps (10 endpoints), TT -28.8 ps (sign-off); FF -45.4 ps, 334 endpoints (sign-off); flat across the hierarchy FF -45.4 ps, 506 endpoints |
-| clock-pin slew, port register skew | 60 ps at TT; 44 ps | 31.7 ps; 20.3 ps (sign-off) | 91.6 ps (19 pins over); 104 ps at SS (99 of 1,696 registers over) |
-| routing | no violation | 0 (router), DRC and LVS pass | overflow 74,804 at global route; 373,007 router violations kept; DRC 19,566 beyond a stock block's classes, LVS 1,294 shorts (sign-off) |
-| static IR drop at 1.25 x full load | 3% together (partition 0.4%, top 2.0%) | 0.32% (sign-off) | 4.39% VDD, 3.19% VSS against the top's 2.0% (sign-off) |
-| idle standard-cell power | at most 15% of full load | 9.7% at SS, 7.0% at TT (partitions in the top's RTL) | 7.9% at SS: 6.9 of 86.8 mW (whole unit, routed) |
-| half-rate row loads | at most 40% of full load | 39.0% at SS, 37.1% at TT | 33.4% at SS: 28.9 of 86.8 mW |
-| flops behind clock gates | at least 95% | 98.4% | 98.4% top, 98.4% whole unit (34,752 of 35,319) |
-| SRAM enables only on access cycles | every enable on an access | 12,320 enable cycles, 12,320 access cycles (gate level) | same run: the partitions hold all 16 SRAMs |
-| partition utilization | 47% | 51.7% routed (47.7% placed) | - |
-| channels between partitions | at most 12 um | - | 11.87 um between columns, 11.91 um between rows |
-| SLVT share | at most 25% | 0.4% | 1.2% top, 0.6% whole unit |
+| setup at SS, 1.125 GHz (888.9 ps) | slack at least 0 | -35.8 ps, 5 endpoints at the read bus and queue head budgets (sign-off); TT +1.0, FF +14.8 | -362.4 ps on global routes (flow); first pass -383.2 ps (sign-off) |
+| hold at SS and FF | slack at least 0 | +7.9 ps SS, +4.3 ps FF (sign-off) | -43.2 ps FF on global routes (flow) |
+| clock skew, clock-pin slew | 44 ps at port registers; 60 ps at TT | passes (sign-off) | register arrivals 242 to 718 ps at SS after the tree (flow); not judged by sign-off |
+| routing | no violation | 0 router violations, DRC and LVS pass (sign-off) | global route overflow 15,769 (74,804 first pass); every cut within 70% (R1 table) |
+| static IR drop at 1.25 x full load | 3% together (partition 0.4%, top 2.0%) | 0.41% (sign-off, 22.3 mW) | first pass 4.39% (sign-off) |
+| idle and half-rate standard-cell power | at most 15% and 40% of full load | first pass 9.7% and 39.0% at SS | first pass 7.9% and 33.4% at SS |
+| flops behind clock gates | at least 95% | 98.1% (design checks) | 98.5% at synthesis |
+| partition utilization | 47% | 49.1% routed (design checks), 45.2% placed | - |
+| channels between partitions | at most 12 um | - | 11.52 um between columns, 11.904 um between rows |
+| SLVT share | at most 25% | 12.5% | 4.6% at placement |
 | column read latency | at most 9 cycles | 8 (bench `workload`) | 8 |
 | tile transpose, tile load at full rate | 32 cycles each | 32, 32 | 32, 32 |
-| scan shift through every chain | every bit out as shifted in | 4 chains of 859 flops pass | 5 chains of the final netlist pass: 4 of 8,810 flops (top and partitions) and 80 (reg_clk) |
-| four-state simulation | no control output unknown after reset | passes (RTL and partition netlist) | - |
-| gate-level bench, final netlist | passes | 22 of 22 runs (sign-off) | 22 of 22 runs (sign-off) |
-| cells | 21,000 planned per partition, 16,000 top | 17,505 placed | 44,669 placed (31,645 before the tree and hold repair) |
-| whole `signoff run` | SIGNOFF PASS | **SIGNOFF PASS** | SIGNOFF OPEN: 20 checks pass, levels included; 9 open, each listed in `signoff/pending` |
+| chains through the copies | every bus in its stated cycle at every copy | chain run: 11 of 11 settings pass on the RTL | same run |
+| scan shift through every chain | every bit out as shifted in | 4 chains of 731 flops pass (final netlist) | not rerun |
+| four-state simulation | no control output unknown after reset | partition netlist passes | not rerun |
+| gate-level bench, final netlist | passes | 22 of 22 runs (sign-off) | not rerun |
+| whole `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: slack, ir, record | not run on this floorplan |
 
 ## Closed and open
 
 Closed:
-- RTL of every unit at full width and depth, frozen at `8414c00`, with the
-  reference model and a self-checking bench of eleven runs that passes.
-- Mutants: the partition's draw catches 28 of 30 over all modules and 20 of
-  20 in control logic, the top's 30 of 30 and 20 of 20. The two survivors
-  change only SRAM activity, which no port shows (doc, verification plan,
-  Coverage and mutants).
-- Coverage: partition 100% of lines and branches, top 100% and 99.7%.
-- The partition: routed with no router violation, GDS and timing views (one
-  session per corner), and a whole `signoff run` that passes every check,
-  IR drop included, after M6 straps over the SRAM column (0.32% against its
-  0.4% share).
-- The project's own checks, each seen to fail on a bad input, run on the
-  final netlists of both levels: scan shift, design checks (utilization,
-  channels, SLVT share, gated flops), phase power, SRAM enables and the
-  four-state simulation (Icarus, the top's and the partition's final
-  netlists: 270 clock edges, no unknown control output) pass; flat timing
-  runs and fails (open, below).
-- The top: the L floorplan, bus trunks on the partitions' M7 tracks, a clock
-  tree that drives the partitions' clock pins balanced against their view's
-  insertion delay, global and detailed route, and GDS.
+- Buses through the partitions: chained ports and buffered feedthroughs in
+  every copy, chain heads, tails and ties in the top, the read bus register
+  in the left band (column read latency stays 8). The bench passes, mutants
+  catch 28 of 30 (partition) and 29 of 30 (top) with 20 of 20 in control
+  logic, and a separate chain run checks at every edge that each bus reaches
+  every copy of its chain in the stated cycle; its test sees it fail on four
+  kinds of damage.
+- The partition's pin plan: every pin on an edge, each pass-through pin at
+  its partner's coordinate on the opposite edge (1,532 pins, checked on the
+  placed partition), placed by script from the chain table.
+- The top's cut table (R1): every cut of every layer within 70%, and M7 over
+  the copies 27.8% used, all of it supply (R11 closed).
+- The project's own checks on the partition's final netlist: scan shift,
+  design checks and four-state simulation pass.
 
 Open (each listed in `signoff/pending` with its figure):
-- R1, the top's routing capacity: the global route overflows by 74,804
-  after five rip-up rounds, 58% of it vertical M3 in the column channels,
-  and the detailed route keeps the 373,007 violations of its initial pass
-  (most of them on M6, V6 and M7 where the bus trunks meet the partitions'
-  M6 pins). The plan's fallback, buffered feedthroughs in the partitions for
-  the climbing nets and the horizontal legs, is the next step; until then the
-  top's DRC, LVS, slew and routing checks fail.
-- The top's timing: setup -383 ps at SS on the route's detours (result
-  pipeline read pointer, core reset fan-out, sequencer to the partitions) and
-  on the clock gates' lead over their registers; hold -13 ps at SS, -29 ps
-  at TT and -45 ps at FF (334 endpoints) on result-pipeline scan paths; port registers up to 104 ps
-  from the mean clock arrival; 19 clock pins over 60 ps of slew at TT.
-- The partitions' `scan_in` pins differ from the synthesised netlist in the
-  equivalence and RTL checks, because the top's flops are stitched ahead of
-  `u_bank0`'s chains; stitching them after the partitions would leave those
-  pins as synthesised.
-- R7's floorplan estimate of 23.2% was never explained (sign-off reads
-  4.39%, below); R11, M7 over the middle row, is left to the detailed route.
-- Partition utilization is 51.7% after the tree and hold repair, against
-  47% +/- 3.
-- The top's static IR drop: 4.39% on VDD at 1.25 times full load against
-  its 2.0% share, worst under the read bus trunk buffers at the left end of
-  the bottom band.
-- Flat timing across the hierarchy also misses between partitions: the read
-  bus from one partition to another by 320 ps, and hold at FF by 31 ps.
+- The partition's setup: the read bus into the slice's selects and the
+  queue head through the pop port's select missed by 35.8 ps at SS. The
+  budgets were moved by 40 ps and the partition is being rebuilt with an
+  ECO stage that repairs setup on extracted wires; its IR drop (0.41% against
+  0.4%) is to come down by the same stage's power recovery.
+- The top: placement is by wire length, because timing-driven placement
+  stops in the placer's own repair (RSZ-2008), so its control paths and its
+  clock tree spread (setup -362 ps, 476 ps of arrival spread, 13,785 hold
+  buffers). Global route still overflows by 15,769, in the top band and at
+  the spine's inner corner. The detailed route, the sign-off run and the
+  project's flat timing, phase power and IR checks are not rerun on this
+  floorplan.
+- `make handoff` builds the partition's views; the top's need the routed top.
 
 ## Tools
 
@@ -110,9 +96,9 @@ is signed off).
 
     bash .ci/run
 
-It runs `make ci`: the function checks and mutants of both levels, the
-partition through global placement with its checks, the floorplan and scan
-check, the top's synthesis, and early sign-off of both levels.
+It runs `make ci`: the function checks and mutants of both levels, the chain
+run, the partition through global placement with its checks, the floorplan
+and scan check, the top's synthesis, and early sign-off of both levels.
 
 ## Building
 
@@ -123,11 +109,12 @@ database and rerun only when the content of its inputs changes:
 
 | level | targets |
 |---|---|
-| partition | `synth-bank`, `floorplan-bank`, `pdn-bank`, `gpl-bank`, `place-bank`, `cts-bank`, `grt-bank`, `drt-bank`, `final-bank`, `gds-bank`, `views-bank`, `signoff-bank` |
+| partition | `synth-bank`, `floorplan-bank`, `pdn-bank`, `gpl-bank`, `place-bank`, `cts-bank`, `grt-bank`, `drt-bank`, `eco-bank`, `final-bank`, `gds-bank`, `views-bank`, `signoff-bank` |
 | top | `synth-top`, `floorplan-top`, `pdn-top`, `place-top`, `cts-top`, `grt-top`, `drt-top`, `final-top`, `gds-top` |
 | top floorplan checks | `r1-top`, `r7-top`, `r8-top` |
-| own checks | `scan-shift-bank`, `scan-shift-top`, `four-state`, `four-state-netlist`, `design-checks-bank`, `design-checks-top`, `flat-timing`, `power-phases-bank`, `power-phases`, `sram-enables` |
-| checks of the checks | `test-check-floorplan`, `test-global-place-checks`, `test-design-checks`, `test-flat-timing`, `test-scan-shift-top`, `test-power-phases`, `test-sram-enables` |
+| hand-off views | `handoff-bank`, `handoff-top`, `handoff` |
+| own checks | `chain-run`, `scan-shift-bank`, `scan-shift-top`, `four-state`, `four-state-netlist`, `design-checks-bank`, `design-checks-top`, `flat-timing`, `power-phases-bank`, `power-phases`, `sram-enables` |
+| checks of the checks | `test-chain-run`, `test-check-floorplan`, `test-global-place-checks`, `test-design-checks`, `test-flat-timing`, `test-scan-shift-top`, `test-power-phases`, `test-sram-enables` |
 
 Thread counts are fixed in the Makefile (partition 8, `NUM_THREADS`,
 top 6, the top's detailed route 12), since the tools' results depend on them.
