@@ -21,7 +21,7 @@ OPENROAD_RUN = NUM_THREADS=$(NUM_THREADS) $(OPENROAD) -no_init -no_splash -exit
 
 .DELETE_ON_ERROR:
 .PHONY: pictures all ci signoff signoff-bank synth-bank synth-top floorplan-bank pdn-bank gpl-bank place-bank \
-  views-bank-placed cts-bank grt-bank drt-bank eco-bank final-bank gds-bank views-bank \
+  views-bank-placed cts-bank grt-bank drt-bank final-bank gds-bank views-bank \
   floorplan-top pdn-top place-top cts-top grt-top drt-top final-top gds-top r1-top r7-top abstract-top r8-top \
   check-floorplan test-check-floorplan test-global-place-checks clean clean-bank clean-synth-top clean-top FORCE
 
@@ -40,7 +40,6 @@ views-bank-placed: $(VIEWS)/placed.stamp
 cts-bank: $(BANK)/cts.odb
 grt-bank: $(BANK)/grt.odb
 drt-bank: $(BANK)/drt.odb
-eco-bank: $(BANK)/eco.odb
 final-bank: $(BANK)/final.odb
 gds-bank: $(BANK)/final.gds
 views-bank: $(VIEWS)/final.stamp
@@ -122,15 +121,7 @@ $(BANK)/drt.hash: $(BANK)/grt.odb FORCE
 $(BANK)/drt.odb: $(BANK)/drt.hash
 	$(OPENROAD_RUN) -log $(BANK)/drt.log flow/tsu_bank/drt.tcl
 
-# The ECO stage repairs what the extracted wires show on the routed database.
-$(BANK)/eco.hash: $(BANK)/drt.odb $(BANK_SDC) FORCE
-	$(call input_hash,$@,$< $(BANK_SDC) flow/tsu_bank/eco.tcl flow/common/extraction.tcl flow/tsu_bank/timing_report.tcl $(BANK_SETTINGS) flow/common/platform.tcl)
-
-$(BANK)/eco.odb: $(BANK)/eco.hash
-	SDC=$(BANK_SDC) $(OPENROAD_RUN) -log $(BANK)/eco.log flow/tsu_bank/eco.tcl
-	cat $(BANK)/eco.rpt
-
-$(BANK)/final.hash: $(BANK)/eco.odb FORCE
+$(BANK)/final.hash: $(BANK)/drt.odb FORCE
 	$(call input_hash,$@,$< flow/tsu_bank/finish.tcl $(BANK_SETTINGS) flow/common/platform.tcl)
 
 $(BANK)/final.odb: $(BANK)/final.hash

@@ -94,3 +94,61 @@ The last row is the outline in ``flow/tsu_bank/settings.tcl``. Its worst
 paths run from ``rbus_data`` through the slice's selects to the lane
 register, which the clock tree stage's repair closes. After the tree the
 partition stood at 48.8% with 717 hold buffers.
+
+Routed partition and the ECO attempts
+-------------------------------------
+
+The first routed partition with feedthroughs (outline 88.704 by 81.024 um,
+tree of commit ``8a9ea2f``) went through a whole ``signoff run``::
+
+  FAIL  slack        34 of 36 items passed
+  FAIL  ir           1 of 2 items passed
+        fail drop/VDD: 0.41 % (at most 0.4), 2.87 mV at input2584 (1.134, 20.79)
+  SIGNOFF FAIL tsu_bank (not signed off): 25 passed; failed: ir, slack, record
+
+Setup missed by 35.8 ps at SS on five endpoints: the read bus into the
+slice's selects (``rbus_data[129]`` to ``u_slice_read.lane_data[57]``), a
+queue head through the pop port's select to ``bank_rdata``, and one read
+bus feedthrough. Hold passed at every corner (+4.3 ps at FF), and so did
+routing, DRC, LVS, equivalence, the gate-level bench (22 of 22) and
+mutants. The record check failed on the figures that the new design
+changed.
+
+The flow's own timing views had read the same database at +21.6 ps. The
+extractor annotates the timer directly with values that differ from the SPEF
+that it writes: written and read back, the same wires give -35.2 ps, as
+sign-off does. The views and every later extraction now read the SPEF back
+(``flow/common/extraction.tcl``), with the platform's via resistances set on
+the cut layers first. Timing views written before that change were
+optimistic by about 57 ps at SS, which the top's figures below inherit.
+
+The budgets of the read bus (``rbus_data`` 450 to 410 ps) and of the own
+slots (560 to 520 ps) then moved by 40 ps, which only changes the split of
+the cycle between the two levels, and the partition was rebuilt. On its
+global routes the worst path became a read bus feedthrough: the
+feedthrough cell, placed beside the entry pin, drives the whole 88 um wire
+to the opposite edge (26.5 fF, 175 ps of slew, 180 ps through the copy).
+
+An ECO stage on the routed database was tried four ways, and none is in the
+flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair
+     - result
+   * - sizing, hold and power recovery on the session's own extraction
+     - no setup violation seen (the direct annotation above)
+   * - the same on the SPEF read back, global router incremental
+     - stopped: a net's stale guides did not reach its pins (RSZ-0074)
+   * - sizing and threshold swaps without the incremental router
+     - crashed in the router's bookkeeping of changed cells
+   * - threshold swaps and sizing, 1,094 cells, incremental router
+     - WNS -36.5 to -4.4 ps by the repair's estimate; the detailed route
+       of the changed nets reported 275,391 violations at 30% of its first
+       pass and was stopped
+
+The next ECO keeps the routed wires of every unchanged net (the last
+attempt let the router take the whole design again), and the floorplan
+places each feedthrough cell halfway along its wire and sizes it for the
+88 um that it drives.

@@ -71,10 +71,13 @@ Closed:
 
 Open (each listed in `signoff/pending` with its figure):
 - The partition's setup: the read bus into the slice's selects and the
-  queue head through the pop port's select missed by 35.8 ps at SS. The
-  budgets were moved by 40 ps and the partition is being rebuilt with an
-  ECO stage that repairs setup on extracted wires; its IR drop (0.41% against
-  0.4%) is to come down by the same stage's power recovery.
+  queue head through the pop port's select missed by 35.8 ps at SS in the
+  first routed partition. The budgets moved by 40 ps and the partition was
+  rebuilt; its worst path is now a read bus feedthrough whose cell sits at
+  the entry pin and drives the whole 88 um wire. An ECO stage on the routed
+  database was tried four ways and is not in the flow (record
+  `runs/partition_feedthroughs.rst`). The IR drop, 0.41% against 0.4%, is
+  open with it.
 - The top: placement is by wire length, because timing-driven placement
   stops in the placer's own repair (RSZ-2008), so its control paths and its
   clock tree spread (setup -362 ps, 476 ps of arrival spread, 13,785 hold
@@ -109,7 +112,7 @@ database and rerun only when the content of its inputs changes:
 
 | level | targets |
 |---|---|
-| partition | `synth-bank`, `floorplan-bank`, `pdn-bank`, `gpl-bank`, `place-bank`, `cts-bank`, `grt-bank`, `drt-bank`, `eco-bank`, `final-bank`, `gds-bank`, `views-bank`, `signoff-bank` |
+| partition | `synth-bank`, `floorplan-bank`, `pdn-bank`, `gpl-bank`, `place-bank`, `cts-bank`, `grt-bank`, `drt-bank`, `final-bank`, `gds-bank`, `views-bank`, `signoff-bank` |
 | top | `synth-top`, `floorplan-top`, `pdn-top`, `place-top`, `cts-top`, `grt-top`, `drt-top`, `final-top`, `gds-top` |
 | top floorplan checks | `r1-top`, `r7-top`, `r8-top` |
 | hand-off views | `handoff-bank`, `handoff-top`, `handoff` |
