@@ -195,7 +195,7 @@ The status column is kept current as the tests and runs land.
        path exception is needed. Flat timing checks whole chains.
      - The partition's sign-off timing with these budgets; the project's
        flat timing across the hierarchy at SS and FF.
-     - open: partition and flat runs on the new floorplan
+     - open: the partition's sign-off misses by 36.5 ps on a feedthrough path (its cell drives the whole wire); flat timing not rerun
    * - R14
      - The E1 issue register in the top band drives commands and write bus
        into ``u_bank6`` about 25 um away, about 60 ps at SS. With 220 ps of
@@ -238,7 +238,7 @@ The status column is kept current as the tests and runs land.
        slice's selects 412 ps; the queue head's half still has about 200 ps
        to spare.
      - The partition's timing of ``rbus_data``; flat timing E5 to E6.
-     - open: partition run on the new floorplan
+     - open: the routed partition then missed at the read bus into the selects by 35.8 ps, and the budget moved to 410 ps; the rebuilt partition misses by 36.5 ps at a read bus feedthrough (sign-off); flat timing not rerun
    * - R18
      - The read bus now starts at a top register and is captured behind the
        head copy's selects. At FF, clock to output, a buffer and 24 ps of
@@ -264,7 +264,7 @@ The status column is kept current as the tests and runs land.
        410 ps and the passed slots 352 ps; the read half E4 to E5 still
        closes at about 640 ps against 802 ps.
      - The partition's timing of ``bank_rdata`` and ``lane_data``.
-     - open: partition run on the new floorplan
+     - fixed by a second move to 342 ps (output delay 520 ps) after the routed partition missed by 35.8 ps; no own-slot path fails in the rebuilt partition's sign-off
    * - R21
      - Without the partitions' 512 read bus flops the partition placed at
        about 42%, under 47% +/- 3.
@@ -273,7 +273,7 @@ The status column is kept current as the tests and runs land.
        them.
      - The floorplan check on the placed partition and the utilization row
        on the routed one.
-     - open: partition run on the new floorplan
+     - closed: 45.2% placed (floorplan check), 48.5% routed (design checks), both within 47% +/- 3
    * - R22
      - The specification still named the RVT feedthrough cell (103 to 109 ps
        against a 100 ps limit), the square outline, the E5 register in every

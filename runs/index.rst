@@ -219,6 +219,26 @@ from the stage reports under ``build/LEVEL/``, sign-off figures from
      - 0 (router), DRC and LVS pass
      - 49.1%, 18,464 cells
      - ``partition_feedthroughs.rst``
+   * - budgets moved by 40 ps, rebuilt
+     - tsu_bank
+     - GDS, whole sign-off run (SIGNOFF FAIL: slack, ir, record)
+     - -36.5 (sign-off)
+     - -
+     - +6.8 FF (sign-off)
+     - 0
+     - 0 (router), DRC and LVS pass
+     - 48.5%, 18,471 cells
+     - ``partition_feedthroughs.rst``
+   * - ECO on the routed partition, four attempts
+     - tsu_bank
+     - stopped in repair or detailed route
+     - -
+     - -
+     - -
+     - -
+     - 275,391 (router, 30% of the first pass, stopped)
+     - -
+     - ``partition_feedthroughs.rst``
    * - pass-through floorplan, placement by wire length
      - tsu
      - placement (placed partition views)

@@ -1,12 +1,12 @@
 name,figure,value
 tsu,bench_backpressure_rate_pct,100
 tsu,bench_column_latency_cycles,8
-tsu,bench_fullload_end_ns,1220.6
-tsu,bench_fullload_start_ns,985.901
-tsu,bench_halfload_end_ns,971.677
-tsu,bench_halfload_start_ns,737.87
-tsu,bench_idle_end_ns,737.87
-tsu,bench_idle_start_ns,382.27
+tsu,bench_fullload_end_ns,1288.16
+tsu,bench_fullload_start_ns,1053.46
+tsu,bench_halfload_end_ns,1039.24
+tsu,bench_halfload_start_ns,804.545
+tsu,bench_idle_end_ns,804.545
+tsu,bench_idle_start_ns,448.945
 tsu,bench_load_cycles,32
 tsu,bench_transpose_cycles,32
 tsu,cell_area_um2,6871.67
@@ -24,23 +24,23 @@ tsu,timed_endpoints,52086
 tsu,wire_length_um,1.54384e+06
 tsu_bank,bench_backpressure_rate_pct,100
 tsu_bank,bench_column_latency_cycles,8
-tsu_bank,bench_fullload_end_ns,1220.6
-tsu_bank,bench_fullload_start_ns,985.901
-tsu_bank,bench_halfload_end_ns,971.677
-tsu_bank,bench_halfload_start_ns,737.87
-tsu_bank,bench_idle_end_ns,737.87
-tsu_bank,bench_idle_start_ns,382.27
+tsu_bank,bench_fullload_end_ns,1288.16
+tsu_bank,bench_fullload_start_ns,1053.46
+tsu_bank,bench_halfload_end_ns,1039.24
+tsu_bank,bench_halfload_start_ns,804.545
+tsu_bank,bench_idle_end_ns,804.545
+tsu_bank,bench_idle_start_ns,448.945
 tsu_bank,bench_load_cycles,32
 tsu_bank,bench_transpose_cycles,32
-tsu_bank,cell_area_um2,2671.16
-tsu_bank,core_area_um2,6622.37
-tsu_bank,die_area_um2,6821.44
+tsu_bank,cell_area_um2,2642.74
+tsu_bank,core_area_um2,7000.03
+tsu_bank,die_area_um2,7187.15
 tsu_bank,excepted_endpoints,0
 tsu_bank,exceptions,2
-tsu_bank,hold_slack_ns,0.003787
+tsu_bank,hold_slack_ns,0.006791
 tsu_bank,period_ns,0.8889
-tsu_bank,power_mw,20.3751
-tsu_bank,setup_slack_ns,0.003969
-tsu_bank,synth_cells,13856
-tsu_bank,timed_endpoints,14392
-tsu_bank,wire_length_um,112504
+tsu_bank,power_mw,21.8067
+tsu_bank,setup_slack_ns,-0.036451
+tsu_bank,synth_cells,16303
+tsu_bank,timed_endpoints,15406
+tsu_bank,wire_length_um,234808

@@ -22,8 +22,9 @@ the read bus register in the left band; it is not yet declared again.
 
 Figures name their run; the runs are listed in [runs/index.rst](runs/index.rst).
 Partition figures come from its whole sign-off run on the tree of commit
-`8a9ea2f` (the first routed partition with feedthroughs; record
-[runs/partition_feedthroughs.rst](runs/partition_feedthroughs.rst)), top
+`8a4b5d0` (the partition rebuilt with the moved budgets; record
+[runs/partition_feedthroughs.rst](runs/partition_feedthroughs.rst), which also
+holds the first routed partition's run), top
 figures from the flow's reports of the top on the same tree and flow as
 commit `c42e250`, through global route (record
 [runs/top_feedthrough_placement.rst](runs/top_feedthrough_placement.rst)),
@@ -33,23 +34,23 @@ pass" come from the area-pin design of commit `e74283e`
 
 | target | specification | partition (`tsu_bank`) | top (`tsu`) |
 |---|---|---|---|
-| setup at SS, 1.125 GHz (888.9 ps) | slack at least 0 | -35.8 ps, 5 endpoints at the read bus and queue head budgets (sign-off); TT +1.0, FF +14.8 | -362.4 ps on global routes (flow); first pass -383.2 ps (sign-off) |
-| hold at SS and FF | slack at least 0 | +7.9 ps SS, +4.3 ps FF (sign-off) | -43.2 ps FF on global routes (flow) |
-| clock skew, clock-pin slew | 44 ps at port registers; 60 ps at TT | passes (sign-off) | register arrivals 242 to 718 ps at SS after the tree (flow); not judged by sign-off |
+| setup at SS, 1.125 GHz (888.9 ps) | slack at least 0 | -36.5 ps at a read bus feedthrough (sign-off); TT +2.1, FF +16.4 | -362.4 ps on global routes (flow); first pass -383.2 ps (sign-off) |
+| hold at SS and FF | slack at least 0 | +8.1 ps SS, +6.8 ps FF (sign-off) | -43.2 ps FF on global routes (flow) |
+| clock skew, clock-pin slew | 44 ps at port registers; 60 ps at TT | 41.7 ps skew, port registers 24.4 ps, clock slew 21.1 ps (sign-off, passes) | register arrivals 242 to 718 ps at SS after the tree (flow); not judged by sign-off |
 | routing | no violation | 0 router violations, DRC and LVS pass (sign-off) | global route overflow 15,769 (74,804 first pass); every cut within 70% (R1 table) |
-| static IR drop at 1.25 x full load | 3% together (partition 0.4%, top 2.0%) | 0.41% (sign-off, 22.3 mW) | first pass 4.39% (sign-off) |
+| static IR drop at 1.25 x full load | 3% together (partition 0.4%, top 2.0%) | 0.43% (sign-off, 21.8 mW) | first pass 4.39% (sign-off) |
 | idle and half-rate standard-cell power | at most 15% and 40% of full load | first pass 9.7% and 39.0% at SS | first pass 7.9% and 33.4% at SS |
 | flops behind clock gates | at least 95% | 98.1% (design checks) | 98.5% at synthesis |
-| partition utilization | 47% | 49.1% routed (design checks), 45.2% placed | - |
+| partition utilization | 47% | 48.5% routed (design checks, passes), 45.2% placed | - |
 | channels between partitions | at most 12 um | - | 11.52 um between columns, 11.904 um between rows |
-| SLVT share | at most 25% | 12.5% | 4.6% at placement |
+| SLVT share | at most 25% | 9.8% | 4.6% at placement |
 | column read latency | at most 9 cycles | 8 (bench `workload`) | 8 |
 | tile transpose, tile load at full rate | 32 cycles each | 32, 32 | 32, 32 |
 | chains through the copies | every bus in its stated cycle at every copy | chain run: 11 of 11 settings pass on the RTL | same run |
 | scan shift through every chain | every bit out as shifted in | 4 chains of 731 flops pass (final netlist) | not rerun |
 | four-state simulation | no control output unknown after reset | partition netlist passes | not rerun |
 | gate-level bench, final netlist | passes | 22 of 22 runs (sign-off) | not rerun |
-| whole `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: slack, ir, record | not run on this floorplan |
+| whole `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: slack, ir; record (updated from this run) | not run on this floorplan |
 
 ## Closed and open
 
@@ -66,17 +67,19 @@ Closed:
   placed partition), placed by script from the chain table.
 - The top's cut table (R1): every cut of every layer within 70%, and M7 over
   the copies 27.8% used, all of it supply (R11 closed).
-- The project's own checks on the partition's final netlist: scan shift,
-  design checks and four-state simulation pass.
+- The partition's routing, DRC, LVS, equivalence, crossings, electrical,
+  clocks, gate-level bench (22 of 22) and mutants pass in its sign-off run,
+  and the project's own checks on its final netlist (scan shift, design
+  checks with 48.5% utilization, four-state simulation) pass.
 
 Open (each listed in `signoff/pending` with its figure):
 - The partition's setup: the read bus into the slice's selects and the
   queue head through the pop port's select missed by 35.8 ps at SS in the
-  first routed partition. The budgets moved by 40 ps and the partition was
+  first routed partition, and the rebuilt one misses by 36.5 ps. The budgets moved by 40 ps and the partition was
   rebuilt; its worst path is now a read bus feedthrough whose cell sits at
   the entry pin and drives the whole 88 um wire. An ECO stage on the routed
   database was tried four ways and is not in the flow (record
-  `runs/partition_feedthroughs.rst`). The IR drop, 0.41% against 0.4%, is
+  `runs/partition_feedthroughs.rst`). The IR drop, 0.43% against 0.4%, is
   open with it.
 - The top: placement is by wire length, because timing-driven placement
   stops in the placer's own repair (RSZ-2008), so its control paths and its
