@@ -269,6 +269,16 @@ from the stage reports under ``build/LEVEL/``, sign-off figures from
      - -
      - 45,926 cells, 13,785 hold buffers
      - ``top_feedthrough_placement.rst``
+   * - same, views read back from SPEF
+     - tsu
+     - global route
+     - -527.7
+     - -243,249
+     - -27.5 FF
+     - 15,697
+     - -
+     - 13,543 hold buffers
+     - ``top_feedthrough_placement.rst``
 
 The checks that the flow makes on its own databases are shown failing in
 ``global_place_checks.rst``, and the scan shift and four-state simulations in

@@ -108,6 +108,14 @@ latency balance then delayed the partitions' branch by 78 ps to meet that
 mean, and hold repair added 13,785 buffers. The next step is timing-driven
 placement (see above) or fences for the units, then a tree built per unit.
 
+The same flow against the rebuilt partition's views, whose extraction now
+reads the SPEF back (``partition_feedthroughs.rst``), on the tree of commit
+``f127d84``: placement -315.9 ps, after the tree -278.0 ps, on global routes
+-527.7 ps at SS and -27.5 ps hold at FF, register arrivals 203.7 to
+709.3 ps, 13,543 hold buffers and an overflow of 15,697. The top's paths
+into and out of the copies lose the 57 ps by which the earlier views were
+optimistic, and the spread placement of its control logic does the rest.
+
 The R1 cut table on this placement (``make r1-top``, ``build/tsu/r1.rpt``)::
 
   between_columns_01  M6  tracks  4923 supply 1140 signal  1776 used_pct  59.2 pass

@@ -34,10 +34,10 @@ pass" come from the area-pin design of commit `e74283e`
 
 | target | specification | partition (`tsu_bank`) | top (`tsu`) |
 |---|---|---|---|
-| setup at SS, 1.125 GHz (888.9 ps) | slack at least 0 | -36.5 ps at a read bus feedthrough (sign-off); TT +2.1, FF +16.4 | -362.4 ps on global routes (flow); first pass -383.2 ps (sign-off) |
-| hold at SS and FF | slack at least 0 | +8.1 ps SS, +6.8 ps FF (sign-off) | -43.2 ps FF on global routes (flow) |
-| clock skew, clock-pin slew | 44 ps at port registers; 60 ps at TT | 41.7 ps skew, port registers 24.4 ps, clock slew 21.1 ps (sign-off, passes) | register arrivals 242 to 718 ps at SS after the tree (flow); not judged by sign-off |
-| routing | no violation | 0 router violations, DRC and LVS pass (sign-off) | global route overflow 15,769 (74,804 first pass); every cut within 70% (R1 table) |
+| setup at SS, 1.125 GHz (888.9 ps) | slack at least 0 | -36.5 ps at a read bus feedthrough (sign-off); TT +2.1, FF +16.4 | -527.7 ps on global routes against the rebuilt partition's views (flow, tree of `f127d84`); first pass -383.2 ps (sign-off) |
+| hold at SS and FF | slack at least 0 | +8.1 ps SS, +6.8 ps FF (sign-off) | -27.5 ps FF on global routes (flow) |
+| clock skew, clock-pin slew | 44 ps at port registers; 60 ps at TT | 41.7 ps skew, port registers 24.4 ps, clock slew 21.1 ps (sign-off, passes) | register arrivals 204 to 709 ps at SS after the tree (flow); not judged by sign-off |
+| routing | no violation | 0 router violations, DRC and LVS pass (sign-off) | global route overflow 15,697 (74,804 first pass); every cut within 70% (R1 table) |
 | static IR drop at 1.25 x full load | 3% together (partition 0.4%, top 2.0%) | 0.43% (sign-off, 21.8 mW) | first pass 4.39% (sign-off) |
 | idle and half-rate standard-cell power | at most 15% and 40% of full load | first pass 9.7% and 39.0% at SS | first pass 7.9% and 33.4% at SS |
 | flops behind clock gates | at least 95% | 98.1% (design checks) | 98.5% at synthesis |
@@ -83,8 +83,8 @@ Open (each listed in `signoff/pending` with its figure):
   open with it.
 - The top: placement is by wire length, because timing-driven placement
   stops in the placer's own repair (RSZ-2008), so its control paths and its
-  clock tree spread (setup -362 ps, 476 ps of arrival spread, 13,785 hold
-  buffers). Global route still overflows by 15,769, in the top band and at
+  clock tree spread (setup -528 ps on global routes, 506 ps of arrival
+  spread, 13,543 hold buffers). Global route still overflows by 15,697, in the top band and at
   the spine's inner corner. The detailed route, the sign-off run and the
   project's flat timing, phase power and IR checks are not rerun on this
   floorplan.
