@@ -25,8 +25,8 @@ Partition figures come from its whole sign-off run on the tree of commit
 `8a4b5d0` (the partition rebuilt with the moved budgets; record
 [runs/partition_feedthroughs.rst](runs/partition_feedthroughs.rst), which also
 holds the first routed partition's run), top
-figures from the flow's reports of the top on the same tree and flow as
-commit `c42e250`, through global route (record
+figures from the flow's reports of the top on the tree of commit `f127d84`,
+through global route (record
 [runs/top_feedthrough_placement.rst](runs/top_feedthrough_placement.rst)),
 and bench figures from the bench of commit `b1010c1`. Top rows marked "first
 pass" come from the area-pin design of commit `e74283e`
