@@ -22,7 +22,7 @@ OPENROAD_RUN = NUM_THREADS=$(NUM_THREADS) $(OPENROAD) -no_init -no_splash -exit
 .DELETE_ON_ERROR:
 .PHONY: pictures all ci signoff signoff-bank synth-bank synth-top floorplan-bank pdn-bank gpl-bank place-bank \
   views-bank-placed cts-bank grt-bank drt-bank final-bank gds-bank views-bank \
-  floorplan-top pdn-top place-top cts-top grt-top drt-top final-top gds-top r1-top r7-top abstract-top r8-top \
+  floorplan-top pdn-top place-top cts-top grt-top drt-top final-top gds-top r1-top r7-top test-r7-top abstract-top r8-top \
   check-floorplan test-check-floorplan test-global-place-checks clean clean-bank clean-synth-top clean-top FORCE
 
 all: place-bank synth-top
@@ -292,6 +292,16 @@ $(TOP)/ir.stamp: $(TOP)/ir.hash
 	$(TOP_RUN) -log $(TOP)/ir.log flow/tsu/ir_estimate.tcl || { cat $(TOP)/ir.rpt; exit 1; }
 	cat $(TOP)/ir.rpt
 	touch $@
+
+# The estimate must fail on the placed top with its M8 mesh thinned to one
+# strap of each net in eight.
+test-r7-top: $(TOP)/place.odb
+	mkdir -p $(TOP)/sparse_mesh
+	DATABASE=$< DAMAGED=$(TOP)/sparse_mesh/place.odb $(OPENROAD_RUN) tests/cases/ir_estimate/sparse_mesh.tcl
+	@if NUM_THREADS=$(TOP_THREADS) BUILD_DIR=$(TOP)/sparse_mesh $(OPENROAD) -no_init -no_splash -exit \
+	  -log $(TOP)/sparse_mesh/ir.log flow/tsu/ir_estimate.tcl > /dev/null 2>&1; then \
+	  cat $(TOP)/sparse_mesh/ir.rpt; echo "drop estimate passed a thinned mesh"; exit 1; fi
+	grep '^verdict FAIL' $(TOP)/sparse_mesh/ir.rpt
 
 # TOP ABSTRACT
 # Until the top is routed, the abstract comes from its placement.

@@ -10,7 +10,8 @@ The first full pass showed R1 and R11 unsolvable with area pins, and the
 floorplan changed to buses that pass through the partitions. That revision
 had two reviews of its own: R12 to R16 on the plan, and R17 to R22 on the
 plan as written into the specification, with the partition's budgets and
-outline as built.
+outline as built. R23 came from the top's timing after its first
+timing-driven placement.
 Each finding was shown with a failing case, and the plan and the specification
 were fixed before the RTL.
 
@@ -122,7 +123,7 @@ The status column is kept current as the tests and runs land.
        the top's drop is estimated at the floorplan.
      - Sign-off IR drop at both levels, and the drop estimate at the
        floorplan kept with the runs.
-     - open: the floorplan estimate's 23.2% is explained (the solver added OpenSTA's power of every cell linked to Liberty to the power given by hand, and the cells added after the grid had no supply connection), but ``flow/tsu/ir_estimate.tcl`` is not yet corrected. An estimate outside the flow read 3.9% to 4.7% at 1.25 times full load on the pass-through floorplan's first grid, 2.9% with 2.0 um M8 and M9 straps every 6.25 um (close to the wider straps now in the flow, which were not estimated alone), and 1.76% with band M7 straps every 5.4 um as well, which the routing could not spare (runs, Top placement on the pass-through floorplan). The first pass's sign-off read 4.39% on VDD and 3.19% on VSS; no sign-off IR run of the routed top on this floorplan yet
+     - open: ``flow/tsu/ir_estimate.tcl`` is corrected (it reads no cell Liberty, so the solver no longer adds OpenSTA's power to the power given by hand, and it connects every cell before the analysis). On the placement with the five-entry result FIFO it reads 0.914% on VDD and 0.686% on VSS at full load (1.142% and 0.858% at 1.25 times), and ``make test-r7-top`` sees it fail on the same placement with its M8 mesh thinned to one strap in eight (2.60% and 3.14%). The estimate shares the power by cell count, which gives the top's cells 15.8 mW against the 35 to 40 mW that OpenSTA reads with the workload's activity, so it is optimistic for the bands. No sign-off IR run of the routed top on this floorplan yet
    * - R8
      - The die is the bounding box, and the stock abstract blocks a whole
        layer wherever it has shapes. The hand-off LEF is then a rectangle
@@ -283,6 +284,20 @@ The status column is kept current as the tests and runs land.
        outline, band register, commands at the right end.
      - Reading.
      - fixed in the specification and the partition page
+
+   * - R23
+     - On the top's first timing-driven placement ``res_ready`` reached the
+       sequencer's pop decision through the free-place count, from the
+       result port at the notch across the die: -215 ps at SS after the
+       clock tree.
+     - high
+     - The free-place count no longer adds the cycle's transfer, and the
+       result FIFO grows from four to five entries so that one beat a cycle
+       is kept (576 flops more).
+     - The bench's whole-tile transpose (32 beats in 32 cycles), column
+       read latency (8 cycles) and the 75% ``res_ready`` run; the top's
+       timing after the tree.
+     - fixed in the RTL, the bench and the mutants pass; the top's worst path after the tree is now a clock-gate enable (-73.9 ps), with no ``res_ready`` path among the worst (runs, Top placement on the pass-through floorplan)
 
 Points raised in the first review that the plan already handled:
 

@@ -382,7 +382,7 @@ during shift.
   by their load enables. The read bus register's gate is inferred by
   synthesis from its enable, the pop launched at E3 delayed by one register.
 - The flops left ungated are mainly the reset pipeline, the enable registers
-  and the synchronizers, a few hundred of about 28,600.
+  and the synchronizers, a few hundred of about 29,200.
 
 Scan
 ----
@@ -727,8 +727,8 @@ bits of column 0 and the 128 of column 2 run along the band.
 
 With these widths and the partition outline the die is about 319.6 um wide
 and 315.1 um tall, and the L about 95,700 um2, 57,500 um2 of it partitions.
-The spine's 7,700 um2 hold about 5,300 flops and 3,400 um2 of cells (R4),
-about 44% before the clock tree. The floorplan script snaps each width to
+The spine's 7,700 um2 hold about 5,900 flops and 3,700 um2 of cells (R4),
+about 48% before the clock tree. The floorplan script snaps each width to
 its grid and computes the die from the partition's abstract.
 
 Track budget
@@ -1266,9 +1266,9 @@ partition size and utilization are set from it.
    * - fill input register and two-entry skid, 3 x 512
      - top
      - 1,536
-   * - result output register and four-entry FIFO, 5 x (512 + 64)
+   * - result output register and five-entry FIFO, 6 x (512 + 64)
      - top
-     - 2,880
+     - 3,456
    * - read-order FIFO, 8 entries of port, beat count and pop shape
      - top
      - 224
@@ -1289,7 +1289,7 @@ partition size and utilization are set from it.
      - 144
 
 A partition thus has about 2,640 flops with its control and the top about
-7,500, about 28,600 in the unit. The partition's flops take about
+8,100, about 29,200 in the unit. The partition's flops take about
 2,640 x 0.3645 = 960 um2 as SDFHx1. With about 18,000 other cells at a mean
 of 0.12 um2 the partition has about 3,100 um2 of standard cells, which at 47%
 need about 6,600 um2 of core beside the SRAM pair (2 x 16.7 x 21.6 um).
@@ -1350,9 +1350,15 @@ The top launches a pop only when it holds a free place in the result FIFO, and
 a place frees at a result transfer. A beat whose pop leaves the top at E3 still
 passes the pop register (E4), the read bus register in the left band (E5) and
 the lane register (E6) before it reaches the output stage at E7, so four beats
-are in flight after a pop. The FIFO has four entries behind the output
+are in flight after a pop.
+
+A place freed by a transfer counts only from the next cycle. ``res_ready``
+then reaches the output stage and the place count, but no pop decision: on
+the first floorplan that path ran from the result port at the notch across
+the die into the sequencer and missed setup by about 215 ps at SS. The late
+count costs one place, so the FIFO has five entries behind the output
 register, which keeps one beat a cycle while the free places travel round the
-loop. This is the 2,880 flops in the table above, and the main reason for the
+loop. This is the 3,456 flops in the table above, and the main reason for the
 spine's width.
 
 .. _Interface: interface.html

@@ -21,7 +21,7 @@ module tsu_result_pipe (
   output logic            occupied
 );
 
-  localparam int         DEPTH = 4;
+  localparam int         DEPTH = 5;
   localparam logic [2:0] PLACES = 3'(DEPTH + 1);
 
   // LANE ENABLE PIPELINE
@@ -67,10 +67,13 @@ module tsu_result_pipe (
   // PLACES
   // Every pop holds a place in the FIFO or the output register until its
   // result is transferred. A beat in flight therefore always finds a place.
+  // A place freed by a transfer counts from the next cycle, so that
+  // res_ready reaches no pop decision. That costs one place, and the FIFO
+  // holds one entry more than the beats in flight.
   logic [2:0] held;
 
   assign transfer = res_valid && res_ready;
-  assign space    = held != PLACES || transfer;
+  assign space    = held != PLACES;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -85,8 +88,8 @@ module tsu_result_pipe (
   // SKID FIFO
   logic [DEPTH-1:0][575:0] entry_beat;
   logic [DEPTH-1:0]        entry_clock;
-  logic [1:0]              write_pointer;
-  logic [1:0]              read_pointer;
+  logic [2:0]              write_pointer;
+  logic [2:0]              read_pointer;
   logic [2:0]              count;
   logic                    output_free;
   logic                    from_fifo;
@@ -101,7 +104,7 @@ module tsu_result_pipe (
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     tsu_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      ((push && write_pointer == 2'(e)) || !rst_n),
+      .enable      ((push && write_pointer == 3'(e)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clock[e])
     );
@@ -121,8 +124,12 @@ module tsu_result_pipe (
       read_pointer  <= '0;
       count         <= '0;
     end else if (push || from_fifo) begin
-      write_pointer <= write_pointer + {1'b0, push};
-      read_pointer  <= read_pointer + {1'b0, from_fifo};
+      if (push) begin
+        write_pointer <= write_pointer == 3'(DEPTH - 1) ? '0 : write_pointer + 3'd1;
+      end
+      if (from_fifo) begin
+        read_pointer <= read_pointer == 3'(DEPTH - 1) ? '0 : read_pointer + 3'd1;
+      end
       count         <= count + {2'd0, push} - {2'd0, from_fifo};
     end
   end

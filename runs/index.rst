@@ -339,6 +339,26 @@ from the stage reports under ``build/LEVEL/``, sign-off figures from
      - -
      - 48,488 cells, 13,418 hold buffers
      - ``top_feedthrough_placement.rst``
+   * - registered free places, five-entry result FIFO
+     - tsu
+     - global route (not repaired)
+     - -326.1
+     - -40,607
+     - -34.7 SS, -72.2 FF
+     - 2,533
+     - -
+     - 49,335 cells, 14,272 hold buffers
+     - ``top_feedthrough_placement.rst``
+   * - tree builder's gate clones on the trunk
+     - tsu
+     - global route (not repaired)
+     - -204.3
+     - -37,969
+     - -26.4 SS, -41.8 FF
+     - 2,320
+     - -
+     - 49,091 cells, 14,040 hold buffers
+     - ``top_feedthrough_placement.rst``
 
 The checks that the flow makes on its own databases are shown failing in
 ``global_place_checks.rst``, and the scan shift and four-state simulations in

@@ -324,3 +324,86 @@ detours, the sequencer's own pop logic. The clock slew reached 95.6 ps at a
 repeater that the clock wire repair added, against 56.6 ps in the tree's own
 trial; that was not traced. The top is not detail-routed on this floorplan:
 its timing is far from met.
+
+Registered free places and the tree builder's gate clones
+---------------------------------------------------------
+
+The result pipeline now counts a place freed by a transfer from the next
+cycle, and its FIFO has five entries (R23). ``res_ready`` reaches the output
+stage and the place count but no pop decision. The bench keeps its figures:
+whole-tile transpose 32 cycles, column read latency 8 cycles.
+
+The first run with it (views of the partition as rebuilt at ``64fd93d``)
+showed where the rest of the -382.7 ps had come from. The worst path after
+the tree ended at ``clone_1__33519_``, a clock gate that the tree builder had
+cloned inside ``clock_tree_synthesis`` to split a gate's registers. The clone
+took its clock from the port's net, as the gate did before the trunks were
+hung, so its clock pin saw the edge at 115 ps at SS where the balanced
+gates see it at about 520 ps. Its wire to the port also crossed ``u_bank1`` on M2 to M6 and made
+250 gcells of overflow on its own. ``flow/tsu/cts.tcl`` now collects the gates
+again after the builder, and each clone hangs on the trunk like the gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placement WNS / TNS (ps)
+     - after the tree WNS / TNS (ps)
+     - global routes WNS (ps), hold SS / FF
+     - overflow
+     - hold buffers
+   * - registered free places, five entries
+     - -9.7 / -10.5
+     - -245.0 / -3,842
+     - -326.1, -34.7 / -72.2
+     - 2,533
+     - 14,272
+   * - and the clone on the trunk
+     - -9.7 / -10.5
+     - -73.9 / -7,075
+     - -204.3, -26.4 / -41.8
+     - 2,320
+     - 14,040
+
+After the tree the worst paths are clock-gate enables (the operand write
+bus gate, -73.9 ps): a gate with 576 registers sits about 200 ps ahead of
+them on its own subtree, so its enable has 200 ps less than a register's
+input. On the unrepaired global routes the worst is the sequencer's pop
+command into the chain heads (-204.3 ps), where a register drives the
+repeater chain to ``u_bank6`` with 338 ps of slew, which the route's repair
+would buffer if it ran.
+
+Of the overflow that is left, 664 lies in gcells without capacity: 297 on
+two nets from result output registers in the top band to their inverters in
+the horizontal spine, taken across ``u_bank7``, and most of the rest on tie
+nets from the tie strip into the right edges of ``u_bank2`` and ``u_bank5``.
+The top of the spine beside the operand ports holds 169 and the bottom band
+under the fill ports 89.
+
+The floorplan's drop estimate (R7) is corrected: ``flow/tsu/ir_estimate.tcl``
+reads no cell Liberty, so the solver adds nothing to the power given by hand,
+and connects every cell before the analysis. The SPICE deck that the solver
+wrote from a copy with 16,907 cells disconnected summed to 185.7 mA on each
+net, the 130 mW of the estimate. On the placement of the second run above it
+reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD at full load, at 1.25 times
+     - VSS at full load, at 1.25 times
+     - verdict
+   * - as built
+     - 0.914%, 1.142%
+     - 0.686%, 0.858%
+     - pass
+   * - M8 thinned to one strap in eight (``make test-r7-top``)
+     - 2.599%, 3.249%
+     - 3.137%, 3.921%
+     - fail
+
+The estimate shares the unit's power by cell count, which gives the top's
+cells 15.8 mW. OpenSTA reads 35 to 40 mW for them with the workload's
+activity, and an estimate with that power read 2.9% at 1.25 times on a
+similar grid, so the pass above does not show the top's 2.0% met.

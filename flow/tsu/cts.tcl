@@ -144,6 +144,18 @@ clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable
 
+# The builder clones a gate whose registers lie far apart, and the clone
+# takes its clock from the port's net as the gate did. Left there it was
+# clocked 370 ps ahead of its registers' balanced arrival, so clones hang on
+# the trunk like every other gate.
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $gates} {
+    lappend gates $inst
+    puts "clock gate [$inst getName] added by the tree builder"
+  }
+}
+
 # TRUNKS
 # Each clock gate and group buffer hangs on its nearest register site, and
 # each partition pin on its own site of the partition comb.

@@ -89,20 +89,21 @@ Open (each listed in `signoff/pending` with its figure):
   halo and 3 um off the edge, and runs the threshold-swap ECO stage, which
   read +0.2 ps on a copy of that database; the partition is being rebuilt
   with both and has no sign-off run of them yet.
-- The top's timing. It is now placed timing driven, with `scan_en` held out
-  of the placer's repair, and clocked by two trunks with a latency trim per
-  sink; that took placement from -315.9 to -75.2 ps and the global route's
-  overflow from 15,697 to 2,845. After the tree the worst path is
-  `res_ready` into the sequencer's pop logic (-228 ps), a path that the RTL
-  makes combinational across the die; registering the result pipeline's
-  free place alone made the full-rate transpose span 39 cycles, so it needs
-  one more FIFO entry with it, not yet made. On global routes, which still
-  overflow and are not repaired, setup is -382.7 ps and hold -36.4 ps.
-  13,418 hold buffers remain, most on scan inputs. No detailed route,
-  sign-off run, flat timing, phase power or IR check of the top on this
-  floorplan yet, and the RTL freeze is not declared again.
-- The floorplan's IR estimate (R7) is explained but its script not yet
-  corrected (`runs/top_feedthrough_placement.rst`).
+- The top's timing. It is placed timing driven, with `scan_en` held out of
+  the placer's repair, and clocked by two trunks with a latency trim per
+  sink. The result pipeline now counts a freed place from the next cycle
+  with one more FIFO entry (R23), so `res_ready` reaches no pop decision,
+  and the clock gates that the tree builder clones now hang on the trunk
+  (one had been clocked 400 ps early from the port's net). Placement went
+  from -75.2 to -9.7 ps and the global route from -382.7 to -204.3 ps, with
+  an overflow of 2,320 (664 of it in gcells without capacity). After the
+  tree the worst paths are clock-gate enables (-73.9 ps), since a gate with
+  hundreds of registers sits about 200 ps ahead of them. 14,040 hold
+  buffers remain, most on scan inputs. No detailed route, sign-off run,
+  flat timing, phase power or IR check of the top on this floorplan yet.
+- The floorplan's IR estimate (R7) is corrected and reads 1.14% at 1.25
+  times full load, but it shares power by cell count and so gives the top's
+  cells well under their measured power (`runs/top_feedthrough_placement.rst`).
 - `make handoff` builds the partition's views; the top's need the routed top.
   `make bist-final` ran only on the top's synthesized netlist with the
   partition's final netlist, since the top has no final netlist on this
