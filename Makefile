@@ -129,12 +129,14 @@ $(BANK)/filled.odb: $(BANK)/filled.hash
 	cat $(BANK)/finish.rpt
 
 # ECO
-# Threshold swaps on the routed, filled database for the last setup misses.
+# Same-footprint threshold swaps on the routed, filled database for the last
+# slew, setup and hold misses, after an extraction in a session of its own.
 $(BANK)/final.hash: $(BANK)/filled.odb FORCE
 	$(call input_hash,$@,$< $(BANK_SDC) flow/tsu_bank/eco.tcl flow/tsu_bank/clock_tree.tcl flow/common/extraction.tcl \
 	  flow/common/corners.tcl $(BANK_SETTINGS) flow/common/platform.tcl)
 
 $(BANK)/final.odb: $(BANK)/final.hash
+	SDC=$(BANK_SDC) ECO_STEP=extract $(OPENROAD_RUN) -log $(BANK)/eco_extract.log flow/tsu_bank/eco.tcl
 	SDC=$(BANK_SDC) $(OPENROAD_RUN) -log $(BANK)/eco.log flow/tsu_bank/eco.tcl
 	cat $(BANK)/eco.rpt | head -6
 

@@ -269,17 +269,16 @@ it.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``8414c00``; nothing under ``rtl/`` has changed
-since. In the partition's whole sign-off run on the tree of commit
-``e11c193`` (the bench with the reset, fault and read-back checks above),
-line and branch coverage stand at 100% and 100%, and the mutants at 28 of 30
-over all modules and 20 of 20 in control logic; the top's mutant run catches
-30 of 30 and 20 of 20, and its coverage stands at 100% of lines and 99.7% of
-branches. The sign-off runs of the partition and the top's stages through
-detailed routing called for no RTL change: the top's timing misses come from
-its clock gates' lead and its routing, which the flow addresses. A later
-change to ``rtl/`` needs its reason from a report, a review or a failing
-test, named in its commit.
+The RTL was first frozen at commit ``8414c00``. It was reopened twice, each
+time with its reason from a report: at ``d08f011`` for the buses that pass
+through the partitions (the R1 record of the first full pass), and at
+``0e1f0fd`` for the result pipeline's free-place count, which let
+``res_ready`` reach the pop decision across the die (R23, the top's timing
+after the tree). The RTL is frozen again at ``0e1f0fd``. On that tree the
+bench passes (15 of 15 runs at the top), the chain run passes 11 of 11
+settings, and the top's mutant run catches every mutant, in control logic
+too. The partition's RTL has not changed since ``d08f011``. A later change to ``rtl/`` needs its
+reason from a report, a review or a failing test, named in its commit.
 
 Project scripts
 ---------------

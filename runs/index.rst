@@ -229,6 +229,26 @@ from the stage reports under ``build/LEVEL/``, sign-off figures from
      - 0 (router), DRC and LVS pass
      - 48.5%, 18,471 cells
      - ``partition_feedthroughs.rst``
+   * - rebuilt with feedthrough margins and the ECO stage (``64fd93d``)
+     - tsu_bank
+     - GDS, whole sign-off run (SIGNOFF FAIL: routing, drc, lvs, electrical, record; open: slack, ir)
+     - -5.6 (sign-off)
+     - -
+     - +4.2 FF (sign-off)
+     - 0
+     - 0 (router); 10,763 routing and 9,522 DRC markers from patches dropped by the ECO stage
+     - 50.5%, 19,221 cells
+     - ``partition_feedthroughs.rst``
+   * - ECO in two sessions, slew margin, clock-side swaps, M5 edge strap
+     - tsu_bank
+     - GDS, whole sign-off run (SIGNOFF FAIL: slack row to remove; open: ir)
+     - +3.3 (sign-off)
+     - 0
+     - +2.7 FF (sign-off)
+     - 0
+     - 0 (router), DRC and LVS pass
+     - 49.7%, 18,518 cells
+     - ``partition_feedthroughs.rst``
    * - ECO on the routed partition, four attempts
      - tsu_bank
      - stopped in repair or detailed route

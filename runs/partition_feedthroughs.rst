@@ -257,3 +257,77 @@ sign-off did. On a copy of that database::
 The margin in that try was read in the wrong unit (seconds where the timer
 takes picoseconds), so it stopped at 0.2 ps; the stage now swaps until every
 path has 5 ps.
+
+Rebuild with the feedthrough margins
+------------------------------------
+
+The partition rebuilt on the tree of ``64fd93d`` (feedthrough cells two rows
+off the SRAM halo and 3 um off the right edge, the ECO stage in the flow)
+routed with no router violation, and its ECO stage took setup from -19.0 to
+-5.5 ps. Its whole sign-off run failed in five checks, each with its own
+cause:
+
+- Routing (10,763 markers, most of them Min_Area on M2 to M4 and
+  Corner_Spacing) and DRC (8,593 of V1.M2.EN.2 and 929 of M2.S.6 and
+  M3.S.6). The ECO stage wrote its database in the session that had run
+  ``extract_parasitics``, which drops the router's patch shapes from the
+  database. The extraction now runs in a session of its own, and the swaps
+  go into the database read afresh.
+- LVS, ``gds/wires``: five M2 wire ends missing from the GDS. Where a path
+  ends in a segment shorter than the wire is wide, KLayout's DEF reader joins
+  it to the segment before, which loses that segment's end extension (its
+  log warned of exactly these five paths). The stream now draws each segment
+  of such a path again as the database has it. On the DEF of that run the
+  union of every routing layer was unchanged by it, shape for shape.
+- Electrical: 52 pins over the 320 ps slew limit (341.5 ps at SS) on two
+  select nets, an INVx6 driving 52 loads and an INVx8 driving 91. The
+  global route's estimate had them under the limit, so its design repair
+  left them. An SLVT driver brought them only to 331 ps in a trial, since the
+  wire makes most of the slew, so the repair on global routes now keeps 20%
+  of slew and capacitance in hand (it found four such nets on the rebuild
+  below), and the ECO stage swaps the driver of any pin over 300 ps to SLVT
+  as a last step.
+- Setup: -5.6 ps on two paths whose data part was already all SLVT, a read
+  bus input into a lane register (capture 52 ps ahead of the mean clock
+  arrival) and a command input into a clock gate's enable. The ECO stage now
+  also swaps clock buffers: on the capture side of a missing path to the
+  slower RVT twin, on its launch side to the faster SLVT twin (for hold, the
+  other way round), keeping each swap only if the path gains at least
+  0.5 ps, the worst slack of its check does not drop and the other check
+  keeps its margin. On a copy of that database it closed both paths (+3.2 ps,
+  hold +3.8 ps) with four buffers.
+- IR: 1.078% on VSS at an input buffer 1.3 um from the core's right edge.
+  The M5 pitch (2.7 um) left 2.3 um between the last strap pair and that
+  edge, so the buffer drew its current through 1.7 um of M1 and M2 rail.
+  ``pdn.tcl`` adds one more M5 pair 0.3 um inside the core's right edge, and
+  the pin sites keep off it.
+
+The design checks of that run also read 50.5% utilization against 47% +/- 3.
+
+Rebuilt with these fixes (the blockage below not yet in it), the partition
+routed with no router violation, the repair on global routes found four slew
+violations, and the ECO stage read::
+
+  setup_wns_before_ps -17.8, hold_wns_before_ps -1.4
+  slew round 0: 0 drivers over 300.0 ps
+  threshold swap rounds: 36, 4, 1 paths under 5 ps; 222 cells swapped
+  clock swap for min: 4 buffers to SLVT on the capture side of scan paths
+  setup_wns_after_ps 3.3, hold_wns_after_ps 2.7
+
+Its whole sign-off run passed routing, DRC, LVS, electrical, clocks (port
+skew 15.1 ps), equivalence, gate-level bench (22 of 22), mutants and the
+record, with setup +3.3 ps at SS (shift mode +76.2 ps) and hold +2.7 ps at FF.
+The slack check failed only because the pending row for setup no longer
+matched a miss, and the row is gone. The project's own checks on its final
+netlist passed: scan shift, four-state simulation of the netlist and the
+design checks (49.7% utilization, 5.1% SLVT, 98.1% of flops gated).
+
+IR still missed on VSS, 0.650% at ``input1857`` (86.778, 57.78), with VDD at
+0.298%. The drop map showed why: along one row the drop rose from 2.6 mV at
+x = 72 um to 4.55 mV at the core's edge, in a row of input buffers whose
+VSS rail runs along the lower edge of the odd SRAM's halo (57.78 um). The
+grid makes no rail via inside an SRAM's halo, so that rail was fed only from
+the stack's left side, 17 um away. The run of ``6d9e90f`` had its worst
+point on the same kind of row under the even SRAM (34.02 um). The SRAM
+blockage in ``floorplan.tcl`` now reaches one row beyond each halo, so that
+no cell sits on a rail that runs along a halo's edge.

@@ -113,6 +113,80 @@ if placed != len(points):
 if placed:
     print(f"block placement: {placed} instances, {moved} moved to their DEF point")
 
+# SHORT END SEGMENTS
+# Where a routed path ends in a segment shorter than the wire's width, the
+# DEF reader joins it to the segment before, and that segment loses its end
+# extension, which the database keeps. Each segment of such a path is added
+# again as the database draws it, with half the width beyond every point that
+# gives no extension of its own.
+lef_widths = {}
+layer_name = None
+with open(os.path.join(lef_dir, "asap7_tech_1x_201209.lef")) as handle:
+    for line in handle:
+        fields = line.split()
+        if len(fields) >= 2 and fields[0] == "LAYER":
+            layer_name = fields[1]
+        elif len(fields) >= 2 and fields[0] == "WIDTH" and layer_name and layer_name not in lef_widths:
+            lef_widths[layer_name] = round(float(fields[1]) * 1000)
+        elif len(fields) >= 2 and fields[0] == "END" and fields[1] == layer_name:
+            layer_name = None
+routing_layers = {info.name: index for index, info in
+                  ((index, layout.get_info(index)) for index in layout.layer_indexes())
+                  if info.datatype == 0 and re.fullmatch(r"M\d", info.name or "")}
+with open(def_file) as handle:
+    text = handle.read()
+rule_widths = {}
+rules = re.search(r"^NONDEFAULTRULES.*?^END NONDEFAULTRULES", text, re.M | re.S)
+if rules:
+    for rule in re.finditer(r"-\s+(\S+)(.*?);", rules.group(0), re.S):
+        rule_widths[rule.group(1)] = {layer: int(width) for layer, width in
+                                      re.findall(r"\+\s*LAYER\s+(\S+)\s+WIDTH\s+(\d+)", rule.group(2))}
+nets = re.search(r"^NETS.*?^END NETS", text, re.M | re.S)
+token = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+(\S+))?\s*\)|(\S+)")
+patched = 0
+for net in (nets.group(0).split("\n- ") if nets else []):
+    net = net.replace("\n", " ")
+    rule = re.search(r"\+\s*NONDEFAULTRULE\s+(\S+)", net)
+    widths = dict(lef_widths, **rule_widths.get(rule.group(1), {})) if rule else lef_widths
+    for path in re.split(r"\b(?:ROUTED|NEW|FIXED|COVER)\s+", net)[1:]:
+        fields = token.findall(path.split("+")[0].split(";")[0])
+        if not fields or not fields[0][3]:
+            continue
+        layer = fields[0][3]
+        points = []
+        last = None
+        for x, y, extension, word in fields[1:]:
+            if word:
+                via = re.match(r"VIA(\d)(\d)", word)
+                if via is None:
+                    break
+                lower, upper = f"M{via.group(1)}", f"M{via.group(2)}"
+                layer = upper if layer == lower else lower
+                if last:
+                    points.append((layer, last, None))
+                continue
+            point = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
+            points.append((layer, point, int(extension) if extension else None))
+            last = point
+        segments = [(first, second) for first, second in zip(points, points[1:])
+                    if first[0] == second[0] and first[1] != second[1]]
+        lengths = [abs(a[1][0] - b[1][0]) + abs(a[1][1] - b[1][1]) - widths[a[0]] for a, b in segments]
+        if not lengths or min(lengths[0], lengths[-1]) >= 0:
+            continue
+        for (layer, (x1, y1), e1), (_, (x2, y2), e2) in segments:
+            half = widths[layer] / 2
+            e1 = half if e1 is None else e1
+            e2 = half if e2 is None else e2
+            if (x1, y1) > (x2, y2):
+                (x1, y1, e1), (x2, y2, e2) = (x2, y2, e2), (x1, y1, e1)
+            if y1 == y2:
+                box = (x1 - e1, y1 - half, x2 + e2, y1 + half)
+            else:
+                box = (x1 - half, y1 - e1, x1 + half, y2 + e2)
+            top.shapes(routing_layers[layer]).insert(db.DBox(*[value / def_units for value in box]))
+            patched += 1
+print(f"short end segments: {patched} segments drawn again")
+
 output = db.Layout()
 output.dbu = layout.dbu
 output_top = output.create_cell(top_name)

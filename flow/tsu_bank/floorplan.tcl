@@ -224,6 +224,9 @@ foreach layer $column_layers {
     if {$layer eq "M5" && [on_strap $x $core_lx $m5_offset $m5_pitch $m5_pair]} {
       continue
     }
+    if {$layer eq "M5" && $x > $core_ux - $m5_pair - $m5_edge_inset - 0.3} {
+      continue
+    }
     if {$layer eq "M3" && $x > $sram_lx - 0.3} {
       continue
     }

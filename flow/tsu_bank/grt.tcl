@@ -34,10 +34,13 @@ set routed_hold_wns [sta::format_time [sta::worst_slack_cmd min] 1]
 # gain (+3.9 ps after repair read -9.4 ps after the new routes), so the
 # repair is repeated once on the new routes; a third round left the
 # incremental route congested (GRT-0116).
+# The slew of a high-fanout select net read 7% over its global-route
+# estimate once extracted (341 ps against the limit of 320 ps), so the
+# design repair keeps 20% in hand.
 set repair_rounds 0
 for {set round 0} {$round < 2} {incr round} {
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 5 -repair_tns 100
   repair_timing -hold -hold_margin 5
   detailed_placement

@@ -18,6 +18,11 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
   -pitch $m5_pitch -offset $m5_offset
+set core [$block getCoreArea]
+set m5_edge_offset [expr {([$core xMax] - [$core xMin]) / double([$block getDefUnits]) \
+  - 2 * $m5_width - $m5_spacing - $m5_edge_inset}]
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
+  -pitch $m5_pitch -offset $m5_edge_offset -number_of_straps 1
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
   -pitch $m6_pitch -offset $m6_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}

@@ -46,6 +46,9 @@ set m5_width 0.120
 set m5_spacing 0.072
 set m5_pitch 2.700
 set m5_offset 1.350
+# The pitch leaves 2.3 um between the last pair and the core's right edge,
+# so one more pair stands 0.3 um inside that edge.
+set m5_edge_inset 0.300
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 10.800

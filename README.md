@@ -12,14 +12,13 @@ laid out as an L around the vector register file.
 **Not signed off.** The first full pass showed that the top could not reach
 the partitions' M6 area pins (review findings R1 and R11), so every bus now
 passes through the partitions on edge pins, re-driven by a buffer in each
-copy. On that design the partition is routed to GDS and its whole
-`signoff run` fails only on setup by 11 ps and on a local VSS drop (figures
-below); a threshold-swap ECO stage for the setup misses is now part of its
-flow. The top is placed timing driven and globally routed, with an overflow
-of 2,845 and setup far from met, and is not detail-routed. Every open item
-stands in `signoff/pending`. The RTL freeze was reopened for the
-pass-through ports and the read bus register in the left band; it is not yet
-declared again.
+copy. On that design the partition is routed to GDS, and its last whole
+`signoff run` passed every check but IR (0.65% on VSS against 0.4%, at a row
+of cells beside an SRAM halo that the grid does not feed); the flow now keeps
+cells off those rows, and that rebuild has no sign-off run yet. The top is
+placed timing driven and globally routed, with an overflow of 2,320 and
+setup far from met, and is not detail-routed. Every open item stands in
+`signoff/pending`. The RTL is frozen again at `0e1f0fd`.
 
 ## Targets and results
 
