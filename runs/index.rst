@@ -249,6 +249,16 @@ from the stage reports under ``build/LEVEL/``, sign-off figures from
      - 0 (router), DRC and LVS pass
      - 49.7%, 18,518 cells
      - ``partition_feedthroughs.rst``
+   * - rows beside the SRAM halos kept free
+     - tsu_bank
+     - GDS, whole sign-off run (SIGNOFF FAIL: slack)
+     - -8.2 (sign-off)
+     - -8.2
+     - +3.1 FF (sign-off)
+     - 0
+     - 0 (router), DRC and LVS pass
+     - 49.4%, 18,337 cells
+     - ``partition_feedthroughs.rst``
    * - ECO on the routed partition, four attempts
      - tsu_bank
      - stopped in repair or detailed route
@@ -378,6 +388,26 @@ from the stage reports under ``build/LEVEL/``, sign-off figures from
      - 2,320
      - -
      - 49,091 cells, 14,040 hold buffers
+     - ``top_feedthrough_placement.rst``
+   * - chain-end ties outside their pins' edges
+     - tsu
+     - global route (not repaired)
+     - -191.0
+     - -34,289
+     - -26.6 SS, -48.6 FF
+     - 2,280
+     - -
+     - 14,040 hold buffers
+     - ``top_feedthrough_placement.rst``
+   * - the same on the partition's views with halo rows free
+     - tsu
+     - global route (not repaired)
+     - -184.7
+     - -24,754
+     - -22.9 SS, -34.1 FF
+     - 2,315
+     - -
+     - 48,053 cells, 13,043 hold buffers
      - ``top_feedthrough_placement.rst``
 
 The checks that the flow makes on its own databases are shown failing in

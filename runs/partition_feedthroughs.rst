@@ -331,3 +331,67 @@ the stack's left side, 17 um away. The run of ``6d9e90f`` had its worst
 point on the same kind of row under the even SRAM (34.02 um). The SRAM
 blockage in ``floorplan.tcl`` now reaches one row beyond each halo, so that
 no cell sits on a rail that runs along a halo's edge.
+
+Rows beside the SRAM halos kept free
+------------------------------------
+
+With the blockage one row beyond each halo (and the tap cells kept off those
+rows), the partition was rebuilt from its floorplan. Its global route read
+-6.6 ps after repair, and the ECO stage read::
+
+  setup_wns_before_ps -16.5, hold_wns_before_ps 3.1
+  threshold swap rounds: 47, 14, 7, 3 paths under 5 ps; 395 cells swapped
+  clock swap for max: 2 lane register leaf buffers to RVT
+  setup_wns_after_ps -8.2, hold_wns_after_ps 3.1
+
+Its whole sign-off run passed every check but setup: IR now reads 0.299% on
+VDD and 0.286% on VSS, both worst at the even SRAM, with 22.0 mW. Setup
+missed by 8.2 ps on one path, the command feedthrough from
+``ctl_pop_index[4]`` to ``ctl_pop_index_thru[4]`` (TT +13.1 ps, FF +24.5 ps,
+hold +3.1 ps at FF). Its pins stand at x = 81.6 um, over the SRAM stack,
+where no row lies above the stack, so the input buffer stood beyond the hold
+strip 20 um from its pin, and the feedthrough cell below the stack. Every
+cell on the path was already SLVT, and input and output are timed from the
+same register's clock, so no swap can help. The project's own checks on the
+final netlist passed (scan shift of four chains of 731 flops, four-state
+simulation, design checks at 49.4% utilization, 5.2% SLVT and 98.1% of flops
+gated).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - ``6d9e90f``
+     - rebuilt at ``64fd93d``
+     - ECO fixed, M5 edge pair
+     - halo rows free
+   * - setup at SS (ps)
+     - -11.2
+     - -5.6
+     - +3.3
+     - -8.2 (one path)
+   * - hold at FF (ps)
+     - +4.2
+     - +4.2
+     - +2.7
+     - +3.1
+   * - IR drop VDD / VSS (%)
+     - 0.30 / 0.553
+     - 0.30 / 1.078
+     - 0.298 / 0.650
+     - 0.299 / 0.286
+   * - port skew (ps)
+     - 14.6
+     - -
+     - 15.1
+     - 17.7
+   * - routing, DRC, LVS, electrical
+     - pass
+     - fail
+     - pass
+     - pass
+   * - utilization (design checks)
+     - 48.5% (``8a4b5d0``)
+     - 50.5%
+     - 49.7%
+     - 49.4%

@@ -333,7 +333,9 @@ cycle, and its FIFO has five entries (R23). ``res_ready`` reaches the output
 stage and the place count but no pop decision. The bench keeps its figures:
 whole-tile transpose 32 cycles, column read latency 8 cycles.
 
-The first run with it (views of the partition as rebuilt at ``64fd93d``)
+The first three runs below read the views of the partition as rebuilt at
+``64fd93d``, the last those of the partition with its halo rows free, whose
+pins moved by up to a few tracks. The first run with it
 showed where the rest of the -382.7 ps had come from. The worst path after
 the tree ended at ``clone_1__33519_``, a clock gate that the tree builder had
 cloned inside ``clock_tree_synthesis`` to split a gate's registers. The clone
@@ -364,6 +366,18 @@ again after the builder, and each clone hangs on the trunk like the gate.
      - -204.3, -26.4 / -41.8
      - 2,320
      - 14,040
+   * - and each chain-end tie outside its pin's edge
+     - -9.7 / -10.5
+     - -73.9 / -7,075
+     - -191.0, -26.6 / -48.6
+     - 2,280
+     - 14,040
+   * - the same, views of the partition with its halo rows free
+     - -76.0 / -137.8
+     - -87.1 / -224.8
+     - -184.7, -22.9 / -34.1
+     - 2,315
+     - 13,043
 
 After the tree the worst paths are clock-gate enables (the operand write
 bus gate, -73.9 ps): a gate with 576 registers sits about 200 ps ahead of
@@ -375,10 +389,19 @@ would buffer if it ran.
 
 Of the overflow that is left, 664 lies in gcells without capacity: 297 on
 two nets from result output registers in the top band to their inverters in
-the horizontal spine, taken across ``u_bank7``, and most of the rest on tie
-nets from the tie strip into the right edges of ``u_bank2`` and ``u_bank5``.
-The top of the spine beside the operand ports holds 169 and the bottom band
-under the fill ports 89.
+the row channel below ``u_bank7``, taken across that partition, and most of
+the rest on the nets of the tie cells at the ends of the read data chains of
+``u_bank2`` and ``u_bank5``. ``repair_tie_fanout`` puts a tie 0.5 um from
+its pin, which for a pin on a partition's edge lies inside the partition, and
+the legalizer took such ties up to 60 um away. ``place.tcl`` now puts each of
+the 1,176 ties that drive a partition pin just outside that pin's edge (third
+row above). The tie nets still read 16 to 20 gcells of overflow each, in the
+partitions' blocked gcells beside their pins, so the global router still
+reaches those pins through the partition. The top of the spine beside the
+operand ports holds 168 and the bottom band under the fill ports 93. A
+region that held the result output registers and their port drivers in the
+horizontal spine under the notch (578 cells) made global placement diverge
+at its first iteration (GPL-0304) and was dropped.
 
 The floorplan's drop estimate (R7) is corrected: ``flow/tsu/ir_estimate.tcl``
 reads no cell Liberty, so the solver adds nothing to the power given by hand,

@@ -185,6 +185,52 @@ set_max_fanout 16 [current_design]
 set_max_transition 320 [current_design]
 repair_tie_fanout -separation 0.5 $tie_low/L
 repair_tie_fanout -separation 0.5 $tie_high/H
+
+# TIE PLACES
+# A tie cell 0.5 um from a pin on a partition's edge lies inside the
+# partition, and the legalizer took such ties up to 60 um away, whose wires
+# then ran through the partition where the top has no track below M7. Each
+# tie that drives a partition pin goes just outside that pin's edge.
+set tie_moves 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach load [$net getITerms] {
+    set bank [$load getInst]
+    if {![[$bank getMaster] isBlock]} {
+      continue
+    }
+    set pin [$load getBBox]
+    set box [$bank getBBox]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set gap [expr {[$block getDefUnits] / 10}]
+    if {[$pin xMax] >= [$box xMax]} {
+      set location [list [expr {[$box xMax] + $gap}] [$pin yMin]]
+    } elseif {[$pin xMin] <= [$box xMin]} {
+      set location [list [expr {[$box xMin] - $gap - $width}] [$pin yMin]]
+    } elseif {[$pin yMax] >= [$box yMax]} {
+      set location [list [$pin xMin] [expr {[$box yMax] + $gap}]]
+    } else {
+      set location [list [$pin xMin] [expr {[$box yMin] - $gap - $height}]]
+    }
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    incr tie_moves
+    break
+  }
+}
+puts "tie cells placed beside their partition pins: $tie_moves"
 estimate_parasitics -placement
 repair_design -max_wire_length 100
 detailed_placement -max_displacement {60 60}

@@ -62,13 +62,17 @@ set stack_ly [lindex $sram_places end 2]
 
 # KEEP-OUTS
 # A hard blockage covers each SRAM and its halo; the strip on the pin side
-# takes logic only up to the set density.
+# takes logic only up to the set density. It reaches one row further above
+# and below: the grid makes no rail via inside the halo, so a row whose
+# rail runs along the halo's edge was fed only from the stack's left side
+# (0.65% on VSS at a row of input buffers under the stack).
 lassign $sram_halo halo_x halo_y
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 foreach place $sram_places {
   lassign $place sram x y
   create_blockage -region [list \
-    [expr {$x - $halo_x}] [expr {$y - $halo_y}] \
-    [expr {min($x + $sram_width + $halo_x, $core_ux)}] [expr {min($y + $sram_height + $halo_y, $core_uy)}]]
+    [expr {$x - $halo_x}] [expr {max($y - $halo_y - $row_height, $core_ly)}] \
+    [expr {min($x + $sram_width + $halo_x, $core_ux)}] [expr {min($y + $sram_height + $halo_y + $row_height, $core_uy)}]]
 }
 set strip_ux [expr {$stack_lx - $halo_x}]
 create_blockage \
@@ -81,7 +85,7 @@ tapcell \
   -tapcell_master $tap_master \
   -endcap_master $tap_master \
   -halo_width_x $halo_x \
-  -halo_width_y $halo_y
+  -halo_width_y [expr {$halo_y + $row_height}]
 
 # STRAP POSITIONS
 # Pins keep clear of the straps that pdn.tcl draws, with 0.3 um to spare

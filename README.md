@@ -12,101 +12,104 @@ laid out as an L around the vector register file.
 **Not signed off.** The first full pass showed that the top could not reach
 the partitions' M6 area pins (review findings R1 and R11), so every bus now
 passes through the partitions on edge pins, re-driven by a buffer in each
-copy. On that design the partition is routed to GDS, and its last whole
-`signoff run` passed every check but IR (0.65% on VSS against 0.4%, at a row
-of cells beside an SRAM halo that the grid does not feed); the flow now keeps
-cells off those rows, and that rebuild has no sign-off run yet. The top is
-placed timing driven and globally routed, with an overflow of 2,320 and
-setup far from met, and is not detail-routed. Every open item stands in
+copy. On that design the partition is routed to GDS, and its whole
+`signoff run` passes every check but setup, which misses by 8.2 ps on one
+command feedthrough whose pins stand over the SRAM stack. The top is placed
+timing driven and globally routed, with an overflow of 2,315 and setup far
+from met, and is not detail-routed. Every open item stands in
 `signoff/pending`. The RTL is frozen again at `0e1f0fd`.
 
 ## Targets and results
 
 Figures name their run; the runs are listed in [runs/index.rst](runs/index.rst).
-Partition figures come from its whole sign-off run on the tree of commit
-`6d9e90f` (record
-[runs/partition_feedthroughs.rst](runs/partition_feedthroughs.rst)), top
-figures from the flow's reports of the top on the tree of commit `bbd9384`,
-through global route (record
+Partition figures come from its whole sign-off run on the tree of the commit
+that adds the halo-row blockage to `flow/tsu_bank/floorplan.tcl` (record
+[runs/partition_feedthroughs.rst](runs/partition_feedthroughs.rst)). Top
+figures come from the flow's reports of the top through global route on the
+same tree with those partition views (record
 [runs/top_feedthrough_placement.rst](runs/top_feedthrough_placement.rst)),
-and bench figures from the bench of commit `b1010c1`. Top rows marked "first
+and bench figures from the bench of commit `0e1f0fd`. Top rows marked "first
 pass" come from the area-pin design of commit `e74283e`
 ([runs/top_route.rst](runs/top_route.rst)) and were not rerun.
 
 | target | specification | partition (`tsu_bank`) | top (`tsu`) |
 |---|---|---|---|
-| setup at SS, 1.125 GHz (888.9 ps) | slack at least 0 | -11.2 ps at SS on 6 paths into an SRAM write data pin, -4.5 ps on 4 output paths; TT +25.7, FF +34.9 (sign-off, `6d9e90f`); the ECO stage read +0.2 ps on a copy of that database (flow) | -228.0 ps after the tree, -382.7 ps on global routes that still overflow (flow, tree of `bbd9384`); first pass -383.2 ps (sign-off) |
-| hold at SS and FF | slack at least 0 | +8.7 ps SS, +4.2 ps FF (sign-off, `6d9e90f`) | -36.4 ps SS, -18.5 ps FF on global routes (flow, `bbd9384`) |
-| clock skew, clock-pin slew | 44 ps at port registers; 60 ps at TT | 35.9 ps skew, port registers 14.6 ps, clock slew 22.8 ps (sign-off, `6d9e90f`, passes) | register arrivals up to 625 ps, mean 560 ps at SS after the two-trunk tree; clock slew 95.6 ps at SS at one clock wire repeater (flow, `bbd9384`); not judged by sign-off |
-| routing | no violation | 0 router violations, DRC and LVS pass (sign-off, `6d9e90f`) | global route overflow 2,845 (`bbd9384`; 15,697 at `f127d84`, 74,804 first pass); every cut within 70% on the earlier placement (R1 table) |
-| static IR drop | partition 0.4% and top 2.0% at the workload's full load, where sign-off measures, so that 1.25 times that load stays within 3% together | at full load VDD 0.30%, VSS 0.55% at one feedthrough cell by the right edge (sign-off, `6d9e90f`, 22.0 mW); 0.37% and 0.69% scaled to 1.25 times | first pass 4.39% at full load (sign-off), 5.49% scaled to 1.25 times; on this floorplan about 2.9% at 1.25 times (2.3% at full load) by an estimate outside the flow on a grid close to the present one, not sign-off |
+| setup at SS, 1.125 GHz (888.9 ps) | slack at least 0 | -8.2 ps at SS on one feedthrough, every other path met; TT +13.1, FF +24.5, shift mode +79.7 at SS (sign-off) | -87.1 ps after the tree, -184.7 ps on global routes that still overflow (flow); first pass -383.2 ps (sign-off) |
+| hold at SS, TT and FF | slack at least 0 | +12.0 ps SS, +9.1 ps TT, +3.1 ps FF (sign-off) | -22.9 ps SS, -34.1 ps FF on global routes (flow) |
+| clock skew, clock-pin slew | 44 ps at port registers; 60 ps at TT | 34.4 ps skew, port registers 17.7 ps, clock slew 25.6 ps (sign-off, passes) | register arrivals up to 626 ps, mean 553 ps at SS after the two-trunk tree; clock slew 88.4 ps at SS at a leaf buffer of the result output gate (flow); not judged by sign-off |
+| routing | no violation | 0 router violations, DRC and LVS pass (sign-off) | global route overflow 2,315 (15,697 at `f127d84`, 74,804 first pass); every cut within 70% on an earlier placement (R1 table) |
+| static IR drop | partition 0.4% and top 2.0% at the workload's full load, where sign-off measures, so that 1.25 times that load stays within 3% together | at full load VDD 0.299%, VSS 0.286%, both at the even SRAM (sign-off, 22.0 mW); 0.37% and 0.36% scaled to 1.25 times | floorplan estimate 0.914% VDD and 0.686% VSS at full load, 1.14% at 1.25 times, with the top's cells given power by cell count, which is low for them (R7, `0e1f0fd`); first pass 4.39% at full load (sign-off) |
 | idle and half-rate standard-cell power | at most 15% and 40% of full load | first pass 9.7% and 39.0% at SS | first pass 7.9% and 33.4% at SS |
 | flops behind clock gates | at least 95% | 98.1% (design checks) | 98.5% at synthesis |
-| partition utilization | 47% | 49.5% after the global route's repair (flow, `6d9e90f`); design checks not rerun | - |
+| partition utilization | 47% | 49.4% (design checks on the final database), 46.0% at placement | - |
 | channels between partitions | at most 12 um | - | 11.52 um between columns, 11.904 um between rows |
-| SLVT share | at most 25% | not rerun (9.8% at `8a4b5d0`, design checks) | 1.4% at placement (`bbd9384`) |
+| SLVT share | at most 25% | 5.2% (design checks) | 0.6% at placement |
 | column read latency | at most 9 cycles | 8 (bench `workload`) | 8 |
 | tile transpose, tile load at full rate | 32 cycles each | 32, 32 | 32, 32 |
 | chains through the copies | every bus in its stated cycle at every copy | chain run: 11 of 11 settings pass on the RTL | same run |
-| scan shift through every chain | every bit out as shifted in | not rerun on `6d9e90f` (4 chains of 731 flops passed at `8a4b5d0`) | not rerun |
-| four-state simulation | no control output unknown after reset | not rerun on `6d9e90f` (passed at `8a4b5d0`) | not rerun |
-| gate-level bench, final netlist | passes | 22 of 22 runs (sign-off, `6d9e90f`) | not rerun |
-| whole `signoff run` | SIGNOFF PASS | SIGNOFF FAIL (`6d9e90f`): record; open: slack, ir | not run on this floorplan |
+| scan shift through every chain | every bit out as shifted in | 4 chains of 731 flops pass on the final netlist | not rerun |
+| four-state simulation | no control output unknown after reset | passes on the final netlist | not rerun |
+| gate-level bench, final netlist | passes | 22 of 22 runs (sign-off) | not rerun |
+| whole `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: slack (one path, -8.2 ps); every other check passes | not run on this floorplan |
 
 ## Closed and open
 
 Closed:
 - Buses through the partitions: chained ports and buffered feedthroughs in
   every copy, chain heads, tails and ties in the top, the read bus register
-  in the left band (column read latency stays 8). The bench passes, mutants
-  catch 28 of 30 (partition) and 29 of 30 (top) with 20 of 20 in control
-  logic, and a separate chain run checks at every edge that each bus reaches
-  every copy of its chain in the stated cycle; its test sees it fail on four
-  kinds of damage.
+  in the left band (column read latency stays 8). The bench passes, the
+  mutant runs of both levels pass, and a separate chain run checks at every
+  edge that each bus reaches every copy of its chain in the stated cycle;
+  its test sees it fail on four kinds of damage.
 - The partition's pin plan: every pin on an edge, each pass-through pin at
   its partner's coordinate on the opposite edge (1,532 pins, checked on the
   placed partition), placed by script from the chain table.
 - The top's cut table (R1): every cut of every layer within 70%, and M7 over
   the copies 27.8% used, all of it supply (R11 closed).
-- The partition's routing, DRC, LVS, equivalence, crossings, electrical,
-  clocks (port skew 14.6 ps after the leaf trim), gate-level bench (22 of 22)
-  and mutants pass in its sign-off run of `6d9e90f`. The project's own checks
-  on its final netlist (scan shift, design checks with 48.5% utilization,
-  four-state simulation) passed at `8a4b5d0` and were not rerun.
+- The partition, in its whole sign-off run: routing, DRC, LVS, equivalence,
+  crossings, electrical, clocks (port skew 17.7 ps), IR (0.299% and 0.286%),
+  hold at every corner, gate-level bench (22 of 22), mutants and the record
+  pass. The project's own checks on its final netlist pass: scan shift,
+  four-state simulation and the design checks (49.4% utilization). The ECO
+  stage fixes the last slew, setup and hold misses by same-footprint swaps,
+  data cells to SLVT and clock buffers by one threshold step, with no wire
+  change.
+- The result pipeline counts a freed place from the next cycle, with a fifth
+  FIFO entry (R23), so `res_ready` reaches no pop decision; the RTL is
+  frozen again at `0e1f0fd`.
 - Memory BIST on netlists (`make bist-final`): the March test covers all 16
   SRAMs and passes, and with a stuck-at fault planted in `u_bank4`'s odd
   SRAM the status names that SRAM alone; `make test-bist-final` sees the
   check fail on three bad inputs. It ran on the top's synthesized netlist
-  with the partition's final netlist of `8a4b5d0` in all eight copies.
+  with the partition's final netlist of `8a4b5d0` in all eight copies, and
+  was not rerun on the present netlists.
 
 Open (each listed in `signoff/pending` with its figure):
-- The partition's setup and IR. Its last whole sign-off run (`6d9e90f`)
-  missed setup by 11.2 ps on six paths into an SRAM write data pin and by
-  4.5 ps on four output paths, and its VSS drop was 0.55% at one command
-  feedthrough cell that the legalizer put at the SRAM halo's edge by the
-  partition's right edge. The flow now keeps those cells two rows off the
-  halo and 3 um off the edge, and runs the threshold-swap ECO stage, which
-  read +0.2 ps on a copy of that database; the partition is being rebuilt
-  with both and has no sign-off run of them yet.
-- The top's timing. It is placed timing driven, with `scan_en` held out of
-  the placer's repair, and clocked by two trunks with a latency trim per
-  sink. The result pipeline now counts a freed place from the next cycle
-  with one more FIFO entry (R23), so `res_ready` reaches no pop decision,
-  and the clock gates that the tree builder clones now hang on the trunk
-  (one had been clocked 400 ps early from the port's net). Placement went
-  from -75.2 to -9.7 ps and the global route from -382.7 to -204.3 ps, with
-  an overflow of 2,320 (664 of it in gcells without capacity). After the
-  tree the worst paths are clock-gate enables (-73.9 ps), since a gate with
-  hundreds of registers sits about 200 ps ahead of them. 14,040 hold
-  buffers remain, most on scan inputs. No detailed route, sign-off run,
-  flat timing, phase power or IR check of the top on this floorplan yet.
+- The partition's setup: one command feedthrough misses by 8.2 ps at SS.
+  Its pins stand at x = 81.6 um over the SRAM stack, where no row lies above
+  the stack, so its input buffer stands 20 um from the pin beyond the hold
+  strip. Every cell on the path is SLVT, and input and output count from the
+  same register's clock, so the swaps cannot help; the input buffer has to
+  move to its pin, which needs a routing ECO or a placement rule for the
+  columns over the stack.
+- The top's timing. It is placed timing driven and clocked by two trunks
+  with a latency trim per sink, and the clock gates that the tree builder
+  clones now hang on the trunk (one had been clocked 400 ps early from the
+  port's net). On the present partition views it reads -76.0 ps at
+  placement, -87.1 ps after the tree and -184.7 ps on global routes that
+  still overflow by 2,315. After the tree the worst paths are clock-gate
+  enables, since a gate with hundreds of registers sits about 200 ps ahead
+  of them. 13,043 hold buffers remain, most on scan inputs. No detailed
+  route, sign-off run, flat timing, phase power or IR check of the top on
+  this floorplan yet.
+- The top's overflow: of what the congestion report places, most lies in
+  gcells without capacity, on a few nets taken across partitions below M7
+  and on tie nets that reach chain-end pins through a partition.
 - The floorplan's IR estimate (R7) is corrected and reads 1.14% at 1.25
   times full load, but it shares power by cell count and so gives the top's
   cells well under their measured power (`runs/top_feedthrough_placement.rst`).
 - `make handoff` builds the partition's views; the top's need the routed top.
-  `make bist-final` ran only on the top's synthesized netlist with the
-  partition's final netlist, since the top has no final netlist on this
-  floorplan.
+  Phase power and SRAM enables were last run on the first pass's netlists.
 
 ## Tools
 
