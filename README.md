@@ -22,8 +22,8 @@ from met, and is not detail-routed. Every open item stands in
 ## Targets and results
 
 Figures name their run; the runs are listed in [runs/index.rst](runs/index.rst).
-Partition figures come from its whole sign-off run on the tree of the commit
-that adds the halo-row blockage to `flow/tsu_bank/floorplan.tcl` (record
+Partition figures come from its whole sign-off run on the tree of commit
+`57bc029` (record
 [runs/partition_feedthroughs.rst](runs/partition_feedthroughs.rst)). Top
 figures come from the flow's reports of the top through global route on the
 same tree with those partition views (record
