@@ -249,6 +249,93 @@ set hold_margin 3.0
 set skew_swaps [clock_skew_swaps max $setup_margin $hold_margin]
 set hold_skew_swaps [clock_skew_swaps min $hold_margin $setup_margin]
 
+# INPUT BUFFERS TO THEIR PORTS
+# A feedthrough path that still misses once every swap is taken has its
+# input buffer well away from its pin: above the SRAM stack there is no row,
+# and the placer put the buffer beyond the hold strip. The buffer moves to
+# the legal site nearest its pin, only it moves in legalization, its two nets
+# lose their wires and are routed again, and the rest of the routing stays.
+# The timing reported after it reads the parasitics extracted before, so it
+# is an estimate; sign-off extracts the new wires.
+set moved {}
+set routed_again 0
+set route_violations 0
+set ends [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0]
+set buffers [dict create]
+foreach path_end $ends {
+  set start_pin [lindex [[$path_end path] pins] end]
+  if {[get_ports -quiet [get_full_name $start_pin]] eq ""} {
+    continue
+  }
+  set port [$block findBTerm [get_full_name $start_pin]]
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set buffers [[$iterm getInst] getName] $port
+    }
+  }
+}
+if {[dict size $buffers] > 0} {
+  remove_fillers
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.30
+  set_global_routing_layer_adjustment M4-$max_routing_layer 0.20
+  global_route -start_incremental
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $buffers [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      dict set statuses [$inst getName] 1
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set core [$block getCoreArea]
+  dict for {name port} $buffers {
+    set inst [$block findInst $name]
+    set pin [$port getBBox]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    lappend moved $inst
+  }
+  detailed_placement
+  foreach name [dict keys $statuses] {
+    [$block findInst $name] setPlacementStatus PLACED
+  }
+  set nets [dict create]
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr routed_again
+  }
+  global_route -end_incremental
+  detailed_route -droute_end_iter 64 -verbose 0 -output_drc $build_dir/eco_drc.rpt
+  set handle [open $build_dir/eco_drc.rpt]
+  set route_violations [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+  set fillers {}
+  foreach flavour {R L SL} {
+    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+  foreach inst $moved {
+    lassign [$inst getLocation] x y
+    puts [format "input buffer %s moved to %.3f %.3f" [$inst getName] [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]]
+  }
+  puts "input buffers moved: [llength $moved], nets routed again: $routed_again"
+}
+
 set after_wns [sta::worst_slack_cmd max]
 set after_hold_wns [sta::worst_slack_cmd min]
 
@@ -267,6 +354,9 @@ puts $report "pins_over_${slew_target_ps}_ps_after [expr {$slew_left}]"
 puts $report "cells_swapped_to_slvt [dict size $swapped]"
 puts $report "clock_buffers_swapped_for_setup [dict size $skew_swaps]"
 puts $report "clock_buffers_swapped_for_hold [dict size $hold_skew_swaps]"
+puts $report "input_buffers_moved_with_routing [llength $moved]"
+puts $report "nets_routed_again $routed_again"
+puts $report "router_violations_after $route_violations"
 puts $report "setup_wns_after_ps [sta::format_time $after_wns 1]"
 puts $report "hold_wns_after_ps [sta::format_time $after_hold_wns 1]"
 dict for {name master} $slew_swaps {
