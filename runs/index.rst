@@ -259,6 +259,16 @@ from the stage reports under ``build/LEVEL/``, sign-off figures from
      - 0 (router), DRC and LVS pass
      - 49.4%, 18,337 cells
      - ``partition_feedthroughs.rst``
+   * - input buffer moved to its pin by the ECO stage (``58befff``)
+     - tsu_bank
+     - GDS, whole sign-off run (SIGNOFF PASS)
+     - +3.8 (sign-off)
+     - 0
+     - +3.1 FF (sign-off)
+     - 0
+     - 0 (router), DRC and LVS pass
+     - 49.4%, 18,337 cells
+     - ``partition_feedthroughs.rst``
    * - ECO on the routed partition, four attempts
      - tsu_bank
      - stopped in repair or detailed route

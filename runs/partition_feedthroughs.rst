@@ -395,3 +395,54 @@ gated).
      - 50.5%
      - 49.7%
      - 49.4%
+
+Input buffer to its pin
+-----------------------
+
+The last miss needed its input buffer near its pin, so the ECO stage gained
+a last step with wires: for a path that still misses, the input buffer that
+an input port drives moves to the legal site nearest the port. Every other
+cell is locked through legalization, only the buffer's two nets lose their
+wires, and an incremental global route and a detailed route take them again
+with the rest of the routing in place. On a copy of the routed partition the
+buffer of ``ctl_pop_index[4]`` went from (61.4, 78.3) to (69.2, 80.2) um,
+12.4 um from its pin, and the extracted slack went from -8.2 to +3.8 ps, with
+hold at +3.1 ps. The stage took 33 minutes there, 17 of them in the detailed
+route.
+
+Built by ``make`` on the tree of the commit that adds this step
+(``58befff``), from the routed and filled database of the run above, the
+stage moved the same buffer 12.4 um, routed its two nets again with no
+router violation, and the whole sign-off run passed::
+
+  SIGNOFF PASS tsu_bank: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, goals, faults
+
+The project's own checks on its final netlist passed as well: scan shift of
+four chains of 731 flops, the four-state simulation of the netlist, and the
+design checks (49.4% utilization, 5.2% SLVT, 98.1% of flops gated).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - halo rows free
+     - input buffer to its pin (``58befff``)
+   * - setup at SS / TT / FF (ps)
+     - -8.2 / +13.1 / +24.5
+     - +3.8 / +24.2 / +33.8
+   * - setup in shift mode at SS (ps)
+     - +79.7
+     - +79.6
+   * - hold at SS / TT / FF (ps)
+     - +12.0 / +9.1 / +3.1
+     - +12.3 / +9.0 / +3.1
+   * - IR drop VDD / VSS at full load (%)
+     - 0.299 / 0.286
+     - 0.299 / 0.286
+   * - port skew, clock skew, clock slew
+     - 17.7 ps, 34.4 ps, 25.6 ps
+     - 17.6 ps, 34.5 ps, 25.6 ps
+   * - power at full load
+     - 22.0 mW
+     - 22.0 mW

@@ -37,10 +37,10 @@ tsu_bank,core_area_um2,7000.03
 tsu_bank,die_area_um2,7187.15
 tsu_bank,excepted_endpoints,0
 tsu_bank,exceptions,2
-tsu_bank,hold_slack_ns,0.003085
+tsu_bank,hold_slack_ns,0.003132
 tsu_bank,period_ns,0.8889
-tsu_bank,power_mw,21.9813
-tsu_bank,setup_slack_ns,-0.008242
+tsu_bank,power_mw,21.9819
+tsu_bank,setup_slack_ns,0.003785
 tsu_bank,synth_cells,16303
 tsu_bank,timed_endpoints,15406
-tsu_bank,wire_length_um,238369
+tsu_bank,wire_length_um,238325

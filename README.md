@@ -12,9 +12,9 @@ laid out as an L around the vector register file.
 **Not signed off.** The first full pass showed that the top could not reach
 the partitions' M6 area pins (review findings R1 and R11), so every bus now
 passes through the partitions on edge pins, re-driven by a buffer in each
-copy. On that design the partition is routed to GDS, and its whole
-`signoff run` passes every check but setup, which misses by 8.2 ps on one
-command feedthrough whose pins stand over the SRAM stack. The top is placed
+copy. On that design the partition is routed to GDS and signed off: its
+whole `signoff run` gives SIGNOFF PASS, and the project's own checks on its
+final netlist pass. The top is placed
 timing driven and globally routed, with an overflow of 2,315 and setup far
 from met, and is not detail-routed. Every open item stands in
 `signoff/pending`. The RTL is frozen again at `0e1f0fd`.
@@ -23,10 +23,11 @@ from met, and is not detail-routed. Every open item stands in
 
 Figures name their run; the runs are listed in [runs/index.rst](runs/index.rst).
 Partition figures come from its whole sign-off run on the tree of commit
-`57bc029` (record
+`58befff` (record
 [runs/partition_feedthroughs.rst](runs/partition_feedthroughs.rst)). Top
 figures come from the flow's reports of the top through global route on the
-same tree with those partition views (record
+tree of commit `57bc029` with that tree's partition views, whose pins the
+later input-buffer move did not change (record
 [runs/top_feedthrough_placement.rst](runs/top_feedthrough_placement.rst)),
 and bench figures from the bench of commit `0e1f0fd`. Top rows marked "first
 pass" come from the area-pin design of commit `e74283e`
@@ -34,9 +35,9 @@ pass" come from the area-pin design of commit `e74283e`
 
 | target | specification | partition (`tsu_bank`) | top (`tsu`) |
 |---|---|---|---|
-| setup at SS, 1.125 GHz (888.9 ps) | slack at least 0 | -8.2 ps at SS on one feedthrough, every other path met; TT +13.1, FF +24.5, shift mode +79.7 at SS (sign-off) | -87.1 ps after the tree, -184.7 ps on global routes that still overflow (flow); first pass -383.2 ps (sign-off) |
-| hold at SS, TT and FF | slack at least 0 | +12.0 ps SS, +9.1 ps TT, +3.1 ps FF (sign-off) | -22.9 ps SS, -34.1 ps FF on global routes (flow) |
-| clock skew, clock-pin slew | 44 ps at port registers; 60 ps at TT | 34.4 ps skew, port registers 17.7 ps, clock slew 25.6 ps (sign-off, passes) | register arrivals up to 626 ps, mean 553 ps at SS after the two-trunk tree; clock slew 88.4 ps at SS at a leaf buffer of the result output gate (flow); not judged by sign-off |
+| setup at SS, 1.125 GHz (888.9 ps) | slack at least 0 | +3.8 ps at SS, TT +24.2, FF +33.8, shift mode +79.6 at SS (sign-off) | -87.1 ps after the tree, -184.7 ps on global routes that still overflow (flow); first pass -383.2 ps (sign-off) |
+| hold at SS, TT and FF | slack at least 0 | +12.3 ps SS, +9.0 ps TT, +3.1 ps FF (sign-off) | -22.9 ps SS, -34.1 ps FF on global routes (flow) |
+| clock skew, clock-pin slew | 44 ps at port registers; 60 ps at TT | 34.5 ps skew, port registers 17.6 ps, clock slew 25.6 ps (sign-off, passes) | register arrivals up to 626 ps, mean 553 ps at SS after the two-trunk tree; clock slew 88.4 ps at SS at a leaf buffer of the result output gate (flow); not judged by sign-off |
 | routing | no violation | 0 router violations, DRC and LVS pass (sign-off) | global route overflow 2,315 (15,697 at `f127d84`, 74,804 first pass); every cut within 70% on an earlier placement (R1 table) |
 | static IR drop | partition 0.4% and top 2.0% at the workload's full load, where sign-off measures, so that 1.25 times that load stays within 3% together | at full load VDD 0.299%, VSS 0.286%, both at the even SRAM (sign-off, 22.0 mW); 0.37% and 0.36% scaled to 1.25 times | floorplan estimate 0.914% VDD and 0.686% VSS at full load, 1.14% at 1.25 times, with the top's cells given power by cell count, which is low for them (R7, `0e1f0fd`); first pass 4.39% at full load (sign-off) |
 | idle and half-rate standard-cell power | at most 15% and 40% of full load | first pass 9.7% and 39.0% at SS | first pass 7.9% and 33.4% at SS |
@@ -50,7 +51,7 @@ pass" come from the area-pin design of commit `e74283e`
 | scan shift through every chain | every bit out as shifted in | 4 chains of 731 flops pass on the final netlist | not rerun |
 | four-state simulation | no control output unknown after reset | passes on the final netlist | not rerun |
 | gate-level bench, final netlist | passes | 22 of 22 runs (sign-off) | not rerun |
-| whole `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: slack (one path, -8.2 ps); every other check passes | not run on this floorplan |
+| whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS (`58befff`) | not run on this floorplan |
 
 ## Closed and open
 
@@ -66,14 +67,15 @@ Closed:
   placed partition), placed by script from the chain table.
 - The top's cut table (R1): every cut of every layer within 70%, and M7 over
   the copies 27.8% used, all of it supply (R11 closed).
-- The partition, in its whole sign-off run: routing, DRC, LVS, equivalence,
-  crossings, electrical, clocks (port skew 17.7 ps), IR (0.299% and 0.286%),
-  hold at every corner, gate-level bench (22 of 22), mutants and the record
-  pass. The project's own checks on its final netlist pass: scan shift,
-  four-state simulation and the design checks (49.4% utilization). The ECO
-  stage fixes the last slew, setup and hold misses by same-footprint swaps,
-  data cells to SLVT and clock buffers by one threshold step, with no wire
-  change.
+- The partition: SIGNOFF PASS in its whole sign-off run at `58befff`
+  (setup +3.8 ps and hold +3.1 ps at their worst corners, IR 0.299% and
+  0.286%, port skew 17.6 ps, routing, DRC and LVS clean, gate-level bench
+  22 of 22), and the project's own checks on its final netlist pass: scan
+  shift, four-state simulation and the design checks (49.4% utilization).
+  The ECO stage fixes the last slew, setup and hold misses by
+  same-footprint swaps (data cells to SLVT, clock buffers by one threshold
+  step), and moves an input buffer that still misses to its pin with only
+  its two nets routed again.
 - The result pipeline counts a freed place from the next cycle, with a fifth
   FIFO entry (R23), so `res_ready` reaches no pop decision; the RTL is
   frozen again at `0e1f0fd`.
@@ -85,13 +87,6 @@ Closed:
   was not rerun on the present netlists.
 
 Open (each listed in `signoff/pending` with its figure):
-- The partition's setup: one command feedthrough misses by 8.2 ps at SS.
-  Its pins stand at x = 81.6 um over the SRAM stack, where no row lies above
-  the stack, so its input buffer stands 20 um from the pin beyond the hold
-  strip. Every cell on the path is SLVT, and input and output count from the
-  same register's clock, so the swaps cannot help; the input buffer has to
-  move to its pin, which needs a routing ECO or a placement rule for the
-  columns over the stack.
 - The top's timing. It is placed timing driven and clocked by two trunks
   with a latency trim per sink, and the clock gates that the tree builder
   clones now hang on the trunk (one had been clocked 400 ps early from the
