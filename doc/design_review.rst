@@ -196,7 +196,7 @@ The status column is kept current as the tests and runs land.
        path exception is needed. Flat timing checks whole chains.
      - The partition's sign-off timing with these budgets; the project's
        flat timing across the hierarchy at SS and FF.
-     - open: the partition's sign-off misses by 36.5 ps on a feedthrough path (its cell drives the whole wire); flat timing not rerun
+     - partition closed: its sign-off passes at ``58befff`` with every feedthrough path met (worst +3.8 ps at SS); flat timing across the hierarchy open until the top is routed
    * - R14
      - The E1 issue register in the top band drives commands and write bus
        into ``u_bank6`` about 25 um away, about 60 ps at SS. With 220 ps of
@@ -220,7 +220,7 @@ The status column is kept current as the tests and runs land.
        for the other commands; with propagated clocks the partition's own
        timing charges the insertion delay on top.
      - The partition's sign-off timing on those pins and flat timing.
-     - open: partition run on the new floorplan
+     - partition closed: its sign-off passes at ``58befff``, look-ahead pins included; flat timing open until the top is routed
    * - R16
      - The right edges of ``u_bank2`` and ``u_bank5`` lie on the die edge,
        so their 128 read data chain inputs each can be tied by no top cell.
@@ -239,7 +239,7 @@ The status column is kept current as the tests and runs land.
        slice's selects 412 ps; the queue head's half still has about 200 ps
        to spare.
      - The partition's timing of ``rbus_data``; flat timing E5 to E6.
-     - open: the routed partition then missed at the read bus into the selects by 35.8 ps, and the budget moved to 410 ps; the rebuilt partition misses by 36.5 ps at a read bus feedthrough (sign-off); flat timing not rerun
+     - partition closed: with the budget at 410 ps the partition's sign-off passes at ``58befff`` (a read bus path into a lane register met after the ECO stage's clock-side swap); flat timing E5 to E6 open until the top is routed
    * - R18
      - The read bus now starts at a top register and is captured behind the
        head copy's selects. At FF, clock to output, a buffer and 24 ps of
@@ -248,7 +248,7 @@ The status column is kept current as the tests and runs land.
      - ``rbus_data`` has no minimum budget: three levels of selects stand
        between the pin and the lane register inside every copy.
      - Hold in the partition's and the top's sign-off and flat timing.
-     - open: partition and top runs
+     - partition closed: hold passes at every corner in its sign-off at ``58befff`` (worst +3.1 ps at FF); the top's sign-off and flat timing open
    * - R19
      - With one read bus register at row 1, the cut of the left band between
        rows 0 and 1 carries 744 nets on a 24 um band: 76% of its vertical
@@ -274,7 +274,7 @@ The status column is kept current as the tests and runs land.
        them.
      - The floorplan check on the placed partition and the utilization row
        on the routed one.
-     - closed: 45.2% placed (floorplan check), 48.5% routed (design checks), both within 47% +/- 3
+     - closed: 46.0% placed, 49.4% on the final database (design checks at ``58befff``), both within 47% +/- 3
    * - R22
      - The specification still named the RVT feedthrough cell (103 to 109 ps
        against a 100 ps limit), the square outline, the E5 register in every
