@@ -6,10 +6,13 @@ read_db $build_dir/grt.odb
 
 # DETAILED ROUTE
 # The router follows the global router's guides in the database and stops
-# after its 25th repair round (DRT_ROUNDS, -droute_end_iter counting the
-# initial pass as round 0). On the top, the guide-tile rounds that come next
-# took it from 20 to 46.5 GB half way through the first, and the kernel
-# ended it with 60 violations left; what remains goes to an ECO.
+# after round 16 (DRT_ROUNDS = 17, -droute_end_iter counting the initial
+# pass as round 0). On run 10 the count fell to 199 by round 16 in about two
+# hours at 10 threads; from round 17 the router changes its rip-up mode,
+# the count rose to 739, then 351 and 221, and each round took 25 to 45
+# minutes on one or two threads. Earlier, the guide-tile rounds after round
+# 25 took it from 20 to 46.5 GB. What remains goes to the ECO stage's own
+# detailed-route rounds.
 set_routing_layers -signal M2-M7
 
 # The global router's range reaches M8 with no capacity there. It can
@@ -32,7 +35,7 @@ foreach net [$block getNets] {
   }
 }
 puts "one-gcell guides on M8 dropped: $dropped_guides"
-set rounds [input DRT_ROUNDS 25]
+set rounds [input DRT_ROUNDS 17]
 detailed_route \
   {*}[expr {$rounds eq {} ? {} : [list -droute_end_iter $rounds]}] \
   -output_drc $build_dir/drt_violations.rpt \
