@@ -23,6 +23,45 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
+# The router can stop in pin access (DRT-1231, a pin without an access
+# point) on a net that the ECO did not touch. That net's wires go too and
+# the route runs again, up to four times; any other error, or a DRT-1231
+# whose pin is not found, stops the stage. Returns the nets destroyed so.
+proc eco_detailed_route {block rounds drc_file} {
+  set destroyed {}
+  for {set attempt 0} {$attempt < 5} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -droute_end_iter $rounds -verbose 0 -output_drc $drc_file
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return $destroyed
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $output]
+    if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == 4} {
+      error "ECO detailed route stopped: $message"
+    }
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "ECO detailed route stopped at pin $pin, whose cell is not in the database"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      if {$net eq "NULL"} {
+        error "ECO detailed route stopped at pin $pin, which has no net"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend destroyed [$net getName]
+      puts "ECO detailed route: DRT-1231 at $pin, wires of [$net getName] destroyed"
+    }
+  }
+}
+
 set before_wns [worst_path_slack max]
 set before_hold_wns [worst_path_slack min]
 # Clock cells by name: the swaps leave them alone. (clock_network_insts
@@ -94,6 +133,7 @@ foreach {pin slack} $misses {
   }
 }
 set route_violations 0
+set reroutes {}
 if {[llength $delay_inserts] > 0} {
   remove_fillers
   set_routing_layers -signal M2-M8 -clock M4-M7
@@ -149,7 +189,7 @@ if {[llength $delay_inserts] > 0} {
   }
   # three rounds: on run 10 the main route's late rounds took 8 to 11 minutes each
   # for a few violations fewer
-  detailed_route -droute_end_iter 3 -verbose 0 -output_drc $build_dir/eco_drc.rpt
+  set reroutes [eco_detailed_route $block 3 $build_dir/eco_drc.rpt]
   set handle [open $build_dir/eco_drc.rpt]
   set route_violations [regexp -all -line {^violation type} [read $handle]]
   close $handle
@@ -197,6 +237,7 @@ puts $report "cells_swapped_to_slower_twin_for_hold [dict size $hold_swapped]"
 puts $report "hold_wns_after_swaps_ps [sta::format_time $after_swaps_hold_wns 1]"
 puts $report "hold_delay_cells [expr {[llength $delay_inserts] / 3}]"
 puts $report "router_violations_after_delay_cells $route_violations"
+puts $report "nets_rerouted_after_drt_1231 [llength $reroutes] [lsort -unique $reroutes]"
 puts $report "hold_wns_after_ps [sta::format_time $after_hold_wns 1] (delay cells' wires estimated from the extraction before them)"
 puts $report [format "slvt_cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 dict for {name master} $slew_swapped {
