@@ -6,13 +6,14 @@ read_db $build_dir/grt.odb
 
 # DETAILED ROUTE
 # The router follows the global router's guides in the database and stops
-# after round 16 (DRT_ROUNDS = 17, -droute_end_iter counting the initial
-# pass as round 0). On run 10 the count fell to 199 by round 16 in about two
-# hours at 10 threads; from round 17 the router changes its rip-up mode,
-# the count rose to 739, then 351 and 221, and each round took 25 to 45
-# minutes on one or two threads. Earlier, the guide-tile rounds after round
-# 25 took it from 20 to 46.5 GB. What remains goes to the ECO stage's own
-# detailed-route rounds.
+# after round 17 (DRT_ROUNDS = 17: -droute_end_iter names the last round to
+# run, the initial pass being round 0, so rounds 0 to 17 run). On run 10
+# the count fell to 199 by round 16 in about two hours at 10 threads; round
+# 17, where the router changes its rip-up mode, rose to 739 (on the first
+# try, rounds 18 and 19 then took 25 to 45 minutes each on one or two
+# threads for 351 and 221). Earlier, the guide-tile rounds after round 25
+# took it from 20 to 46.5 GB. What remains goes to the ECO stage's own
+# detailed-route rounds (739 to 534 on run 10).
 set_routing_layers -signal M2-M7
 
 # The global router's range reaches M8 with no capacity there. It can

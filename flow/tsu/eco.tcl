@@ -187,8 +187,8 @@ if {[llength $delay_inserts] > 0} {
       }
     }
   }
-  # three rounds: on run 10 the main route's late rounds took 8 to 11 minutes each
-  # for a few violations fewer
+  # rounds 0 to 3 (-droute_end_iter names the last round): on run 10 they
+  # took about half an hour at six threads, and the count from 739 to 534
   set reroutes [eco_detailed_route $block 3 $build_dir/eco_drc.rpt]
   set handle [open $build_dir/eco_drc.rpt]
   set route_violations [regexp -all -line {^violation type} [read $handle]]
