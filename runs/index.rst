@@ -789,6 +789,46 @@ from the stage reports under ``build/LEVEL/``, sign-off figures from
      - 221 router violations after round 19 (199 after round 16; 23,289 after the initial pass)
      - -
      - ``top_closure.rst``
+   * - top run 10, detailed route to round 17 (``d915e69``, 10 threads)
+     - tsu
+     - detailed route
+     - -
+     - -
+     - -
+     - -
+     - 739 router violations after round 17 (199 after round 16)
+     - -
+     - ``top_closure.rst``
+   * - top run 10, ECO stage (swaps, 250 hold delay cells, four router rounds)
+     - tsu
+     - ECO, estimated wires for the delay cells
+     - -32.5 (-117.7 before)
+     - -
+     - -0.9 (-8.3 before)
+     - -
+     - 534 router violations
+     - SLVT 6.3% of the top's cells
+     - ``top_closure.rst``
+   * - top run 10, whole sign-off run
+     - tsu
+     - sign-off, SIGNOFF FAIL (22 passed)
+     - -32.5 (35 endpoints)
+     - -308
+     - +0.8 FF
+     - 0
+     - 539 router violations, 94 DRC markers, 13 LVS shorts
+     - IR 1.661% VDD, 1.688% VSS; clock slew 51.8 ps; slew over on 21 pins
+     - ``top_closure.rst``
+   * - top run 10, flat timing
+     - tsu with the partition's netlist
+     - flat timing, FAIL
+     - -88.1 (199 endpoints)
+     - -
+     - -1.1 FF (1 endpoint)
+     - -
+     - -
+     - shift mode at SS passes
+     - ``top_closure.rst``
 
 The checks that the flow makes on its own databases are shown failing in
 ``global_place_checks.rst``, and the scan shift and four-state simulations in

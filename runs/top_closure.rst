@@ -862,3 +862,106 @@ SPEF, 4 min 16 s):
 
 The rule's later tests (an output port, no net at the top) are reached by no
 case yet.
+
+Run 10 routed: detailed route to round 17, ECO and sign-off
+------------------------------------------------------------
+
+The detailed route ran again from run 10's global route database (flow of
+``d915e69``, ten threads, 2 h 22 min, peak 26.1 GB) with ``DRT_ROUNDS = 17``.
+It repeated the first run's counts exactly up to round 16 (23,289 after the
+initial pass, 199 after round 16). ``-droute_end_iter`` names the last round
+to run, not the number of rounds, so round 17 ran as well, and rose to 739 as
+before; the database has those 739. 585 of them lie in one 40 um square, x
+200 to 240 um and y 280 to 320 um, the top band's end at the vertical spine
+(M4 end-of-line keep-out 123, M3 shorts 71 and keep-out 60, M4 shorts 48 over
+the whole die).
+
+The ECO stage on the filled database (six threads, 51 minutes with the
+extraction; the stream then took one minute):
+
+::
+
+    setup_wns_before_ps -117.7
+    hold_wns_before_ps -8.3
+    slew_drivers_swapped_to_slvt 18
+    pins_over_300_ps_after 43
+    cells_swapped_to_slvt 1961
+    setup_wns_after_ps -32.5
+    hold_wns_after_swaps_ps -8.3
+    cells_swapped_to_slower_twin_for_hold 0
+    hold_delay_cells 250
+    router_violations_after_delay_cells 534
+    nets_rerouted_after_drt_1231 0
+    hold_wns_after_ps -0.9 (delay cells' wires estimated from the extraction before them)
+    slvt_cells 2533 of 40006 (6.3%)
+
+This is the first run of the stage's route step on a routed top: 250 delay
+cells placed and legalized alone, their nets routed again, and four detailed
+route rounds over the whole database (``-droute_end_iter 3``), about half an
+hour at six threads; no pin lost its access point. The router's count fell
+from 739 to 534, 430 of them in the same square at the spine end. The worst
+setup path after the swaps runs from the read bus register ``read_bus[139]``
+(its clock 618 ps late at SS, behind a clock gate and the register tree)
+through the feedthroughs of ``u_bank3`` and ``u_bank4`` (116 ps each) to
+``u_bank5``; the next is ``u_uop_queue.input_data[31]`` at -26.2 ps, then
+more read bus bits at -11 to -17 ps.
+
+The whole sign-off run on run 10's routed top (``signoff run
+signoff/tsu.toml -j 12 --record``, 47 minutes) gives SIGNOFF FAIL with 22
+checks passed:
+
+::
+
+    slack       setup/func/SS -32.5 ps, 35 of 27,505 endpoints (308 ps in all),
+                read_bus[139]/QN to u_bank5/rbus_data[139]; every other item
+                passes: hold +6.3 ps SS, +5.7 TT, +0.8 FF in both modes,
+                setup +108.1 TT, +166.4 FF, outputs +18.3 SS
+    clocks      clock-pin slew 51.8 ps at TT (read_bus[391]/CLK), port
+                registers 42.4 ps at SS against 44.4 (0 of 1,670 over)
+    ir          VDD 1.661% (11.6 mV at x 218.0, y 232.5 um), VSS 1.688%
+                (11.8 mV at x 227.6, y 15.7 um), against 2.0%
+    electrical  slew: 21 pins over 320 ps at SS, 4 at TT and FF, worst
+                wire14591/A 573 ps; capacitance and port buffers pass
+    routing     539 router violations, 134 shorts
+    drc         94 markers in ten rules that stock blocks do not break
+    lvs         13 groups of shorts; opens, ports, wells, GDS match pass
+
+``clocks`` and ``ir`` failed only because their pending rows, written for
+run 8, still stood with nothing failing under them; the rows are removed.
+Run 8 read -199.6 ps of setup, -19.2 ps of hold at FF, 120.7 ps of clock
+slew, 46.4 ps of port skew and 2.445% of drop on VDD.
+
+The slew misses are the top's first repeaters (``wire14589`` to
+``wire14592``, bottom band at x 181 um) on the ``scan_link`` nets that join
+one partition's ``scan_out`` pin to the next copy's ``scan_in``: the first
+wire from the partition's pin is long and its driver sits inside the
+partition, where no top-level swap reaches. The other 17 pins at SS are
+within 22 ps of the limit.
+
+Most of the router's violations, the DRC markers and the LVS shorts lie in
+the square x 216 to 222 um, y 282 to 286 um (the top band's end by the
+vertical spine; the nets named there include the result pipeline's entry
+clocks and the operand pipeline's write bus), and at the bottom edge's ``fill_data`` pins (y 0.5 um,
+M5 to M7 against VSS straps) and the right column's ``res_data`` pins (y
+231.7 um).
+
+The project's own checks on the same database (flow of ``d915e69``): the
+design checks pass (SLVT 6.3% of the top's cells and 5.4% over the unit,
+98.5% of the top's flops behind clock gates), scan shift passes through
+every chain, and flat timing (the partition's final netlist and sign-off
+SPEF in every copy) fails:
+
+::
+
+    func SS   setup -88.1 ps on 199 endpoints: read_bus[139]/QN to
+              u_bank5/u_slice_read.lane_data[59]/D and other read bus
+              registers into the partitions' read lanes; inside the top
+              -26.2 ps (u_uop_queue.input_data[31] to a clock gate's enable)
+    func FF   hold -1.1 ps on 1 endpoint, u_bank0/u_rrq_row.head[13]/QN to
+              read_bus[13]/D
+    shift SS  passes
+    shift FF  hold -1.1 ps on the same endpoint
+
+The partition's timing view reads the read bus start point 55.6 ps better
+(-32.5 ps at ``u_bank5``'s pin) than the netlist does at the register
+behind the pin.

@@ -7,38 +7,32 @@ elements. The design is in ASAP7 at 1.125 GHz: one top level (`tsu`) with
 eight hardened bank partitions (`tsu_bank`, two fakeram7_128x64 SRAMs each),
 laid out as an L around the vector register file.
 
-![Top level routed, run 8](runs/top_run8_routed.png)
+![Top level routed, run 10](runs/top_routed.png)
 
 **Not signed off.** The first full pass showed that the top could not reach
 the partitions' M6 area pins (review findings R1 and R11), so every bus now
 passes through the partitions on edge pins, re-driven by a buffer in each
 copy. On that design the partition is routed to GDS and signed off: its
 whole `signoff run` gives SIGNOFF PASS, and the project's own checks on its
-final netlist pass. The top is routed to GDS (run 8) and its whole `signoff
-run` gives SIGNOFF FAIL: setup -199.6 ps at SS, hold -19.2 ps at FF, slew,
-clock slew, 63 router violations against supply shapes with the DRC and LVS
-markers that follow from them, and IR 2.445% against 2.0%. Equivalence, the
-RTL match, the gate-level bench (22 of 22), power and 14 other checks pass
-there, and scan shift, the design checks and the whole unit's phase power
-pass on it. Every open item stands in `signoff/pending`. The RTL is frozen
-again at `0e1f0fd`.
+final netlist pass. The RTL is frozen again at `0e1f0fd`.
 
-Run 9 (flow of `e673d20`) fixes four of run 8's causes in the flow (port
-pins clear of the grid, narrower via stacks, a VDD strap at the left band's
-edge, resistance-aware layer assignment) and a clock tree fault that its
-placement exposed. Its detailed route converged slowly: 3,108 of its 3,595
-violations after round 3 lay in the top band's spine end, where the
-placement had packed the band's cells to 100% of the rows.
-
-Run 10 (flow of `b6efd5f`) pads the top band's cells so that the legalizer
-spreads them over the band's height (peak bin 74% against 102%), and gives
-the global router 30 rip-up rounds: overflow 0 and -37.3 ps of setup at SS
-after global route, as run 9. Its detailed route falls much faster (2,281
-after round 3 against 3,595, 199 after round 16 against run 9's 598 after
-round 12), but its late rounds slowed to half an hour or more each, and it
-was stopped in round 20 (221 violations after round 19) for lack of session
-time, with no database written. Run 8 stays the routed top whose sign-off figures
-stand below until run 10 is signed off.
+The top is routed to GDS as run 10 (flow of `d915e69`: the top band's cells
+padded, the detailed route to round 17, and the ECO stage's swaps, 250 hold
+delay cells and router rounds). Its whole `signoff run` gives SIGNOFF FAIL
+with 22 checks passed. Hold passes at every corner in both modes (+0.8 ps
+at FF). Clock-pin slew (51.8 ps at TT), port register skew (42.4 ps against
+44.4) and IR (1.661% on VDD, 1.688% on VSS, against 2.0%) now pass; those
+two checks failed only on their pending rows, which still stood in the run
+and are removed. Still open: setup at SS (-32.5 ps on 35 of 27,505
+endpoints, read bus paths through two copies), slew on 21 pins (the top's
+first repeaters on the partitions' scan links), and 539 router violations,
+430 of them in one 40 um square at the top band's end by the vertical spine
+and most of the rest at the bottom edge's fill_data pins. The DRC markers
+(94) and LVS shorts (13) lie where those violations lie. Equivalence, the
+RTL match, the gate-level bench (22 of 22), power and mutants pass. Scan
+shift and the design checks pass on run 10. Flat timing misses: -88.1 ps
+setup at SS and -1.1 ps hold at FF. Every open item stands in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -46,37 +40,37 @@ Figures name their run; the runs are listed in [runs/index.rst](runs/index.rst).
 Partition figures come from its whole sign-off run on the tree of commit
 `58befff` (record
 [runs/partition_feedthroughs.rst](runs/partition_feedthroughs.rst)). Top
-figures marked "sign-off" come from the whole sign-off run of run 8's routed
-top ([runs/top_closure.rst](runs/top_closure.rst)): the flow of commit
-`10f866b` through detailed route (run 7's placement, tree and global route,
-repeated), finished from the detailed route's database, with the partition
-views of `58befff`; its own checks ran on the same database with the
-scripts of `e628734`, flat timing with those of `a6ae905`. Figures marked "flow" come from the stage reports of
-run 7, or of run 9 where it is named, and bench figures from the bench of commit `0e1f0fd`. Top rows marked "first pass" come from the
-area-pin design of commit `e74283e` ([runs/top_route.rst](runs/top_route.rst))
-and were not rerun.
+figures marked "sign-off" come from the whole sign-off run of run 10's
+routed top ([runs/top_closure.rst](runs/top_closure.rst)): the flow of
+commit `d915e69` (placement, tree and global route of `b6efd5f`, whose
+scripts for those stages are unchanged since), with the partition views of
+`58befff`. Its own checks (scan shift, design checks, flat timing) ran on the
+same database with the scripts of `d915e69`. Figures marked "run 8" come
+from the earlier routed top (flow of `10f866b`), whose phase power and SRAM
+enable checks were not yet rerun on run 10. Figures marked "flow" come from
+stage reports, and bench figures from the bench of commit `0e1f0fd`.
 
 | target | specification | partition (`tsu_bank`) | top (`tsu`) |
 |---|---|---|---|
-| setup at SS, 1.125 GHz (888.9 ps) | slack at least 0 | +3.8 ps at SS, TT +24.2, FF +33.8, shift mode +79.6 at SS (sign-off) | -199.6 ps at SS on 1,668 endpoints, outputs -58.9 ps; TT +85.4, FF +158.1; shift mode passes (sign-off); -35.7 ps after the tree (flow); run 9: -27.1 ps after the tree, -34.7 ps on global routes (flow); run 10: -27.0 ps after the tree, -37.3 ps on global routes (flow) |
-| hold at SS, TT and FF | slack at least 0 | +12.3 ps SS, +9.0 ps TT, +3.1 ps FF (sign-off) | SS passes, -2.4 ps TT (6 endpoints), -19.2 ps FF (49) (sign-off); 5,391 hold cells; run 9: -7.1 ps at FF on global routes, 4,912 hold cells (flow); run 10: -7.8 ps at FF on global routes, 4,753 hold cells (flow) |
-| clock skew, clock-pin slew | 44 ps at port registers; 60 ps at TT | 34.5 ps skew, port registers 17.6 ps, clock slew 25.6 ps (sign-off, passes) | port registers within 44 ps but one (46.4 ps at FF, 1 of 1,670); clock-pin slew 120.7 ps at TT on 7 of 8,866 pins (sign-off); run 9: worst clock slew 57.6 ps at SS on global routes (flow) |
-| routing | no violation | 0 router violations, DRC and LVS pass (sign-off) | 63 router violations after 25 rounds, 59 against supply shapes (M3 via stack pads in the top band, M7 straps at the bottom edge's pins); 79 shorts, 132 DRC markers at the bottom edge, 3 LVS short groups (sign-off); global route overflow 52 placed, 1,047 by the router's count (flow); R1 cut table within 70% (worst 43.5%); run 9: global route overflow 0, detailed route stopped in round 12 with 598 violations (flow); run 10: overflow 0, 199 violations after round 16, 221 after round 19, stopped in round 20 (flow) |
-| static IR drop | partition 0.4% and top 2.0% at the workload's full load, where sign-off measures, so that 1.25 times that load stays within 3% together | at full load VDD 0.299%, VSS 0.286%, both at the even SRAM (sign-off, 22.0 mW); 0.37% and 0.36% scaled to 1.25 times | at full load VDD 2.445% (17.1 mV, in the left band), VSS within 2.0% (sign-off); 3.06% on VDD scaled to 1.25 times |
-| idle and half-rate standard-cell power | at most 15% and 40% of full load | 10.3% and 37.3% at SS, 6.2% and 34.7% at TT (eight copies of the final netlist of `58befff` in the top's RTL) | whole unit 10.4% and 36.3% of 84.5 mW at SS (routed top with the partition's final netlist in every copy, run 8) |
-| SRAM enables | asserted only on access cycles | pass: enabled in exactly the access cycles (eight copies of the final netlist of `58befff` in the top's RTL) | pass on the whole unit: 16 SRAMs, 12,344 enable cycles, 12,344 access cycles (routed top with the partition's final netlist in every copy, run 8) |
-| flops behind clock gates | at least 95% | 98.1% (design checks) | 98.5% of the top's, 98.2% of the unit's (design checks, run 8) |
+| setup at SS, 1.125 GHz (888.9 ps) | slack at least 0 | +3.8 ps at SS, TT +24.2, FF +33.8, shift mode +79.6 at SS (sign-off) | -32.5 ps at SS on 35 of 27,505 endpoints (read bus through two copies), outputs +18.3 ps; TT +108.1, FF +166.4; shift mode passes (sign-off, run 10); -117.7 ps before the ECO stage's swaps (flow, run 10); run 8: -199.6 ps (sign-off) |
+| hold at SS, TT and FF | slack at least 0 | +12.3 ps SS, +9.0 ps TT, +3.1 ps FF (sign-off) | +6.3 ps SS, +5.7 ps TT, +0.8 ps FF in both modes (sign-off, run 10); 4,753 hold cells from the flow and 250 delay cells from the ECO stage; run 8: -19.2 ps at FF (sign-off) |
+| clock skew, clock-pin slew | 44 ps at port registers; 60 ps at TT | 34.5 ps skew, port registers 17.6 ps, clock slew 25.6 ps (sign-off, passes) | port registers 42.4 ps at SS (0 of 1,670 over 44.4), clock-pin slew 51.8 ps at TT (0 of 8,866 over) (sign-off, run 10); run 8: 46.4 ps and 120.7 ps (sign-off) |
+| routing | no violation | 0 router violations, DRC and LVS pass (sign-off) | 539 router violations (134 shorts), 430 of them at the top band's end by the vertical spine (x 200 to 240 um, y 280 to 320 um), most others at the bottom edge's fill_data pins; 94 DRC markers in ten rules at the same places; 13 LVS short groups (sign-off, run 10); global route overflow 0; 199 after the main route's round 16, 739 after round 17, 534 after the ECO stage's rounds (flow, run 10) |
+| static IR drop | partition 0.4% and top 2.0% at the workload's full load, where sign-off measures, so that 1.25 times that load stays within 3% together | at full load VDD 0.299%, VSS 0.286%, both at the even SRAM (sign-off, 22.0 mW); 0.37% and 0.36% scaled to 1.25 times | at full load VDD 1.661% (11.6 mV) and VSS 1.688% (11.8 mV), within 2.0% (sign-off, run 10); 2.08% and 2.11% scaled to 1.25 times; run 8: 2.445% on VDD (sign-off) |
+| idle and half-rate standard-cell power | at most 15% and 40% of full load | 10.3% and 37.3% at SS, 6.2% and 34.7% at TT (eight copies of the final netlist of `58befff` in the top's RTL) | whole unit 10.4% and 36.3% of 84.5 mW at SS (routed top with the partition's final netlist in every copy, run 8; run 10 not yet run) |
+| SRAM enables | asserted only on access cycles | pass: enabled in exactly the access cycles (eight copies of the final netlist of `58befff` in the top's RTL) | pass on the whole unit: 16 SRAMs, 12,344 enable cycles, 12,344 access cycles (run 8; run 10 not yet run) |
+| flops behind clock gates | at least 95% | 98.1% (design checks) | 98.5% of the top's, 98.2% of the unit's (design checks, run 10) |
 | partition utilization | 47% | 49.4% (design checks on the final database), 46.0% at placement | - |
 | channels between partitions | at most 12 um | - | 11.52 um between columns, 11.904 um between rows |
-| SLVT share | at most 25% | 5.2% (design checks) | 2.2% of the top's cells, 4.5% over the unit (design checks, run 8) |
+| SLVT share | at most 25% | 5.2% (design checks) | 6.3% of the top's cells, 5.4% over the unit (design checks, run 10) |
 | column read latency | at most 9 cycles | 8 (bench `workload`) | 8 |
 | tile transpose, tile load at full rate | 32 cycles each | 32, 32 | 32, 32 |
 | chains through the copies | every bus in its stated cycle at every copy | chain run: 11 of 11 settings pass on the RTL | same run |
-| scan shift through every chain | every bit out as shifted in | 4 chains of 731 flops pass on the final netlist | passes on the routed top with the partition's final netlist in every copy (run 8) |
+| scan shift through every chain | every bit out as shifted in | 4 chains of 731 flops pass on the final netlist | passes on the routed top with the partition's final netlist in every copy (run 10) |
 | four-state simulation | no control output unknown after reset | passes on the final netlist | not rerun |
-| gate-level bench, final netlist | passes | 22 of 22 runs (sign-off) | 22 of 22 runs (sign-off, run 8) |
-| whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS (`58befff`) | SIGNOFF FAIL (run 8): 18 passed; open routing, IR, DRC, LVS, slack, clocks, electrical |
-| flat timing across the hierarchy | setup and hold met | - | setup -200.0 ps at SS (1,041 endpoints, all inside the top), hold -19.2 ps at FF (50); inside the partitions and between them met (run 8) |
+| gate-level bench, final netlist | passes | 22 of 22 runs (sign-off) | 22 of 22 runs (sign-off, run 10) |
+| whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS (`58befff`) | SIGNOFF FAIL (run 10): 22 passed; open setup, slew, routing, DRC, LVS; clocks and IR failed only on their stale pending rows, now removed |
+| flat timing across the hierarchy | setup and hold met | - | setup -88.1 ps at SS (199 endpoints, the read bus registers into the partitions' read lanes), hold -1.1 ps at FF (1 endpoint, u_bank0 to the read bus register); inside the partitions and between them met (run 10) |
 
 ## Closed and open
 
@@ -156,46 +150,43 @@ Closed:
   passed-over warning: a chain-end node named by a connected input port
   gives `read_spef`'s warning 1655, and flat timing fails it in every copy.
 
+- Run 10's routed top at sign-off: hold at every corner in both modes,
+  clock-pin slew (51.8 ps at TT), port register skew (42.4 ps), IR (1.661%
+  and 1.688% against 2.0%), port buffers and capacitance pass, with the
+  gate-level bench, equivalence, the RTL match, power and mutants; scan
+  shift and the design checks pass on the same database. The ECO stage's
+  hold delay cells (250, legalized alone and routed incrementally) took
+  hold from -8.3 ps to a pass; its route reruns a net whose pin loses its
+  access point (DRT-1231), which did not happen here.
+
 Open (each listed in `signoff/pending` with its figure):
-- The top's timing: setup -199.6 ps at SS on the routed top, hold -2.4 ps at
-  TT and -19.2 ps at FF, slew over 320 ps on 100 pins. The worst paths end
-  at the result pipeline's output registers, whose nets the global router
-  took round `u_bank7` because the top band's spine end was full (routed
-  wire 1.5 to 2.8 times the placement's estimate), and no stage after the
-  tree repairs timing: `repair_timing` made no move on the top's global
-  routes in 20 minutes. Five trials that moved the result pipeline into the
-  horizontal spine by a netlist cluster failed (the best held placement at
-  -35.0 ps but overflowed by 59,194), since the pipeline's five entries and
-  their select need about as many tracks as the spine has. About 2,060 of
-  the 5,391 hold cells sit on inputs, where the 5% derate on two trees with
-  no common path costs about 50 ps at FF.
-- The top's routing: 63 router violations after 25 rounds, 59 of them
-  against supply shapes (signal wires on the M3 pads of the grid's via
-  stacks in the top band; fill_data pins on M7 under M7 straps at the
-  bottom edge), with the DRC markers (132, all named ones at the bottom
-  edge's pins) and LVS shorts (3 groups) that follow. A routing ECO, the
-  router again on the routed database, kept 61 after three rounds and ran
-  out of memory, and was withdrawn: these need the pin placement and the
-  band's grid changed, not a reroute.
-- The top's IR: 2.445% on VDD in the left band at full load, 3.06% at 1.25
-  times, against the top's 2.0%.
-- Port `uop_valid` reaches logic with no buffer; the placement now adds one
-  (twelve ports on run 9's placement), not yet run through a route.
-- Run 10's detailed route was stopped in round 20 for session time (199
-  violations after round 16, 221 after round 19, rounds from round 17 on
-  taking half an hour or more), so no routed database has yet come through
-  the new hold and setup ECO stage or sign-off. Sign-off of run 9's and run
-  10's fixes (IR, the edge pins' DRC markers, the via stack shorts, timing)
-  needs that route.
-- Flat timing across the hierarchy misses as the top does (setup -200.0 ps,
-  hold -19.2 ps at FF); paths inside and between the partitions meet. Its
-  check now passes over `read_spef`'s warning on the tail copies' unconnected
-  chain-end ports; the first bad input written for that rule
-  (`misplaced_port`) raises no warning, since `read_spef` checks no
-  connection entry against its net, so `make test-flat-timing` fails on it, a
-  listed miss; the second (`foreign_port`) reaches the rule.
+- The top's setup at SS: -32.5 ps on 35 endpoints in run 10. The worst paths
+  start at the read bus registers in the left band, whose clock arrives 618
+  ps after the source behind their clock gate, and cross the feedthroughs of
+  two copies (116 ps each) to a third; the ECO stage's SLVT swaps took the
+  stage from -117.7 to -32.5 ps and have nothing left to swap on them.
+- Slew over 320 ps on 21 pins at SS (4 at TT and FF), worst 573 ps: the
+  top's first repeaters on the scan links between partitions, driven from a
+  partition's `scan_out` pin over a long first wire.
+- The top's routing: 539 router violations after run 10's ECO stage, 430 of
+  them in the 40 um square where the top band meets the vertical spine, the
+  rest mostly at the bottom edge's fill_data pins against VSS on M5 to M7,
+  with the DRC markers (94) and LVS shorts (13 groups) that follow. The main
+  route reached 199 after round 16 and rose to 739 in round 17, since
+  `-droute_end_iter` names the last round to run.
+- Flat timing across the hierarchy: setup -88.1 ps at SS on 199 endpoints
+  (the read bus registers into the partitions' read lanes, 55.6 ps worse
+  than sign-off reads through the partition's timing view) and hold -1.1 ps
+  at FF on one endpoint. Its check passes over `read_spef`'s warning on the
+  tail copies' unconnected chain-end ports; the first bad input written for
+  that rule (`misplaced_port`) raises no warning, since `read_spef` checks
+  no connection entry against its net, so `make test-flat-timing` fails on
+  it, a listed miss; the second (`foreign_port`) reaches the rule.
+- The whole unit's phase power and SRAM enable checks have not yet run on
+  run 10's database (their figures are run 8's).
 - The floorplan's IR estimate (R7) shares power by cell count and is
-  superseded by sign-off's figure above.
+  superseded by sign-off's figure above; the R1 check's command and read bus
+  paths at placement parasitics stay listed.
 - Release 1.0 is not made: the top is not signed off.
 
 ## Tools
