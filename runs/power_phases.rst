@@ -342,10 +342,36 @@ the reference run's):
 Every one of the 16 SRAMs is enabled and clocked in no idle cycle, and in
 exactly its access cycles in the half-rate and full-load windows.
 
+The whole unit on run 10's routed top
+-------------------------------------
+
+``make power-phases`` and then ``make sram-enables
+SRAM_ENABLES_RUN=build/power_phases/unit_final/simulation`` (flow and scripts
+of ``1775e34``): run 10's routed top (``build/tsu/final.odb``) with its
+extracted parasitics and the partition's final netlist of ``58befff`` in
+every copy (simulation 652 s, its ``FIGURE`` lines equal to the reference
+run's; power session 193 s, at SS):
+
+::
+
+    unit     idle         0.766    3.094    5.184   total    9.047
+    unit     halfload     8.595   10.023   12.261   total   30.880
+    unit     fullload    17.268   50.650   16.966   total   84.886
+    fullload  partitions   60.972   top   23.915
+    idle / fullload: 9.047 / 84.886 mW = 10.7% (at most 15%) pass
+    halfload / fullload: 30.880 / 84.886 mW = 36.4% (at most 40%) pass
+    POWER PHASES PASS
+    16 SRAMs: 12344 enable cycles, 12344 access cycles
+    SRAM ENABLES PASS
+
+(columns: sequential, combinational, clock, in mW; SRAMs left out). Each
+figure is within 0.4 mW of run 8's.
+
 Open
 ----
 
-- The whole unit on a routed top that signs off: run 8 does not.
+- The whole unit on a routed top that signs off: neither run 8 nor run 10
+  does.
 - Activity comes from a zero-delay simulation, so glitches are not counted,
   as in the sign-off power check.
 - The open-gate test edits the dump, not the netlist.

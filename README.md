@@ -30,9 +30,10 @@ first repeaters on the partitions' scan links), and 539 router violations,
 and most of the rest at the bottom edge's fill_data pins. The DRC markers
 (94) and LVS shorts (13) lie where those violations lie. Equivalence, the
 RTL match, the gate-level bench (22 of 22), power and mutants pass. Scan
-shift and the design checks pass on run 10. Flat timing misses: -88.1 ps
-setup at SS and -1.1 ps hold at FF. Every open item stands in
-`signoff/pending`.
+shift, the design checks, the whole unit's phase power (idle 10.7%,
+half-rate 36.4% of full load) and its SRAM enable check pass on run 10.
+Flat timing misses: -88.1 ps setup at SS and -1.1 ps hold at FF. Every open
+item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -45,9 +46,9 @@ routed top ([runs/top_closure.rst](runs/top_closure.rst)): the flow of
 commit `d915e69` (placement, tree and global route of `b6efd5f`, whose
 scripts for those stages are unchanged since), with the partition views of
 `58befff`. Its own checks (scan shift, design checks, flat timing) ran on the
-same database with the scripts of `d915e69`. Figures marked "run 8" come
-from the earlier routed top (flow of `10f866b`), whose phase power and SRAM
-enable checks were not yet rerun on run 10. Figures marked "flow" come from
+same database with the scripts of `d915e69`, the whole unit's phase power
+and SRAM enables with those of `1775e34`. Figures marked "run 8" come from
+the earlier routed top (flow of `10f866b`). Figures marked "flow" come from
 stage reports, and bench figures from the bench of commit `0e1f0fd`.
 
 | target | specification | partition (`tsu_bank`) | top (`tsu`) |
@@ -57,8 +58,8 @@ stage reports, and bench figures from the bench of commit `0e1f0fd`.
 | clock skew, clock-pin slew | 44 ps at port registers; 60 ps at TT | 34.5 ps skew, port registers 17.6 ps, clock slew 25.6 ps (sign-off, passes) | port registers 42.4 ps at SS (0 of 1,670 over 44.4), clock-pin slew 51.8 ps at TT (0 of 8,866 over) (sign-off, run 10); run 8: 46.4 ps and 120.7 ps (sign-off) |
 | routing | no violation | 0 router violations, DRC and LVS pass (sign-off) | 539 router violations (134 shorts), 430 of them at the top band's end by the vertical spine (x 200 to 240 um, y 280 to 320 um), most others at the bottom edge's fill_data pins; 94 DRC markers in ten rules at the same places; 13 LVS short groups (sign-off, run 10); global route overflow 0; 199 after the main route's round 16, 739 after round 17, 534 after the ECO stage's rounds (flow, run 10) |
 | static IR drop | partition 0.4% and top 2.0% at the workload's full load, where sign-off measures, so that 1.25 times that load stays within 3% together | at full load VDD 0.299%, VSS 0.286%, both at the even SRAM (sign-off, 22.0 mW); 0.37% and 0.36% scaled to 1.25 times | at full load VDD 1.661% (11.6 mV) and VSS 1.688% (11.8 mV), within 2.0% (sign-off, run 10); 2.08% and 2.11% scaled to 1.25 times; run 8: 2.445% on VDD (sign-off) |
-| idle and half-rate standard-cell power | at most 15% and 40% of full load | 10.3% and 37.3% at SS, 6.2% and 34.7% at TT (eight copies of the final netlist of `58befff` in the top's RTL) | whole unit 10.4% and 36.3% of 84.5 mW at SS (routed top with the partition's final netlist in every copy, run 8; run 10 not yet run) |
-| SRAM enables | asserted only on access cycles | pass: enabled in exactly the access cycles (eight copies of the final netlist of `58befff` in the top's RTL) | pass on the whole unit: 16 SRAMs, 12,344 enable cycles, 12,344 access cycles (run 8; run 10 not yet run) |
+| idle and half-rate standard-cell power | at most 15% and 40% of full load | 10.3% and 37.3% at SS, 6.2% and 34.7% at TT (eight copies of the final netlist of `58befff` in the top's RTL) | whole unit 10.7% and 36.4% of 84.9 mW at SS (routed top with the partition's final netlist in every copy, run 10) |
+| SRAM enables | asserted only on access cycles | pass: enabled in exactly the access cycles (eight copies of the final netlist of `58befff` in the top's RTL) | pass on the whole unit: 16 SRAMs, 12,344 enable cycles, 12,344 access cycles (routed top with the partition's final netlist in every copy, run 10) |
 | flops behind clock gates | at least 95% | 98.1% (design checks) | 98.5% of the top's, 98.2% of the unit's (design checks, run 10) |
 | partition utilization | 47% | 49.4% (design checks on the final database), 46.0% at placement | - |
 | channels between partitions | at most 12 um | - | 11.52 um between columns, 11.904 um between rows |
@@ -182,8 +183,6 @@ Open (each listed in `signoff/pending` with its figure):
   that rule (`misplaced_port`) raises no warning, since `read_spef` checks
   no connection entry against its net, so `make test-flat-timing` fails on
   it, a listed miss; the second (`foreign_port`) reaches the rule.
-- The whole unit's phase power and SRAM enable checks have not yet run on
-  run 10's database (their figures are run 8's).
 - The floorplan's IR estimate (R7) shares power by cell count and is
   superseded by sign-off's figure above; the R1 check's command and read bus
   paths at placement parasitics stay listed.
