@@ -965,3 +965,9 @@ SPEF in every copy) fails:
 The partition's timing view reads the read bus start point 55.6 ps better
 (-32.5 ps at ``u_bank5``'s pin) than the netlist does at the register
 behind the pin.
+
+Since the route's rounds 0 to 16 came out the same in both runs from this
+global route database (199 after round 16), and round 17 rose to 739 both
+times, the flow now stops the route after round 16 (``DRT_ROUNDS`` 16) and
+leaves the ECO stage's rounds to start from 199. No run has yet been made
+with that setting.

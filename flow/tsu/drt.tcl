@@ -6,14 +6,15 @@ read_db $build_dir/grt.odb
 
 # DETAILED ROUTE
 # The router follows the global router's guides in the database and stops
-# after round 17 (DRT_ROUNDS = 17: -droute_end_iter names the last round to
-# run, the initial pass being round 0, so rounds 0 to 17 run). On run 10
-# the count fell to 199 by round 16 in about two hours at 10 threads; round
-# 17, where the router changes its rip-up mode, rose to 739 (on the first
-# try, rounds 18 and 19 then took 25 to 45 minutes each on one or two
-# threads for 351 and 221). Earlier, the guide-tile rounds after round 25
+# after round 16 (DRT_ROUNDS = 16: -droute_end_iter names the last round to
+# run, the initial pass being round 0). Run 10 ran it twice from the same
+# global route at 10 threads, and both times the count fell to 199 by round
+# 16, in about two hours; round 17, where the router changes its rip-up
+# mode, rose to 739 both times (run 10's routed top, with DRT_ROUNDS = 17),
+# and rounds 18 and 19 then took 25 to 45 minutes each on one or two
+# threads for 351 and 221. Earlier, the guide-tile rounds after round 25
 # took it from 20 to 46.5 GB. What remains goes to the ECO stage's own
-# detailed-route rounds (739 to 534 on run 10).
+# detailed-route rounds, which took run 10's 739 to 534.
 set_routing_layers -signal M2-M7
 
 # The global router's range reaches M8 with no capacity there. It can
@@ -36,7 +37,7 @@ foreach net [$block getNets] {
   }
 }
 puts "one-gcell guides on M8 dropped: $dropped_guides"
-set rounds [input DRT_ROUNDS 17]
+set rounds [input DRT_ROUNDS 16]
 detailed_route \
   {*}[expr {$rounds eq {} ? {} : [list -droute_end_iter $rounds]}] \
   -output_drc $build_dir/drt_violations.rpt \

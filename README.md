@@ -174,7 +174,9 @@ Open (each listed in `signoff/pending` with its figure):
   rest mostly at the bottom edge's fill_data pins against VSS on M5 to M7,
   with the DRC markers (94) and LVS shorts (13 groups) that follow. The main
   route reached 199 after round 16 and rose to 739 in round 17, since
-  `-droute_end_iter` names the last round to run.
+  `-droute_end_iter` names the last round to run. The flow now stops it
+  after round 16 (`DRT_ROUNDS` 16), which no run has yet taken through the
+  ECO stage and sign-off.
 - Flat timing across the hierarchy: setup -88.1 ps at SS on 199 endpoints
   (the read bus registers into the partitions' read lanes, 55.6 ps worse
   than sign-off reads through the partition's timing view) and hold -1.1 ps
