@@ -829,6 +829,16 @@ from the stage reports under ``build/LEVEL/``, sign-off figures from
      - -
      - shift mode at SS passes
      - ``top_closure.rst``
+   * - top run 10, second detailed route on the final database (trial, 8 threads)
+     - tsu
+     - detailed route, stopped in round 6 by DRT-1231 (no database)
+     - -
+     - -
+     - -
+     - -
+     - 381 router violations after round 5 (534 after rounds 0 to 2)
+     - -
+     - ``top_closure.rst``
 
 The checks that the flow makes on its own databases are shown failing in
 ``global_place_checks.rst``, and the scan shift and four-state simulations in

@@ -971,3 +971,15 @@ global route database (199 after round 16), and round 17 rose to 739 both
 times, the flow now stops the route after round 16 (``DRT_ROUNDS`` 16) and
 leaves the ECO stage's rounds to start from 199. No run has yet been made
 with that setting.
+
+A second detailed route on run 10's final database (fillers removed, eight
+threads, ``-droute_end_iter 7``, a trial outside the flow) read 534 after
+rounds 0, 1 and 2 (12 minutes each for the first two, 35 s for the third),
+then 473, 455 and 381 after rounds 3 to 5 (1.5 to 2 minutes each), and
+stopped in round 6 with DRT-1231 at ``u_fill_pipe.g_entry[1].stored_data[419]/SE``,
+a scan enable pin on a net that no ECO had touched, as the kit's notes
+warn. It wrote no database. The ECO stage now runs its route to round 8
+(it had stopped after round 3, the first round that repairs on a routed
+database) and reruns after a DRT-1231 with that net's wires destroyed; no
+run has yet been made with it.
+

@@ -187,9 +187,13 @@ if {[llength $delay_inserts] > 0} {
       }
     }
   }
-  # rounds 0 to 3 (-droute_end_iter names the last round): on run 10 they
-  # took about half an hour at six threads, and the count from 739 to 534
-  set reroutes [eco_detailed_route $block 3 $build_dir/eco_drc.rpt]
+  # rounds 0 to 8 (-droute_end_iter names the last round). On a routed
+  # database rounds 0 to 2 only keep the count (12 minutes each for the
+  # first two at eight threads); the repair starts at round 3. On run 10
+  # rounds 0 to 3 here took 739 to 534, and five more rounds on that
+  # database 534 to 381, about 1.5 to 2 minutes each, before round 6 of
+  # that second route stopped on DRT-1231 at an untouched scan enable pin
+  set reroutes [eco_detailed_route $block 8 $build_dir/eco_drc.rpt]
   set handle [open $build_dir/eco_drc.rpt]
   set route_violations [regexp -all -line {^violation type} [read $handle]]
   close $handle

@@ -176,7 +176,10 @@ Open (each listed in `signoff/pending` with its figure):
   route reached 199 after round 16 and rose to 739 in round 17, since
   `-droute_end_iter` names the last round to run. The flow now stops it
   after round 16 (`DRT_ROUNDS` 16), which no run has yet taken through the
-  ECO stage and sign-off.
+  ECO stage and sign-off. A second route on run 10's final database went
+  from 534 to 381 in rounds 3 to 5 (1.5 to 2 minutes each) and stopped in
+  round 6 on a pin without an access point; the ECO stage's route now runs
+  to round 8 and reruns after such a stop (not yet run).
 - Flat timing across the hierarchy: setup -88.1 ps at SS on 199 endpoints
   (the read bus registers into the partitions' read lanes, 55.6 ps worse
   than sign-off reads through the partition's timing view) and hold -1.1 ps
