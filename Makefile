@@ -268,7 +268,7 @@ $(TOP)/filled.odb: $(TOP)/filled.hash
 # threshold swaps that change no wire.
 $(TOP)/final.hash: $(TOP)/filled.odb FORCE
 	$(call input_hash,$@,$< $(TOP_VIEWS)/tsu_bank_ss.lib $(TOP_VIEWS)/tsu_bank_ff.lib $(TOP_SDC) flow/tsu/eco.tcl \
-	  flow/common/eco_swaps.tcl flow/common/extraction.tcl $(TOP_TIMING) $(TOP_SETUP))
+	  flow/common/eco_swaps.tcl flow/tsu/eco_repairs.tcl flow/common/extraction.tcl $(TOP_TIMING) $(TOP_SETUP))
 
 $(TOP)/final.odb: $(TOP)/final.hash
 	SDC=$(TOP_SDC) BANK_LIB_FF=$(TOP_VIEWS)/tsu_bank_ff.lib ECO_STEP=extract $(TOP_RUN) -log $(TOP)/eco_extract.log flow/tsu/eco.tcl

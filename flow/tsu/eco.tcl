@@ -2,6 +2,7 @@ source flow/tsu/corners.tcl
 source flow/tsu/clock_trunk.tcl
 source flow/common/extraction.tcl
 source flow/common/eco_swaps.tcl
+source flow/tsu/eco_repairs.tcl
 
 suppress_message STA 1212
 read_db [input ECO_SOURCE $build_dir/filled.odb]
@@ -84,24 +85,36 @@ set slew_left [llength [lsearch -all [split [read $handle] "\n"] "*VIOLATED*"]]
 close $handle
 set setup_margin 5.0
 set swapped [threshold_swaps $setup_margin 15.0 $clock_insts 20]
+set after_data_swaps_wns [worst_path_slack max]
+
+# Then the clock gates whose registers launch the paths still missing come
+# earlier, as far as hold from them keeps 3 ps (see eco_repairs.tcl).
+set hold_margin 3.0
+set advanced [clock_gate_advance $block $setup_margin $hold_margin]
 set after_setup_hold_wns [worst_path_slack min]
 
 # Hold last, with 3 ps to spare at either corner, by slower twins on the
 # missing paths where setup keeps 30 ps.
-set hold_margin 3.0
 set hold_swapped [hold_swaps $hold_margin 30.0 $clock_insts 10]
 
 set after_swaps_hold_wns [worst_path_slack min]
+
+# SLEW BUFFERS
+# Drivers that no swap speeds up get a buffer beside them where a pin of
+# their net is still over 300 ps (sign-off's limit is 320 ps at SS) and the
+# driver keeps 20 ps of setup (see eco_repairs.tcl). They are placed with
+# the hold delay cells below.
+set slew_inserts [slew_buffer_inserts 300.0 20.0 BUFx6f_ASAP7_75t_L $build_dir/eco_slew_buffers.rpt]
 
 # HOLD DELAY CELLS
 # A miss that no swap takes, a port or a flop into the register through RVT
 # cells or none, gets one of the kit's delay cells in front of the register
 # pin: the smallest whose delay at FF covers the miss and 2 ps more, if the
 # pin's setup slack keeps its delay at SS twice over and 10 ps. Only the new
-# cells move in legalization; the nets that they split lose their wires and
-# are routed again, and the rest of the routing stays. The timing reported
-# after it reads the parasitics extracted before, so it is an estimate;
-# sign-off extracts the new wires.
+# cells, these and the slew buffers, move in legalization; the nets that
+# they split lose their wires and are routed again, and the rest of the
+# routing stays. The timing reported after it reads the parasitics
+# extracted before, so it is an estimate; sign-off extracts the new wires.
 set delay_cells {
   HB1xp67_ASAP7_75t_R 13.0 28.0
   HB2xp67_ASAP7_75t_R 19.0 42.0
@@ -134,7 +147,19 @@ foreach {pin slack} $misses {
 }
 set route_violations 0
 set reroutes {}
-if {[llength $delay_inserts] > 0} {
+set new_cells {}
+set index 0
+foreach {net_name location cell} $slew_inserts {
+  lappend new_cells net $net_name $cell $location slew_eco_$index
+  incr index
+}
+set index 0
+foreach {pin_name cell need} $delay_inserts {
+  set box [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]] getBBox]
+  lappend new_cells pin $pin_name $cell [list [to_um [$box xMin]] [to_um [$box yMin]]] hold_eco_$index
+  incr index
+}
+if {[llength $new_cells] > 0} {
   remove_fillers
   set_routing_layers -signal M2-M8 -clock M4-M7
   set_global_routing_layer_adjustment M2 0.30
@@ -142,36 +167,7 @@ if {[llength $delay_inserts] > 0} {
   set_global_routing_layer_adjustment M4-M7 0.20
   set_global_routing_layer_adjustment M8 1.0
   global_route -start_incremental
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set index 0
-  set delay_insts {}
-  foreach {pin_name cell need} $delay_inserts {
-    set box [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]] getBBox]
-    # the tool appends a number to the names given
-    set buffer [insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $cell \
-      -location [list [to_um [$box xMin]] [to_um [$box yMin]]] \
-      -buffer_name hold_eco_$index -net_name hold_eco_net_$index]
-    lappend delay_insts [sta::sta_to_db_inst $buffer]
-    incr index
-  }
-  detailed_placement -max_displacement {20 20}
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach delay_inst $delay_insts {
-    foreach iterm [$delay_inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
+  place_new_cells $block $new_cells
   global_route -end_incremental
   # as in the detailed route stage: signals on M2 to M7, and a one-gcell
   # guide on M8 goes
@@ -205,7 +201,7 @@ if {[llength $delay_inserts] > 0} {
   global_connect
   check_placement -verbose
 }
-puts "hold delay cells: [expr {[llength $delay_inserts] / 3}], router violations after: $route_violations"
+puts "slew buffers: [expr {[llength $slew_inserts] / 3}], hold delay cells: [expr {[llength $delay_inserts] / 3}], router violations after: $route_violations"
 
 set after_wns [worst_path_slack max]
 set after_hold_wns [worst_path_slack min]
@@ -235,20 +231,29 @@ puts $report "hold_wns_before_ps [sta::format_time $before_hold_wns 1]"
 puts $report "slew_drivers_swapped_to_slvt [dict size $slew_swapped]"
 puts $report "pins_over_300_ps_after $slew_left"
 puts $report "cells_swapped_to_slvt [dict size $swapped]"
+puts $report "setup_wns_after_data_swaps_ps [sta::format_time $after_data_swaps_wns 1]"
+puts $report "clock_cells_swapped_to_slvt_by_gate_advance [dict size $advanced]"
 puts $report "setup_wns_after_ps [sta::format_time $after_wns 1]"
 puts $report "hold_wns_after_setup_swaps_ps [sta::format_time $after_setup_hold_wns 1]"
 puts $report "cells_swapped_to_slower_twin_for_hold [dict size $hold_swapped]"
 puts $report "hold_wns_after_swaps_ps [sta::format_time $after_swaps_hold_wns 1]"
+puts $report "slew_buffers [expr {[llength $slew_inserts] / 3}]"
 puts $report "hold_delay_cells [expr {[llength $delay_inserts] / 3}]"
-puts $report "router_violations_after_delay_cells $route_violations"
+puts $report "router_violations_after_new_cells $route_violations"
 puts $report "nets_rerouted_after_drt_1231 [llength $reroutes] [lsort -unique $reroutes]"
-puts $report "hold_wns_after_ps [sta::format_time $after_hold_wns 1] (delay cells' wires estimated from the extraction before them)"
+puts $report "hold_wns_after_ps [sta::format_time $after_hold_wns 1] (new cells' wires estimated from the extraction before them)"
 puts $report [format "slvt_cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 dict for {name master} $slew_swapped {
   puts $report "slew driver $name $master"
 }
 dict for {name master} $swapped {
   puts $report "swapped $name $master"
+}
+dict for {name master} $advanced {
+  puts $report "gate advance $name $master"
+}
+foreach {net_name location cell} $slew_inserts {
+  puts $report "slew buffer $cell after the driver of $net_name at $location"
 }
 foreach {pin_name cell need} $delay_inserts {
   puts $report [format "hold delay cell %s before %s for %.1f ps" $cell $pin_name $need]

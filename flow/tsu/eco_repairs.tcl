@@ -1,0 +1,376 @@
+# ECO REPAIRS OF THE ROUTED TOP
+# Two repairs that the same-footprint data swaps cannot make, used by the
+# top's ECO stage: a clock gate's branch brought earlier by threshold twins
+# (useful skew for registers that launch the missing paths), and buffers at
+# the drivers of nets whose slew misses the limit after the swaps.
+
+# The driving cell of a net, or NULL (a port or a partition pin drives it)
+proc net_driver_inst {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Registers next to a port: first registers of each input (through buffers,
+# inverters and delay cells) and last registers before each output. Their
+# clocks stay as built, since sign-off holds them to a skew bar.
+proc port_registers {block} {
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [regexp {^(clk|reg_clk|scan_en|scan_in.*|scan_out.*)$} [$bterm getName]]} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      set nets [list $net]
+      while {[llength $nets]} {
+        set current [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$current getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[regexp {^(BUF|INV|HB)} $master]} {
+            lappend nets [[$inst findITerm Y] getNet]
+          } elseif {[regexp {^(SDF|DFF)} $master]} {
+            dict set found [$inst getName] 1
+          }
+        }
+      }
+    } else {
+      set inst [net_driver_inst $net]
+      while {$inst ne "NULL" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set inst [net_driver_inst [[$inst findITerm A] getNet]]
+      }
+      if {$inst ne "NULL" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        dict set found [$inst getName] 1
+      }
+    }
+  }
+  return $found
+}
+
+# The first clock gate above a register: walks up the clock pin's drivers
+# through buffers and inverters. NULL when the register hangs on a trunk
+# without a gate.
+proc register_gate {inst} {
+  set driver [net_driver_inst [[$inst findITerm CLK] getNet]]
+  while {$driver ne "NULL"} {
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return NULL
+    }
+    set driver [net_driver_inst [[$driver findITerm A] getNet]]
+  }
+  return NULL
+}
+
+# A gate's branch by levels: the trim chain that feeds only the gate, the
+# gate, then each level of buffers below it. Also returns the registers and
+# any partition or other sink below it.
+proc gate_branch {gate} {
+  set trims {}
+  set up [net_driver_inst [[$gate findITerm CLK] getNet]]
+  while {$up ne "NULL" && [string match clock_trim* [$up getName]]} {
+    set output_net [[$up findITerm Y] getNet]
+    set sinks 0
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr sinks
+      }
+    }
+    if {$sinks != 1} {
+      break
+    }
+    lappend trims $up
+    set up [net_driver_inst [[$up findITerm A] getNet]]
+  }
+  set levels [list $trims [list $gate]]
+  set registers {}
+  set others 0
+  set frontier [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $frontier]} {
+    set level {}
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+          lappend level $inst
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[regexp {^(SDF|DFF)} $master]} {
+          lappend registers $inst
+        } else {
+          incr others
+        }
+      }
+    }
+    if {[llength $level]} {
+      lappend levels $level
+    }
+    set frontier $next
+  }
+  return [list $levels $registers $others]
+}
+
+# Worst slack of a property over the given pins of the registers (worst
+# over the corners loaded); 1e30 when none is timed
+proc registers_worst {registers pin_names property} {
+  set worst 1e30
+  foreach inst $registers {
+    foreach pin_name $pin_names {
+      set pin [get_pins -quiet [$inst getName]/$pin_name]
+      if {$pin eq ""} {
+        continue
+      }
+      set value [get_property $pin $property]
+      if {[string is double -strict $value] && $value < $worst} {
+        set worst $value
+      }
+    }
+  }
+  return $worst
+}
+
+# CLOCK GATE ADVANCE
+# A register that launches a missing path behind a clock gate can clock
+# earlier: the gate's branch takes SLVT twins a level at a time, from the
+# trim chain above the gate down to the leaves, until the paths from its
+# registers keep the setup margin. A level stays swapped only while hold from
+# the registers keeps the hold margin and setup into them keeps the setup
+# margin (or what each had before, if less), and the level does not make
+# the worst setup slack of the design worse. Branches with a port
+# register, a partition or another gate below them are left alone. In a
+# trial on run 10's final database with sign-off's parasitics, the read
+# bus gate's trims, the gate and its first three buffer levels (11 cells)
+# took setup from the read bus registers from -32.5 to +12.4 ps, with hold
+# from them at +8.1 ps; the leaf level would have left +1.8 ps of hold.
+proc clock_gate_advance {block margin_ps hold_margin_ps} {
+  # pin slacks read in ps, the user's time unit
+  set margin $margin_ps
+  set hold_margin $hold_margin_ps
+  set ports [port_registers $block]
+  set swaps [dict create]
+  set tried [dict create]
+  set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max $margin_ps]
+  set gates {}
+  foreach path_end $ends {
+    set start [get_property $path_end startpoint]
+    set inst [cell_of_pin $start]
+    if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gate [register_gate $inst]
+    if {$gate eq "NULL" || [dict exists $tried [$gate getName]]} {
+      continue
+    }
+    dict set tried [$gate getName] 1
+    lappend gates $gate
+  }
+  foreach gate $gates {
+    lassign [gate_branch $gate] levels registers others
+    set port_count 0
+    foreach inst $registers {
+      if {[dict exists $ports [$inst getName]]} {
+        incr port_count
+      }
+    }
+    if {$others > 0 || $port_count > 0} {
+      puts "clock gate advance: [$gate getName] left alone ($port_count port registers, $others other sinks)"
+      continue
+    }
+    set outputs {Q QN}
+    set setup_from [registers_worst $registers $outputs slack_max]
+    set hold_from [registers_worst $registers $outputs slack_min]
+    set setup_to [registers_worst $registers {D} slack_max]
+    set worst [worst_path_slack max]
+    set hold_floor [expr {min($hold_from, $hold_margin)}]
+    set setup_floor [expr {min($setup_to, $margin)}]
+    set kept 0
+    foreach level $levels {
+      if {$setup_from >= $margin} {
+        break
+      }
+      set level_swaps [dict create]
+      foreach inst $level {
+        set master [$inst getMaster]
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+          continue
+        }
+        set twin [twin_of $inst SL]
+        if {$twin eq "NULL"} {
+          continue
+        }
+        dict set level_swaps [$inst getName] [$master getName]
+        $inst swapMaster $twin
+      }
+      if {[dict size $level_swaps] == 0} {
+        continue
+      }
+      set new_setup_from [registers_worst $registers $outputs slack_max]
+      set new_hold_from [registers_worst $registers $outputs slack_min]
+      set new_setup_to [registers_worst $registers {D} slack_max]
+      set new_worst [worst_path_slack max]
+      if {$new_hold_from < $hold_floor || $new_setup_to < $setup_floor || $new_worst < $worst} {
+        dict for {name master_name} $level_swaps {
+          [$block findInst $name] swapMaster [[ord::get_db] findMaster $master_name]
+        }
+        puts [format "clock gate advance: %s level of %d cells undone (hold from %.1f ps, setup to %.1f ps)" \
+          [$gate getName] [dict size $level_swaps] $new_hold_from $new_setup_to]
+        break
+      }
+      set swaps [dict merge $swaps $level_swaps]
+      set setup_from $new_setup_from
+      set worst $new_worst
+      incr kept
+    }
+    puts [format "clock gate advance: %s, %d registers, %d levels swapped, setup from them %.1f ps" \
+      [$gate getName] [llength $registers] $kept $setup_from]
+  }
+  return $swaps
+}
+
+# A point 2 um outside the edge of a partition nearest to its pin, or the
+# cell's own origin for any other cell
+proc outside_location {iterm} {
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  if {![[$inst getMaster] isBlock]} {
+    return [list [to_um [$box xMin]] [to_um [$box yMin]]]
+  }
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set gap [um 2.0]
+  set distances [list \
+    [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $gap}] $y] \
+    [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $gap}] $y] \
+    [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $gap}]] \
+    [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $gap}]]]
+  set best {}
+  set best_distance 1e30
+  foreach {distance point} $distances {
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $point
+    }
+  }
+  lassign $best px py
+  return [list [to_um $px] [to_um $py]]
+}
+
+# SLEW BUFFERS
+# A pin still over the target after the swaps whose driver no swap can
+# speed up (a partition's output, a flop, or a cell already SLVT) gets a
+# buffer at the driver, which then drives only that short stub. On run 10
+# the first repeaters of the scan links (a partition's scan_out pin to the
+# next copy's scan_in) read up to 573 ps against 320 at SS. A net whose
+# driver keeps less than the setup guard is left as it is. Returns a list of
+# net, location and cell.
+proc slew_buffer_inserts {target_ps setup_guard_ps cell report_file} {
+  set_max_transition $target_ps [current_design]
+  report_check_types -max_slew -violators -digits 3 > $report_file
+  set handle [open $report_file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set inserts {}
+  set nets [dict create]
+  foreach line $lines {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [dict exists $nets [get_full_name $net]]} {
+      continue
+    }
+    dict set nets [get_full_name $net] 1
+    set db_net [sta::sta_to_db_net $net]
+    set driver {}
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock] && ![regexp {^(SDF|DFF)} $master] \
+        && ![string match *_ASAP7_75t_SL $master]} {
+      continue
+    }
+    set driver_pin [get_pins -quiet [$inst getName]/[[$driver getMTerm] getName]]
+    set setup [get_property $driver_pin slack_max]
+    if {[string is double -strict $setup] && $setup < $setup_guard_ps} {
+      puts "slew buffer: [get_full_name $net] left, setup $setup ps at its driver"
+      continue
+    }
+    lappend inserts [get_full_name $net] [outside_location $driver] $cell
+  }
+  return $inserts
+}
+
+# NEW CELLS ON THE ROUTED DATABASE
+# Each insert is a kind (pin: the cell goes in front of that load pin; net:
+# after the net's driver, ahead of all its loads), the pin or net, the cell,
+# the location in um and a name. Only the new cells move in legalization;
+# the nets that they split lose their wires, for the incremental route that
+# the caller runs. Returns the new cells.
+proc place_new_cells {block inserts} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set new_insts {}
+  foreach {kind target cell location name} $inserts {
+    # the tool appends a number to the names given
+    if {$kind eq "pin"} {
+      set buffer [insert_buffer -load_pins [get_pins $target] -buffer_cell $cell \
+        -location $location -buffer_name $name -net_name ${name}_net]
+    } else {
+      set buffer [insert_buffer -net [get_nets $target] -buffer_cell $cell \
+        -location $location -buffer_name $name -net_name ${name}_net]
+    }
+    lappend new_insts [sta::sta_to_db_inst $buffer]
+  }
+  detailed_placement -max_displacement {20 20}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach new_inst $new_insts {
+    foreach iterm [$new_inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  return $new_insts
+}
