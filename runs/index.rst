@@ -839,6 +839,66 @@ from the stage reports under ``build/LEVEL/``, sign-off figures from
      - 381 router violations after round 5 (534 after rounds 0 to 2)
      - -
      - ``top_closure.rst``
+   * - top run 11, ECO dry run on run 10's filled database (no route, four threads)
+     - tsu
+     - ECO without its route
+     - -26.2 (-32.5 after the data swaps)
+     - -
+     - -8.3 before the delay cells
+     - -
+     - -
+     - 11 clock cells advanced, 19 slew buffers, 249 delay cells, all legal
+     - ``top_closure.rst``
+   * - top run 11, detailed route to round 16 (``d0f5289``, 10 threads)
+     - tsu
+     - detailed route
+     - -
+     - -
+     - -
+     - -
+     - 199 router violations after round 16
+     - -
+     - ``top_closure.rst``
+   * - top run 11, ECO stage (``3903616``: gate advance, 19 slew buffers, 228 delay cells, rounds 0 to 8)
+     - tsu
+     - ECO, estimated wires for the new cells
+     - -26.2 (-119.6 before)
+     - -
+     - -0.8 (-8.2 before)
+     - -
+     - 185 router violations
+     - SLVT 6.3% of the top's cells
+     - ``top_closure.rst``
+   * - top run 11, whole sign-off run
+     - tsu
+     - sign-off, SIGNOFF OPEN (24 passed)
+     - -26.3 (1 endpoint)
+     - -26
+     - +0.2 FF
+     - 0
+     - 188 router violations, 33 DRC markers, 6 LVS shorts
+     - IR 1.664% VDD, 1.688% VSS; port skew 40.0 ps; clock slew 51.7 ps; slew over on 3 pins
+     - ``top_closure.rst``
+   * - top run 11, flat timing
+     - tsu with the partition's netlist
+     - flat timing, FAIL
+     - -43.2 (74 endpoints)
+     - -807
+     - +2.9 FF
+     - -
+     - -
+     - shift mode passes
+     - ``top_closure.rst``
+   * - top run 11, memory BIST on the final netlists
+     - tsu with the partition's netlist
+     - gate-level March test, PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 16 of 16 SRAMs; planted fault flagged in u_bank4 odd alone
+     - ``bist_final.rst``
 
 The checks that the flow makes on its own databases are shown failing in
 ``global_place_checks.rst``, and the scan shift and four-state simulations in

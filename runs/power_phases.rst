@@ -367,11 +367,32 @@ run's; power session 193 s, at SS):
 (columns: sequential, combinational, clock, in mW; SRAMs left out). Each
 figure is within 0.4 mW of run 8's.
 
+The whole unit on run 11's routed top
+-------------------------------------
+
+The same two commands (scripts of ``a6cc67f``) on run 11's routed top, the
+partition's final netlist of ``58befff`` in every copy (power session 168
+s, at SS):
+
+::
+
+    unit     idle         0.766    3.092    5.188   total    9.048
+    unit     halfload     8.591   10.024   12.265   total   30.881
+    unit     fullload    17.249   50.667   16.982   total   84.900
+    fullload  partitions   60.960   top   23.941
+    idle / fullload: 9.048 / 84.900 mW = 10.7% (at most 15%) pass
+    halfload / fullload: 30.881 / 84.900 mW = 36.4% (at most 40%) pass
+    POWER PHASES PASS
+    16 SRAMs: 12344 enable cycles, 12344 access cycles
+    SRAM ENABLES PASS
+
+Each figure is within 0.03 mW of run 10's.
+
 Open
 ----
 
-- The whole unit on a routed top that signs off: neither run 8 nor run 10
-  does.
+- The whole unit on a routed top that signs off: neither run 8, run 10 nor
+  run 11 does.
 - Activity comes from a zero-delay simulation, so glitches are not counted,
   as in the sign-off power check.
 - The open-gate test edits the dump, not the netlist.

@@ -7,7 +7,7 @@ elements. The design is in ASAP7 at 1.125 GHz: one top level (`tsu`) with
 eight hardened bank partitions (`tsu_bank`, two fakeram7_128x64 SRAMs each),
 laid out as an L around the vector register file.
 
-![Top level routed, run 10](runs/top_routed.png)
+![Top level routed, run 11](runs/top_routed.png)
 
 **Not signed off.** The first full pass showed that the top could not reach
 the partitions' M6 area pins (review findings R1 and R11), so every bus now
@@ -16,24 +16,30 @@ copy. On that design the partition is routed to GDS and signed off: its
 whole `signoff run` gives SIGNOFF PASS, and the project's own checks on its
 final netlist pass. The RTL is frozen again at `0e1f0fd`.
 
-The top is routed to GDS as run 10 (flow of `d915e69`: the top band's cells
-padded, the detailed route to round 17, and the ECO stage's swaps, 250 hold
-delay cells and router rounds). Its whole `signoff run` gives SIGNOFF FAIL
-with 22 checks passed. Hold passes at every corner in both modes (+0.8 ps
-at FF). Clock-pin slew (51.8 ps at TT), port register skew (42.4 ps against
-44.4) and IR (1.661% on VDD, 1.688% on VSS, against 2.0%) now pass; those
-two checks failed only on their pending rows, which still stood in the run
-and are removed. Still open: setup at SS (-32.5 ps on 35 of 27,505
-endpoints, read bus paths through two copies), slew on 21 pins (the top's
-first repeaters on the partitions' scan links), and 539 router violations,
-430 of them in one 40 um square at the top band's end by the vertical spine
-and most of the rest at the bottom edge's fill_data pins. The DRC markers
-(94) and LVS shorts (13) lie where those violations lie. Equivalence, the
-RTL match, the gate-level bench (22 of 22), power and mutants pass. Scan
-shift, the design checks, the whole unit's phase power (idle 10.7%,
-half-rate 36.4% of full load) and its SRAM enable check pass on run 10.
-Flat timing misses: -88.1 ps setup at SS and -1.1 ps hold at FF. Every open
-item stands in `signoff/pending`.
+The top is routed to GDS as run 11: run 10's global route (placement,
+tree and global route of `b6efd5f`) routed again to round 16 and taken
+through the ECO stage of `3903616`, which now also brings a clock gate's
+branch earlier by SLVT twins where its registers launch missing paths, and
+buffers the drivers of nets that keep a slew miss. Its whole `signoff run`
+gives SIGNOFF OPEN with 24 checks passed, every open check a listed
+pending row. Hold passes at every corner in both modes (+0.2 ps at FF);
+clock-pin slew (51.7 ps at TT), port register skew (40.0 ps against 44.4)
+and IR (1.664% on VDD, 1.688% on VSS, against 2.0%) pass. Still open:
+setup at SS (-26.3 ps on one endpoint, a port register into a clock gate's
+enable; every read bus path now passes), slew on 3 pins, and 188 router
+violations at the spine end by `u_bank7`'s corner, the bottom edge's
+fill_data pins and one right-column pin, with 33 DRC markers and 6 LVS
+short groups at the same places. Equivalence, the RTL match, the
+gate-level bench (22 of 22), power and mutants pass. Scan shift, the design
+checks, the whole unit's phase power (idle 10.7%, half-rate 36.4% of full
+load), its SRAM enable check and the memory BIST on the top's final
+netlist pass on run 11.
+Flat timing misses setup by 43.2 ps at SS (74 endpoints, mostly the read
+bus into the partitions' read lanes); its hold now passes. The partition's
+timing views, as written so far, leave the SDC's derate and the boundary
+slews out of their setup and hold checks, which is most of the gap between
+sign-off and flat timing (`runs/top_closure.rst`). Every open item stands
+in `signoff/pending`.
 
 ## Targets and results
 
@@ -41,37 +47,40 @@ Figures name their run; the runs are listed in [runs/index.rst](runs/index.rst).
 Partition figures come from its whole sign-off run on the tree of commit
 `58befff` (record
 [runs/partition_feedthroughs.rst](runs/partition_feedthroughs.rst)). Top
-figures marked "sign-off" come from the whole sign-off run of run 10's
+figures marked "sign-off" come from the whole sign-off run of run 11's
 routed top ([runs/top_closure.rst](runs/top_closure.rst)): the flow of
-commit `d915e69` (placement, tree and global route of `b6efd5f`, whose
-scripts for those stages are unchanged since), with the partition views of
-`58befff`. Its own checks (scan shift, design checks, flat timing) ran on the
-same database with the scripts of `d915e69`, the whole unit's phase power
-and SRAM enables with those of `1775e34`. Figures marked "run 8" come from
+commit `3903616` (placement, tree and global route of `b6efd5f`, whose
+scripts for those stages are unchanged up to that commit), with the
+partition views of `58befff`. Its own checks (scan shift, design checks,
+flat timing, memory BIST, the whole unit's phase power and SRAM enables)
+ran on the same database with the scripts of `a6cc67f`. Figures marked "run 10" come from the routed top before it (flow
+of `d915e69`, same global route), and "run 8" from
 the earlier routed top (flow of `10f866b`). Figures marked "flow" come from
 stage reports, and bench figures from the bench of commit `0e1f0fd`.
 
 | target | specification | partition (`tsu_bank`) | top (`tsu`) |
 |---|---|---|---|
-| setup at SS, 1.125 GHz (888.9 ps) | slack at least 0 | +3.8 ps at SS, TT +24.2, FF +33.8, shift mode +79.6 at SS (sign-off) | -32.5 ps at SS on 35 of 27,505 endpoints (read bus through two copies), outputs +18.3 ps; TT +108.1, FF +166.4; shift mode passes (sign-off, run 10); -117.7 ps before the ECO stage's swaps (flow, run 10); run 8: -199.6 ps (sign-off) |
-| hold at SS, TT and FF | slack at least 0 | +12.3 ps SS, +9.0 ps TT, +3.1 ps FF (sign-off) | +6.3 ps SS, +5.7 ps TT, +0.8 ps FF in both modes (sign-off, run 10); 4,753 hold cells from the flow and 250 delay cells from the ECO stage; run 8: -19.2 ps at FF (sign-off) |
-| clock skew, clock-pin slew | 44 ps at port registers; 60 ps at TT | 34.5 ps skew, port registers 17.6 ps, clock slew 25.6 ps (sign-off, passes) | port registers 42.4 ps at SS (0 of 1,670 over 44.4), clock-pin slew 51.8 ps at TT (0 of 8,866 over) (sign-off, run 10); run 8: 46.4 ps and 120.7 ps (sign-off) |
-| routing | no violation | 0 router violations, DRC and LVS pass (sign-off) | 539 router violations (134 shorts), 430 of them at the top band's end by the vertical spine (x 200 to 240 um, y 280 to 320 um), most others at the bottom edge's fill_data pins; 94 DRC markers in ten rules at the same places; 13 LVS short groups (sign-off, run 10); global route overflow 0; 199 after the main route's round 16, 739 after round 17, 534 after the ECO stage's rounds (flow, run 10) |
-| static IR drop | partition 0.4% and top 2.0% at the workload's full load, where sign-off measures, so that 1.25 times that load stays within 3% together | at full load VDD 0.299%, VSS 0.286%, both at the even SRAM (sign-off, 22.0 mW); 0.37% and 0.36% scaled to 1.25 times | at full load VDD 1.661% (11.6 mV) and VSS 1.688% (11.8 mV), within 2.0% (sign-off, run 10); 2.08% and 2.11% scaled to 1.25 times; run 8: 2.445% on VDD (sign-off) |
-| idle and half-rate standard-cell power | at most 15% and 40% of full load | 10.3% and 37.3% at SS, 6.2% and 34.7% at TT (eight copies of the final netlist of `58befff` in the top's RTL) | whole unit 10.7% and 36.4% of 84.9 mW at SS (routed top with the partition's final netlist in every copy, run 10) |
-| SRAM enables | asserted only on access cycles | pass: enabled in exactly the access cycles (eight copies of the final netlist of `58befff` in the top's RTL) | pass on the whole unit: 16 SRAMs, 12,344 enable cycles, 12,344 access cycles (routed top with the partition's final netlist in every copy, run 10) |
-| flops behind clock gates | at least 95% | 98.1% (design checks) | 98.5% of the top's, 98.2% of the unit's (design checks, run 10) |
+| setup at SS, 1.125 GHz (888.9 ps) | slack at least 0 | +3.8 ps at SS, TT +24.2, FF +33.8, shift mode +79.6 at SS (sign-off) | -26.3 ps at SS on 1 of 27,505 endpoints (a port register into a clock gate's enable; every read bus path passes); TT +108.8, FF +166.9; shift mode +231.0 (sign-off, run 11); -119.6 ps before the ECO stage's swaps and gate advance (flow, run 11); run 10: -32.5 ps on 35 endpoints (sign-off) |
+| hold at SS, TT and FF | slack at least 0 | +12.3 ps SS, +9.0 ps TT, +3.1 ps FF (sign-off) | +4.4 ps SS, +4.7 ps TT, +0.2 ps FF in both modes (sign-off, run 11); 4,753 hold cells from the flow and 228 delay cells from the ECO stage; run 8: -19.2 ps at FF (sign-off) |
+| clock skew, clock-pin slew | 44 ps at port registers; 60 ps at TT | 34.5 ps skew, port registers 17.6 ps, clock slew 25.6 ps (sign-off, passes) | port registers 40.0 ps at SS (0 of 1,670 over 44.4), clock-pin slew 51.7 ps at TT (0 of 8,866 over) (sign-off, run 11); run 8: 46.4 ps and 120.7 ps (sign-off) |
+| routing | no violation | 0 router violations, DRC and LVS pass (sign-off) | 188 router violations (45 shorts) at the spine end by `u_bank7`'s corner (x 216 to 222 um, y 282 to 286 um), the bottom edge's fill_data pins and one right-column res_data pin; 33 DRC markers in seven rules at the same places; 6 LVS short groups (sign-off, run 11); global route overflow 0; 199 after the main route's round 16, 185 after the ECO stage's rounds (flow, run 11); run 10: 539 (sign-off) |
+| static IR drop | partition 0.4% and top 2.0% at the workload's full load, where sign-off measures, so that 1.25 times that load stays within 3% together | at full load VDD 0.299%, VSS 0.286%, both at the even SRAM (sign-off, 22.0 mW); 0.37% and 0.36% scaled to 1.25 times | at full load VDD 1.664% (11.7 mV) and VSS 1.688% (11.8 mV), within 2.0% (sign-off, run 11); 2.08% and 2.11% scaled to 1.25 times; run 8: 2.445% on VDD (sign-off) |
+| idle and half-rate standard-cell power | at most 15% and 40% of full load | 10.3% and 37.3% at SS, 6.2% and 34.7% at TT (eight copies of the final netlist of `58befff` in the top's RTL) | whole unit 10.7% and 36.4% of 84.9 mW at SS (routed top with the partition's final netlist in every copy, run 11) |
+| SRAM enables | asserted only on access cycles | pass: enabled in exactly the access cycles (eight copies of the final netlist of `58befff` in the top's RTL) | pass on the whole unit: 16 SRAMs, 12,344 enable cycles, 12,344 access cycles (routed top with the partition's final netlist in every copy, run 11) |
+| flops behind clock gates | at least 95% | 98.1% (design checks) | 98.5% of the top's, 98.2% of the unit's (design checks, run 11) |
 | partition utilization | 47% | 49.4% (design checks on the final database), 46.0% at placement | - |
 | channels between partitions | at most 12 um | - | 11.52 um between columns, 11.904 um between rows |
-| SLVT share | at most 25% | 5.2% (design checks) | 6.3% of the top's cells, 5.4% over the unit (design checks, run 10) |
+| SLVT share | at most 25% | 5.2% (design checks) | 6.3% of the top's cells, 5.4% over the unit (design checks, run 11) |
 | column read latency | at most 9 cycles | 8 (bench `workload`) | 8 |
 | tile transpose, tile load at full rate | 32 cycles each | 32, 32 | 32, 32 |
 | chains through the copies | every bus in its stated cycle at every copy | chain run: 11 of 11 settings pass on the RTL | same run |
-| scan shift through every chain | every bit out as shifted in | 4 chains of 731 flops pass on the final netlist | passes on the routed top with the partition's final netlist in every copy (run 10) |
+| scan shift through every chain | every bit out as shifted in | 4 chains of 731 flops pass on the final netlist | passes on the routed top with the partition's final netlist in every copy (run 11) |
 | four-state simulation | no control output unknown after reset | passes on the final netlist | not rerun |
-| gate-level bench, final netlist | passes | 22 of 22 runs (sign-off) | 22 of 22 runs (sign-off, run 10) |
-| whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS (`58befff`) | SIGNOFF FAIL (run 10): 22 passed; open setup, slew, routing, DRC, LVS; clocks and IR failed only on their stale pending rows, now removed |
-| flat timing across the hierarchy | setup and hold met | - | setup -88.1 ps at SS (199 endpoints, the read bus registers into the partitions' read lanes), hold -1.1 ps at FF (1 endpoint, u_bank0 to the read bus register); inside the partitions and between them met (run 10) |
+| gate-level bench, final netlist | passes | 22 of 22 runs (sign-off) | 22 of 22 runs (sign-off, run 11) |
+| slew, capacitance, fanout | within the kit's and the SDC's limits (320 ps at SS) | pass (sign-off) | slew over 320 ps on 3 pins at SS, worst 345 ps; capacitance and port buffers pass (sign-off, run 11); run 10: 21 pins, worst 573 ps |
+| memory BIST on the final netlist | March test covers all 16 SRAMs; a planted fault reported for its SRAM alone | - | passes on run 11's final netlist with the partition's final netlist in every copy: 16 of 16 SRAMs, fault in `u_bank4`'s odd SRAM flagged there alone (`make bist-final`) |
+| whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS (`58befff`) | SIGNOFF OPEN (run 11): 24 passed; open setup, slew, routing, DRC, LVS, each a pending row; run 10: SIGNOFF FAIL, 22 passed |
+| flat timing across the hierarchy | setup and hold met | - | setup -43.2 ps at SS (74 endpoints: read bus registers into the partitions' read lanes, u_bank0's read lanes into the result pipeline, the clock gate's enable), hold +2.9 ps at FF and shift mode pass (run 11); run 10: -88.1 ps setup, -1.1 ps hold |
 
 ## Closed and open
 
@@ -106,12 +115,12 @@ Closed:
 - The result pipeline counts a freed place from the next cycle, with a fifth
   FIFO entry (R23), so `res_ready` reaches no pop decision; the RTL is
   frozen again at `0e1f0fd`.
-- Memory BIST on netlists (`make bist-final`): the March test covers all 16
-  SRAMs and passes, and with a stuck-at fault planted in `u_bank4`'s odd
-  SRAM the status names that SRAM alone; `make test-bist-final` sees the
-  check fail on three bad inputs. It ran at `95f9796` on the top's
-  synthesized netlist with the partition's final netlist of `58befff` in
-  all eight copies.
+- Memory BIST on the final netlists (`make bist-final`): the March test
+  covers all 16 SRAMs and passes, and with a stuck-at fault planted in
+  `u_bank4`'s odd SRAM the status names that SRAM alone; `make
+  test-bist-final` sees the check fail on three bad inputs. It ran on run
+  11's final netlist of the top with the partition's final netlist of
+  `58befff` in all eight copies (`runs/bist_final.rst`).
 - The top, from run 8's routed database: the final netlist is proved equal
   to the synthesized one and matches the RTL (the top's flops now follow the
   partitions' chains), the gate-level bench passes 22 of 22, scan shift
@@ -151,6 +160,12 @@ Closed:
   passed-over warning: a chain-end node named by a connected input port
   gives `read_spef`'s warning 1655, and flat timing fails it in every copy.
 
+- Run 11's routed top at sign-off: every read bus path meets setup (-32.5
+  ps on run 10), since the ECO stage brings the read bus gate's branch 45
+  ps earlier by SLVT twins with hold from it kept at 3 ps; the scan links'
+  slew misses (573 ps on run 10) are gone behind buffers at the partitions'
+  `scan_out` pins; router violations fell from 539 to 188. The ECO stage's
+  route runs rounds 0 to 8 and lost no pin access.
 - Run 10's routed top at sign-off: hold at every corner in both modes,
   clock-pin slew (51.8 ps at TT), port register skew (42.4 ps), IR (1.661%
   and 1.688% against 2.0%), port buffers and capacitance pass, with the
@@ -161,33 +176,31 @@ Closed:
   access point (DRT-1231), which did not happen here.
 
 Open (each listed in `signoff/pending` with its figure):
-- The top's setup at SS: -32.5 ps on 35 endpoints in run 10. The worst paths
-  start at the read bus registers in the left band, whose clock arrives 618
-  ps after the source behind their clock gate, and cross the feedthroughs of
-  two copies (116 ps each) to a third; the ECO stage's SLVT swaps took the
-  stage from -117.7 to -32.5 ps and have nothing left to swap on them.
-- Slew over 320 ps on 21 pins at SS (4 at TT and FF), worst 573 ps: the
-  top's first repeaters on the scan links between partitions, driven from a
-  partition's `scan_out` pin over a long first wire.
-- The top's routing: 539 router violations after run 10's ECO stage, 430 of
-  them in the 40 um square where the top band meets the vertical spine, the
-  rest mostly at the bottom edge's fill_data pins against VSS on M5 to M7,
-  with the DRC markers (94) and LVS shorts (13 groups) that follow. The main
-  route reached 199 after round 16 and rose to 739 in round 17, since
-  `-droute_end_iter` names the last round to run. The flow now stops it
-  after round 16 (`DRT_ROUNDS` 16), which no run has yet taken through the
-  ECO stage and sign-off. A second route on run 10's final database went
-  from 534 to 381 in rounds 3 to 5 (1.5 to 2 minutes each) and stopped in
-  round 6 on a pin without an access point; the ECO stage's route now runs
-  to round 8 and reruns after such a stop (not yet run).
-- Flat timing across the hierarchy: setup -88.1 ps at SS on 199 endpoints
-  (the read bus registers into the partitions' read lanes, 55.6 ps worse
-  than sign-off reads through the partition's timing view) and hold -1.1 ps
-  at FF on one endpoint. Its check passes over `read_spef`'s warning on the
-  tail copies' unconnected chain-end ports; the first bad input written for
-  that rule (`misplaced_port`) raises no warning, since `read_spef` checks
-  no connection entry against its net, so `make test-flat-timing` fails on
-  it, a listed miss; the second (`foreign_port`) reaches the rule.
+- The top's setup at SS: -26.3 ps on one endpoint in run 11, from the
+  operand queue's port register `u_uop_queue.input_data[31]` into the
+  enable of the operand pipeline's write bus gate. The gate clocks about 220
+  ps ahead of the register, the path is SLVT already, and a port register's
+  clock stays as built for the port skew bar, so no ECO repair takes it.
+- Slew over 320 ps on 3 pins at SS, worst 345 ps, on two nets whose
+  drivers keep only 15.6 ps of setup, which the ECO stage's slew buffers
+  leave alone.
+- The top's routing: 188 router violations after run 11's ECO stage (45
+  shorts), in the square where the top band meets the vertical spine at
+  `u_bank7`'s corner, at the bottom edge's fill_data pins on M5 to M7
+  against VSS, and at one right-column res_data pin, with the DRC markers
+  (33) and LVS shorts (6 groups) that follow. The vertical spine holds 51%
+  of its rows in cells after placement and 95% in its densest bin after the
+  tree, 2,362 of them hold cells.
+- Flat timing across the hierarchy: setup -43.2 ps at SS on 74 endpoints
+  (the read bus registers into the partitions' read lanes, `u_bank0`'s read
+  lanes into the result pipeline, the clock gate's enable); hold and shift
+  mode pass. Sign-off reads the read bus met because the partition's
+  timing views leave the SDC's derate and the boundary slews out of their
+  checks. Its check passes over `read_spef`'s warning on the tail copies'
+  unconnected chain-end ports; the first bad input written for that rule
+  (`misplaced_port`) raises no warning, since `read_spef` checks no
+  connection entry against its net, so `make test-flat-timing` fails on it,
+  a listed miss; the second (`foreign_port`) reaches the rule.
 - The floorplan's IR estimate (R7) shares power by cell count and is
   superseded by sign-off's figure above; the R1 check's command and read bus
   paths at placement parasitics stay listed.
