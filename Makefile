@@ -168,7 +168,7 @@ endef
 
 $(VIEWS)/placed.hash: $(BANK)/placed.odb FORCE
 	@mkdir -p $(VIEWS)
-	$(call input_hash,$@,$< $(BANK_SDC) flow/tsu_bank/views.tcl flow/tsu_bank/clock_tree.tcl flow/common/extraction.tcl $(BANK_SETTINGS) flow/common/platform.tcl)
+	$(call input_hash,$@,$< $(BANK_SDC) flow/tsu_bank/views.tcl flow/tsu_bank/view_checks.tcl flow/tsu_bank/clock_tree.tcl flow/common/extraction.tcl $(BANK_SETTINGS) flow/common/platform.tcl)
 
 $(VIEWS)/placed.stamp: $(VIEWS)/placed.hash
 	$(call write_views,$(BANK)/placed.odb,0)
@@ -176,7 +176,7 @@ $(VIEWS)/placed.stamp: $(VIEWS)/placed.hash
 
 $(VIEWS)/final.hash: $(BANK)/final.odb FORCE
 	@mkdir -p $(VIEWS)
-	$(call input_hash,$@,$< $(BANK_SDC) flow/tsu_bank/views.tcl flow/tsu_bank/clock_tree.tcl flow/common/extraction.tcl $(BANK_SETTINGS) flow/common/platform.tcl)
+	$(call input_hash,$@,$< $(BANK_SDC) flow/tsu_bank/views.tcl flow/tsu_bank/view_checks.tcl flow/tsu_bank/clock_tree.tcl flow/common/extraction.tcl $(BANK_SETTINGS) flow/common/platform.tcl)
 
 $(VIEWS)/final.stamp: $(VIEWS)/final.hash
 	$(call write_views,$(BANK)/final.odb,1)

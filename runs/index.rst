@@ -899,6 +899,16 @@ from the stage reports under ``build/LEVEL/``, sign-off figures from
      - -
      - 16 of 16 SRAMs; planted fault flagged in u_bank4 odd alone
      - ``bist_final.rst``
+   * - top trials A (vertical spine padded, views retimed), B (spine padded), C (views retimed), from run 10's grid (4 threads)
+     - tsu
+     - global route
+     - -28.2 / -35.0 / -28.2
+     - -1,397 / -3,927 / -1,644
+     - +3.4 / +3.4 / -3.9 FF
+     - 0 / 0 / 0
+     - -
+     - spine peak bin 86.4% / 85.7% / 94.0% (run 10: 94.9%)
+     - ``top_closure.rst``
 
 The checks that the flow makes on its own databases are shown failing in
 ``global_place_checks.rst``, and the scan shift and four-state simulations in

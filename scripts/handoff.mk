@@ -28,7 +28,7 @@ HANDOFF_BANK_VIEWS := $(HANDOFF_BANK)/tsu_bank.gds $(HANDOFF_BANK)/tsu_bank.lef 
 # own so that the top's views in $(VIEWS) stay as they are.
 $(HANDOFF_BANK_RUN)/views.hash: $(HANDOFF_BANK_SOURCE)/final.odb FORCE
 	@mkdir -p $(dir $@)
-	$(call input_hash,$@,$< $(BANK_SDC) flow/tsu_bank/views.tcl flow/tsu_bank/clock_tree.tcl \
+	$(call input_hash,$@,$< $(BANK_SDC) flow/tsu_bank/views.tcl flow/tsu_bank/view_checks.tcl flow/tsu_bank/clock_tree.tcl \
 	  flow/common/extraction.tcl $(BANK_SETTINGS) flow/common/platform.tcl)
 
 $(HANDOFF_BANK_RUN)/views.stamp: $(HANDOFF_BANK_RUN)/views.hash

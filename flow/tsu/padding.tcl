@@ -17,12 +17,23 @@
 # 0.7 um cell then fills at most 68% of a row). Padding every cell by one
 # site as well pushed the bottom band's and the spine's cells into the
 # channels: global route overflowed by 1,120 and setup fell from -34.7 to
-# -123.0 ps (run 10 trial A). The padding lives in the placer, not in the
-# database: every stage that legalizes sets it again, after the cells that
-# it adds are placed.
+# -123.0 ps (run 10 trial A).
+#
+# On run 10's detailed route the violations moved to the vertical spine's
+# top end (585 of 739 in x 200 to 240 um, y 280 to 320 um). The spine held
+# 9,879 cells at 51% of its row area after placement and 95% in its densest
+# bin after the tree: 2,308 of them the operand pipeline's, and 2,362 hold
+# cells (1,140 on the operand inputs, about 1,000 on scan links). Its cells
+# are padded by one site: in a trial from run 10's grid (four threads), the
+# densest bin after global route read 86.4% (94.9% before), overflow stayed
+# 0, and setup read -28.2 ps at SS (-37.3 before, with the partition views
+# of view_checks.tcl as well).
+#
+# The padding lives in the placer, not in the database: every stage that
+# legalizes sets it again, after the cells that it adds are placed.
 proc apply_placement_padding {block geometry} {
-  lassign [dict get $geometry top_band] x1 y1 x2 y2
-  set cells {}
+  set regions [list [dict get $geometry top_band] 3 [dict get $geometry vertical_spine] 1]
+  set padded [dict create 3 {} 1 {}]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$inst isPlaced] || [$inst isFixed]} {
@@ -31,17 +42,24 @@ proc apply_placement_padding {block geometry} {
     set box [$inst getBBox]
     set cx [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDefUnits]}]
     set cy [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDefUnits]}]
-    if {$cx >= $x1 && $cx < $x2 && $cy >= $y1 && $cy < $y2} {
-      # by exact name: the names hold escaped brackets, which get_cells
-      # takes as a pattern
-      lappend cells [sta::find_instance [$inst getName]]
+    foreach {rect sites} $regions {
+      lassign $rect x1 y1 x2 y2
+      if {$cx >= $x1 && $cx < $x2 && $cy >= $y1 && $cy < $y2} {
+        # by exact name: the names hold escaped brackets, which get_cells
+        # takes as a pattern
+        dict lappend padded $sites [sta::find_instance [$inst getName]]
+        break
+      }
     }
   }
-  if {$cells ne {}} {
-    set_placement_padding -instances $cells -left 3 -right 3
+  dict for {sites cells} $padded {
+    if {$cells ne {}} {
+      set_placement_padding -instances $cells -left $sites -right $sites
+    }
   }
-  puts "placement padding: three sites on the top band's [llength $cells] cells"
-  return [llength $cells]
+  puts "placement padding: three sites on the top band's [llength [dict get $padded 3]] cells,\
+    one on the vertical spine's [llength [dict get $padded 1]]"
+  return [expr {[llength [dict get $padded 3]] + [llength [dict get $padded 1]]}]
 }
 
 # Highest share of a 10 by 4 um bin that cells fill, over the bins that lie

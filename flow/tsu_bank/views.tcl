@@ -2,6 +2,7 @@ source flow/common/platform.tcl
 source flow/tsu_bank/settings.tcl
 source flow/tsu_bank/clock_tree.tcl
 source flow/common/extraction.tcl
+source flow/tsu_bank/view_checks.tcl
 
 set_thread_count $::env(NUM_THREADS)
 set corner $::env(CORNER)
@@ -86,4 +87,22 @@ puts $report "clock [expr {$trial_tree ? "propagated through a trial tree" : "pr
 puts $report "inputs undriven, as in the model"
 puts $report "worst_setup_slack_ps [sta::format_time [sta::worst_slack_cmd max] 1]"
 puts $report "worst_hold_slack_ps [sta::format_time [sta::worst_slack_cmd min] 1]"
+close $report
+
+# CHECKS
+# The model's setup and hold checks are timed again with the derate and
+# the slews that the top gives at the partition's pins (see
+# view_checks.tcl): the median slew at the data pins and the clock pins'
+# slew on run 10's routed top, read with sign-off's parasitics (data 45.7,
+# 30.8 and 22.7 ps; clock 25.0, 17.5 and 13.5 ps at SS, TT and FF).
+set boundary_slews {SS {45.0 25.0} TT {30.0 17.0} FF {23.0 13.0}}
+lassign [dict get $boundary_slews $corner] data_slew clock_slew
+set model $views_dir/tsu_bank_$corner_name.lib
+set checks [view_checks $model $data_slew $clock_slew]
+lassign [patch_view_checks $model $model.checks $checks] replaced kept largest
+file rename -force $model.checks $model
+set report [open $views_dir/tsu_bank_$corner_name.rpt a]
+puts $report "checks_retimed $replaced (data slew $data_slew ps, clock slew $clock_slew ps, derated)"
+puts $report "checks_kept_from_model $kept"
+puts $report [format "largest_check_change_ps %.1f" $largest]
 close $report

@@ -38,8 +38,12 @@ Flat timing misses setup by 43.2 ps at SS (74 endpoints, mostly the read
 bus into the partitions' read lanes); its hold now passes. The partition's
 timing views, as written so far, leave the SDC's derate and the boundary
 slews out of their setup and hold checks, which is most of the gap between
-sign-off and flat timing (`runs/top_closure.rst`). Every open item stands
-in `signoff/pending`.
+sign-off and flat timing (`runs/top_closure.rst`). The flow now retimes
+those checks with the derate and the slews that the top gives, and pads
+the cells of the vertical spine, where most router violations lie; both
+were judged at global route in trials and no detailed route has been made
+with them, so the next make rebuilds the partition's views and the top
+from its placement. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -175,7 +179,7 @@ Closed:
   hold from -8.3 ps to a pass; its route reruns a net whose pin loses its
   access point (DRT-1231), which did not happen here.
 
-Open (each listed in `signoff/pending` with its figure):
+Open (each failing check is listed in `signoff/pending` with its figure):
 - The top's setup at SS: -26.3 ps on one endpoint in run 11, from the
   operand queue's port register `u_uop_queue.input_data[31]` into the
   enable of the operand pipeline's write bus gate. The gate clocks about 220
@@ -201,6 +205,16 @@ Open (each listed in `signoff/pending` with its figure):
   (`misplaced_port`) raises no warning, since `read_spef` checks no
   connection entry against its net, so `make test-flat-timing` fails on it,
   a listed miss; the second (`foreign_port`) reaches the rule.
+- Not yet routed: partition views with their checks retimed
+  (`flow/tsu_bank/view_checks.tcl`):
+  `write_timing_model` leaves the SDC's derate and the boundary slews out
+  of its setup and hold checks (the read bus check into `u_bank5` read
+  112.6 ps against 152.0 ps in flat timing); each check is now timed again
+  in the views session, derated, at the slews that run 10's top gives. With
+  the vertical spine's cells padded by one site as well, a trial from run
+  10's grid read -28.2 ps of setup at global route (-37.3 before), hold met
+  at both corners and the spine's densest bin at 86.4% (94.9%); not yet
+  routed.
 - The floorplan's IR estimate (R7) shares power by cell count and is
   superseded by sign-off's figure above; the R1 check's command and read bus
   paths at placement parasitics stay listed.
