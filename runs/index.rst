@@ -909,6 +909,16 @@ from the stage reports under ``build/LEVEL/``, sign-off figures from
      - -
      - spine peak bin 86.4% / 85.7% / 94.0% (run 10: 94.9%)
      - ``top_closure.rst``
+   * - top run 12: views retimed, vertical spine padded (``e11ce25``)
+     - tsu
+     - global route
+     - -28.2
+     - -1,397
+     - +3.4 FF
+     - 0
+     - -
+     - spine peak bin 86.4%; 4,740 hold cells
+     - ``top_closure.rst``
 
 The checks that the flow makes on its own databases are shown failing in
 ``global_place_checks.rst``, and the scan shift and four-state simulations in
