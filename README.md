@@ -43,7 +43,8 @@ those checks with the derate and the slews that the top gives, and pads
 the cells of the vertical spine, where most router violations lie; both
 were judged at global route in trials and no detailed route has been made
 with them, so the next make rebuilds the partition's views and the top
-from its placement. Every open item stands in `signoff/pending`.
+from its placement (run 12, routed to global route so far). Every open
+item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -213,8 +214,15 @@ Open (each failing check is listed in `signoff/pending` with its figure):
   in the views session, derated, at the slews that run 10's top gives. With
   the vertical spine's cells padded by one site as well, a trial from run
   10's grid read -28.2 ps of setup at global route (-37.3 before), hold met
-  at both corners and the spine's densest bin at 86.4% (94.9%); not yet
-  routed.
+  at both corners and the spine's densest bin at 86.4% (94.9%). Run 12 is
+  that flow: its global route gave the same figures with overflow 0, and
+  its detailed route had not finished when this record was written; no ECO
+  stage or sign-off has been run on it.
+- The bottom edge's pins: all 16 fill_data pins that run 11's router left
+  with violations lie under an M7 strap column, where the strap ends 0.11
+  um above the pin and the M8 strap and the rails' via stacks close the
+  way up; the pin plan keeps pins clear of supply shapes on their own layer
+  only (`runs/top_closure.rst`).
 - The floorplan's IR estimate (R7) shares power by cell count and is
   superseded by sign-off's figure above; the R1 check's command and read bus
   paths at placement parasitics stay listed.
