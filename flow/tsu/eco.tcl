@@ -91,6 +91,8 @@ set after_data_swaps_wns [worst_path_slack max]
 # earlier, as far as hold from them keeps 3 ps (see eco_repairs.tcl).
 set hold_margin 3.0
 set advanced [clock_gate_advance $block $setup_margin $hold_margin]
+# Gates whose enables miss take faster twins (see eco_repairs.tcl).
+set enable_swapped [clock_gate_enable_swaps $block $setup_margin $hold_margin]
 set after_setup_hold_wns [worst_path_slack min]
 
 # Hold last, with 3 ps to spare at either corner, by slower twins on the
@@ -233,6 +235,7 @@ puts $report "pins_over_300_ps_after $slew_left"
 puts $report "cells_swapped_to_slvt [dict size $swapped]"
 puts $report "setup_wns_after_data_swaps_ps [sta::format_time $after_data_swaps_wns 1]"
 puts $report "clock_cells_swapped_to_slvt_by_gate_advance [dict size $advanced]"
+puts $report "clock_gates_swapped_for_their_enables [dict size $enable_swapped]"
 puts $report "setup_wns_after_ps [sta::format_time $after_wns 1]"
 puts $report "hold_wns_after_setup_swaps_ps [sta::format_time $after_setup_hold_wns 1]"
 puts $report "cells_swapped_to_slower_twin_for_hold [dict size $hold_swapped]"
@@ -251,6 +254,9 @@ dict for {name master} $swapped {
 }
 dict for {name master} $advanced {
   puts $report "gate advance $name $master"
+}
+dict for {name master} $enable_swapped {
+  puts $report "gate enable swap $name $master to [[[$block findInst $name] getMaster] getName]"
 }
 foreach {net_name location cell} $slew_inserts {
   puts $report "slew buffer $cell after the driver of $net_name at $location"

@@ -1,8 +1,9 @@
 # ECO REPAIRS OF THE ROUTED TOP
-# Two repairs that the same-footprint data swaps cannot make, used by the
+# Repairs that the same-footprint data swaps cannot make, used by the
 # top's ECO stage: a clock gate's branch brought earlier by threshold twins
-# (useful skew for registers that launch the missing paths), and buffers at
-# the drivers of nets whose slew misses the limit after the swaps.
+# (useful skew for registers that launch the missing paths), faster twins
+# of clock gates whose enables miss setup, and buffers at the drivers of
+# nets whose slew misses the limit after the swaps.
 
 # The driving cell of a net, or NULL (a port or a partition pin drives it)
 proc net_driver_inst {net} {
@@ -113,7 +114,10 @@ proc gate_branch {gate} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV)} $master]} {
+        # the tree's clock load cells (CKINVDC, output open) count as a
+        # buffer level with nothing below: run 11's write bus gate had one,
+        # and was taken for a branch with another sink
+        if {[regexp {^(BUF|INV|CKINV)} $master]} {
           lappend level $inst
           lappend next [[$inst findITerm Y] getNet]
         } elseif {[regexp {^(SDF|DFF)} $master]} {
@@ -373,4 +377,97 @@ proc place_new_cells {block inserts} {
     }
   }
   return $new_insts
+}
+
+# CLOCK GATE ENABLE SWAPS
+# A path into a clock gate's enable is checked against the gate's own clock,
+# which stands a whole branch ahead of the registers (about 220 ps on run
+# 11's routed top), and the standard gate's setup is large: 57 to 67 ps for
+# ICGx1 in RVT at SS in the kit's tables, against 41 to 54 in LVT and 34 to
+# 49 in SLVT. The gates stay out of the data swaps with the rest of the
+# clock network, and run 11's last setup miss was such an enable
+# (u_uop_queue.input_data[31] to the write bus gate, -26.3 ps, 71 ps of
+# setup in RVT). A gate whose enable misses the margin takes its LVT twin,
+# then its SLVT twin, each kept only while its enable gains, hold from its
+# registers keeps the hold margin, setup into them keeps the setup margin
+# (or what each had before, if less), the enable's hold keeps its own
+# floor, and the design's worst setup slack does not get worse. The faster
+# twin clocks the branch a few ps earlier, which these checks bound. Gates
+# with a port register (sign-off's skew bar), a partition or another gate
+# below them are left alone.
+proc clock_gate_enable_swaps {block margin_ps hold_margin_ps} {
+  set margin $margin_ps
+  set hold_margin $hold_margin_ps
+  set ports [port_registers $block]
+  set swaps [dict create]
+  set gates {}
+  set seen [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $margin_ps] {
+    set pin [$path_end pin]
+    set pin_name [get_full_name $pin]
+    if {![string match */ENA $pin_name]} {
+      continue
+    }
+    set inst [cell_of_pin $pin]
+    if {$inst eq "NULL" || ![string match ICG* [[$inst getMaster] getName]] \
+        || [dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    lappend gates $inst
+  }
+  foreach gate $gates {
+    set gate_name [$gate getName]
+    lassign [gate_branch $gate] levels registers others
+    set port_count 0
+    foreach inst $registers {
+      if {[dict exists $ports [$inst getName]]} {
+        incr port_count
+      }
+    }
+    if {$others > 0 || $port_count > 0} {
+      puts "clock gate enable swap: $gate_name left alone ($port_count port registers, $others other sinks)"
+      continue
+    }
+    set enable [get_pins $gate_name/ENA]
+    set outputs {Q QN}
+    set enable_setup [get_property $enable slack_max]
+    set enable_hold [get_property $enable slack_min]
+    set hold_floor [expr {min([registers_worst $registers $outputs slack_min], $hold_margin)}]
+    set setup_floor [expr {min([registers_worst $registers {D} slack_max], $margin)}]
+    set enable_hold_floor [expr {min($enable_hold, $hold_margin)}]
+    set worst [worst_path_slack max]
+    set original [[$gate getMaster] getName]
+    foreach flavour {L SL} {
+      if {$enable_setup >= $margin} {
+        break
+      }
+      set twin [twin_of $gate $flavour]
+      if {$twin eq "NULL" || [$twin getName] eq [[$gate getMaster] getName]} {
+        continue
+      }
+      set previous [$gate getMaster]
+      $gate swapMaster $twin
+      set new_enable_setup [get_property $enable slack_max]
+      set new_enable_hold [get_property $enable slack_min]
+      set new_hold_from [registers_worst $registers $outputs slack_min]
+      set new_setup_to [registers_worst $registers {D} slack_max]
+      set new_worst [worst_path_slack max]
+      if {$new_enable_setup <= $enable_setup || $new_hold_from < $hold_floor \
+          || $new_setup_to < $setup_floor || $new_enable_hold < $enable_hold_floor \
+          || $new_worst < $worst} {
+        $gate swapMaster $previous
+        puts [format "clock gate enable swap: %s to %s undone (enable %.1f ps, hold from %.1f, setup to %.1f, hold at enable %.1f)" \
+          $gate_name [$twin getName] $new_enable_setup $new_hold_from $new_setup_to $new_enable_hold]
+        break
+      }
+      set enable_setup $new_enable_setup
+      set worst $new_worst
+      dict set swaps $gate_name $original
+    }
+    puts [format "clock gate enable swap: %s, %s, enable setup %.1f ps" $gate_name \
+      [[$gate getMaster] getName] $enable_setup]
+  }
+  return $swaps
 }

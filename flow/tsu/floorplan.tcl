@@ -40,6 +40,23 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     [um $notch_x] [um $notch_y] [um $die_x] [um $die_y]
 }
 
+# SPINE CORNER
+# Wires between the top band and the vertical spine turn round u_bank7's
+# top right corner, where both regions meet the partition. On run 11's
+# routed top, 96 of the 185 router violations after the ECO lay within
+# 1.5 um of that corner (x 216.8 to 218.3 um, y 283.2 to 283.5 um): shorts on
+# M2 to M5 between the turning wires and the pins of the cells that stood
+# there (on run 12's global route, 224 cells in the 10 by 8 um around it,
+# wire repeaters of 12x drive and the result pipeline's first clock
+# buffers among them). No row reaches within 3 um of the corner, so no
+# cell stands there (a placement blockage alone left the rows' end caps
+# inside it, which the legalizer's check refuses).
+set corner_x [expr {[lindex [dict get $geometry vertical_spine] 0]}]
+set corner_y [expr {[lindex [dict get $geometry top_band] 1]}]
+set corner_keepout 3.0
+set keepout [list [expr {$corner_x - $corner_keepout}] [expr {$corner_y - $corner_keepout}] \
+  [expr {$corner_x + $corner_keepout}] [expr {$corner_y + $corner_keepout}]]
+
 # ROWS
 # Top logic stands in the bands and the spine. Channels between partitions
 # get rows too, for the chain ends' tie cells and for hold buffers, under a
@@ -84,6 +101,24 @@ foreach row [$block getRows] {
       lappend merged $span
     }
   }
+  lassign $keepout kx1 ky1 kx2 ky2
+  if {$top > $ky1 + 1e-6 && $bottom < $ky2 - 1e-6} {
+    set cut {}
+    foreach span $merged {
+      lassign $span x1 x2
+      if {$x2 <= $kx1 || $x1 >= $kx2} {
+        lappend cut $span
+        continue
+      }
+      if {$x1 < $kx1} {
+        lappend cut [list $x1 $kx1]
+      }
+      if {$x2 > $kx2} {
+        lappend cut [list $kx2 $x2]
+      }
+    }
+    set merged $cut
+  }
   foreach span $merged {
     lassign $span x1 x2
     set first [expr {int(ceil([um $x1] / double($site_dbu)))}]
@@ -108,6 +143,8 @@ foreach rect [dict get $geometry channels] {
 # 12 um from their pins, with wires across the partition.
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x [expr {8 * $site_width}] -halo_width_y [expr {2 * $row_height}]
+# The corner's keep-out also holds the global placer's cells off it.
+create_blockage -region $keepout
 
 # PORTS
 # Each group goes to the edge that faces its source or sink, spread evenly,

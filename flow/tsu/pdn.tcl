@@ -178,6 +178,29 @@ set pins_moved 0
 set pins_unmoved 0
 set pin_moves {}
 set shapes_by_layer [supply_shapes $edges]
+# Strap columns: the M7 straps and their stacks from the rails (M3 to M7
+# pads and cuts at y 0.53, 1.07 and 1.61 um on the bottom edge). A pin
+# clear of them on its own layer could still sit under a column, and its
+# wire then met the stacks' pads within the first micron: on run 11's
+# routed top all 16 violating fill_data pins of the bottom edge lay under
+# a column (96 of its 512 within 0.2 um of one), and the notch's bottom
+# edge held 34 violations at res_data pins. A pin stays 0.1 um clear of
+# every column shape on any layer within 1 um of it along its wire.
+set column_layers {M3 M4 M5 M6 M7}
+set column_shapes {}
+foreach layer_name $column_layers {
+  if {[dict exists $shapes_by_layer $layer_name]} {
+    lappend column_shapes {*}[dict get $shapes_by_layer $layer_name]
+  }
+}
+proc wire_reach {rect reach} {
+  lassign $rect x1 y1 x2 y2
+  if {($x2 - $x1) < ($y2 - $y1)} {
+    return [list $x1 [expr {$y1 - $reach}] $x2 [expr {$y2 + $reach}]]
+  }
+  return [list [expr {$x1 - $reach}] $y1 [expr {$x2 + $reach}] $y2]
+}
+set pins_under_columns 0
 dict for {layer_name pins} $pins_by_layer {
   set layer [$tech findLayer $layer_name]
   set shapes {}
@@ -193,9 +216,11 @@ dict for {layer_name pins} $pins_by_layer {
   foreach pin $pins {
     lassign $pin bterm bpin box
     set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {![touches $rect $shapes $pin_margin]} {
+    set under_column [touches [wire_reach $rect $pin_reach] $column_shapes $pin_margin]
+    if {![touches $rect $shapes $pin_margin] && !$under_column} {
       continue
     }
+    incr pins_under_columns $under_column
     lassign $rect x1 y1 x2 y2
     # a pin that is wider than deep runs along y; it moves along y
     set along_x [expr {($x2 - $x1) < ($y2 - $y1)}]
@@ -231,7 +256,8 @@ dict for {layer_name pins} $pins_by_layer {
         if {[lindex $span 0] < $low + $pin_reach || [lindex $span 1] > $high - $pin_reach} {
           continue
         }
-        if {[dict exists $used $key] || [touches $moved $shapes $pin_margin]} {
+        if {[dict exists $used $key] || [touches $moved $shapes $pin_margin]
+            || [touches [wire_reach $moved $pin_reach] $column_shapes $pin_margin]} {
           continue
         }
         set found $moved
@@ -252,7 +278,7 @@ dict for {layer_name pins} $pins_by_layer {
     lappend pin_moves [format "%s %s %.3f um" [$bterm getName] $layer_name [to_um [expr {$along_x ? [lindex $found 0] - $x1 : [lindex $found 1] - $y1}]]]
   }
 }
-puts "port pins moved clear of the grid: $pins_moved, left: $pins_unmoved"
+puts "port pins moved clear of the grid: $pins_moved ($pins_under_columns under a strap column), left: $pins_unmoved"
 if {$pins_unmoved > 0} {
   error "$pins_unmoved port pins touch the grid and found no clear track"
 }
