@@ -104,9 +104,13 @@ set after_swaps_hold_wns [worst_path_slack min]
 # SLEW BUFFERS
 # Drivers that no swap speeds up get a buffer beside them where a pin of
 # their net is still over 300 ps (sign-off's limit is 320 ps at SS) and the
-# driver keeps 20 ps of setup (see eco_repairs.tcl). They are placed with
-# the hold delay cells below.
-set slew_inserts [slew_buffer_inserts 300.0 20.0 BUFx6f_ASAP7_75t_L $build_dir/eco_slew_buffers.rpt]
+# driver keeps 10 ps of setup (see eco_repairs.tcl). They are placed with
+# the hold delay cells below. Run 11 kept a guard of 20 ps and left two of
+# sign-off's three slew misses (336 and 345 ps) on nets whose drivers had
+# 15.6 ps: a flop's QN or an SLVT cell ramping 330 ps into its far pins is
+# slower than the same driver into one buffer's input and a 6x buffer
+# into the net, so the buffer is not expected to cost those paths setup.
+set slew_inserts [slew_buffer_inserts 300.0 10.0 BUFx6f_ASAP7_75t_L $build_dir/eco_slew_buffers.rpt]
 
 # HOLD DELAY CELLS
 # A miss that no swap takes, a port or a flop into the register through RVT
