@@ -10,9 +10,9 @@ page and its organisation in the `Specification`_.
 
 The design is not signed off. The floorplan described here is the one that
 the flow builds now, with every bus passing through the partitions. Its top
-is routed (run 8 of the top closure record) and its views are built from
-that database, but it misses setup, hold, routing and IR (see Open items),
-so every top-level view describes a block that is not signed off.
+is routed (run 13 of the top closure record) and its views are built from
+that database, but it misses setup, slew and routing (see Open items), so
+every top-level view describes a block that is not signed off.
 
 Views
 -----
@@ -85,11 +85,14 @@ top is routed the abstract comes from its placement, for the notch check
 alone.
 
 ``make handoff-bank`` builds the partition's views. ``make handoff-top`` builds
-them too and then the top's from the routed top. On run 8's database it
-built all eleven views of the top; the notch check passed on the routed
-abstract and failed on the stock one, as it must. The top's Liberty
-sessions read setup -199.6, +85.4 and +158.1 ps and hold -3.9, -6.4 and
--19.2 ps at SS, TT and FF, so its SS model carries negative internal slack.
+them too and then the top's from the routed top. On run 13's database
+(with ``TOP_ABSTRACT_SOURCE=build/tsu/final.odb``) it built all eleven
+views of the top, and the notch check found no overlap between the unit's
+abstract and a block in the notch. The top's Liberty sessions read setup
+-24.2, +123.4 and +179.8 ps and hold -0.5, -1.7 and -2.0 ps at SS, TT and
+FF, with the inputs undriven as in the model, where sign-off reads hold
++5.3, +3.0 and +1.1 ps; so the models carry small negative internal hold
+slack, and the SS model negative setup slack.
 
 Placement
 ---------
@@ -344,29 +347,29 @@ Open items
 ----------
 
 The top is not signed off. Each miss stands in ``signoff/pending`` with its
-figure. On the routed top of run 8 (sign-off run recorded in the top
+figure. On the routed top of run 13 (sign-off run recorded in the top
 closure record):
 
-- Setup -199.6 ps at SS on 1,668 endpoints, the worst on the result
-  pipeline's outputs, whose nets take a detour round ``u_bank7``; outputs
-  -58.9 ps on 7 of 618. Hold -2.4 ps at TT and -19.2 ps at FF. Setup at TT
-  and FF passes.
-- Slew over 320 ps on 100 pins at SS; clock-pin slew 120.7 ps at TT on 7
-  pins; one port register 46.4 ps from the mean clock arrival at FF.
-- 63 router violations, 59 of them against supply shapes, with 132 DRC
-  markers at the bottom edge's port pins and 3 LVS short groups.
-- Static drop 2.445% on VDD at full load against the top's 2.0% (3.06% at
-  1.25 times), worst in the left band. The share left to the chip is
-  therefore not yet what the budget above assumes.
-- ``uop_valid`` reaches logic with no buffer in run 8; the flow now adds one.
+- Setup -24.2 ps at SS on 2 of 27,500 endpoints, into the enable of the
+  operand pipeline's write bus gate. Setup at TT and FF, shift mode and
+  hold at every corner pass (hold +1.1 ps at FF).
+- Slew over 320 ps on 4 pins at SS (two wire repeaters, 530 and 514 ps).
+- Routing: 40 router violations by sign-off's count (15 shorts), most of
+  them M6 shorts to VDD at the right edge of the middle column's
+  partitions, with 4 DRC markers on the deck's sampled windows and 3 LVS
+  short groups.
 - Flat timing across the hierarchy, with the partition's netlist and SPEF in
-  every copy: setup -200.0 ps at SS and hold -19.2 ps at FF, all of it in
-  the top or at its boundary with ``u_bank0``.
+  every copy: setup -24.2 ps at SS on 25 endpoints (the same worst path as
+  sign-off; read bus paths into ``u_bank5`` -18.3 ps); hold and shift mode
+  pass.
 
-Equivalence to the synthesized netlist, the RTL match, the gate-level
-bench, scan shift through every chain and the whole unit's phase power pass
-on the same database. The partition with feedthroughs is signed off: its
-whole sign-off run gives SIGNOFF PASS at ``58befff``.
+Clock-pin slew, port register skew and IR pass at sign-off on run 13 (see
+the README's table for the figures). Equivalence to the synthesized
+netlist, the RTL match, the gate-level bench and scan shift through every
+chain pass on the same database; the whole unit's phase power, its SRAM
+enable check and the memory BIST pass on run 11's routed top. The
+partition with feedthroughs is signed off: its whole sign-off run gives
+SIGNOFF PASS at ``58befff``.
 
 .. _Interface: interface.html
 .. _Specification: specification.html

@@ -919,6 +919,86 @@ from the stage reports under ``build/LEVEL/``, sign-off figures from
      - -
      - spine peak bin 86.4%; 4,740 hold cells
      - ``top_closure.rst``
+   * - top run 12, detailed route (10 threads)
+     - tsu
+     - detailed route, stopped by the session's end
+     - -
+     - -
+     - -
+     - -
+     - 266 router violations after round 13; no database
+     - -
+     - ``top_closure.rst``
+   * - top run 13 first attempt: corner keep-out as a placement blockage alone
+     - tsu
+     - placement, stopped (DPL-0033: the rows' end caps inside the blockage)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_closure.rst``
+   * - top run 13: edge pins clear of the strap columns, spine corner kept free (``cde27ad``)
+     - tsu
+     - global route
+     - -70.8
+     - -5,225
+     - +3.2 FF
+     - 0
+     - -
+     - 161 pins moved; 5,056 hold cells; clock slew 79.3 ps at SS
+     - ``top_closure.rst``
+   * - top run 13 tree stage trial: second setup and hold repair (4 threads)
+     - tsu
+     - global route
+     - -61.9
+     - -
+     - +3.9 FF
+     - 0
+     - -
+     - -16.3 ps in the session before the last legalization
+     - ``top_closure.rst``
+   * - top run 13, detailed route to round 16 (10 threads)
+     - tsu
+     - detailed route
+     - -
+     - -
+     - -
+     - -
+     - 48 router violations after round 16
+     - -
+     - ``top_closure.rst``
+   * - top run 13, ECO stage (gate advance, gate enable swap, 36 slew buffers, 269 delay cells, two DRT-1231 reruns)
+     - tsu
+     - ECO, estimated wires for the new cells
+     - -23.0 (-119.5 before)
+     - -
+     - -2.2 (-9.7 before)
+     - -
+     - 2,642 router violations by the ECO stage's router (sign-off: 40)
+     - SLVT 6.5% of the top's cells
+     - ``top_closure.rst``
+   * - top run 13, whole sign-off run
+     - tsu
+     - sign-off, SIGNOFF OPEN (24 passed)
+     - -24.2 (2 endpoints)
+     - -29
+     - +1.1 FF
+     - 0
+     - 40 router violations, 4 DRC markers, 3 LVS shorts
+     - IR 1.798% VDD, 1.496% VSS; port skew 43.9 ps; clock slew 48.8 ps; slew over on 4 pins
+     - ``top_closure.rst``
+   * - top run 13, flat timing
+     - tsu with the partition's netlist
+     - flat timing, FAIL
+     - -24.2 (25 endpoints)
+     - -192
+     - passes FF
+     - -
+     - -
+     - shift mode passes
+     - ``top_closure.rst``
 
 The checks that the flow makes on its own databases are shown failing in
 ``global_place_checks.rst``, and the scan shift and four-state simulations in

@@ -7,7 +7,7 @@ elements. The design is in ASAP7 at 1.125 GHz: one top level (`tsu`) with
 eight hardened bank partitions (`tsu_bank`, two fakeram7_128x64 SRAMs each),
 laid out as an L around the vector register file.
 
-![Top level routed, run 11](runs/top_routed.png)
+![Top level routed, run 13](runs/top_routed.png)
 
 **Not signed off.** The first full pass showed that the top could not reach
 the partitions' M6 area pins (review findings R1 and R11), so every bus now
@@ -16,35 +16,30 @@ copy. On that design the partition is routed to GDS and signed off: its
 whole `signoff run` gives SIGNOFF PASS, and the project's own checks on its
 final netlist pass. The RTL is frozen again at `0e1f0fd`.
 
-The top is routed to GDS as run 11: run 10's global route (placement,
-tree and global route of `b6efd5f`) routed again to round 16 and taken
-through the ECO stage of `3903616`, which now also brings a clock gate's
-branch earlier by SLVT twins where its registers launch missing paths, and
-buffers the drivers of nets that keep a slew miss. Its whole `signoff run`
-gives SIGNOFF OPEN with 24 checks passed, every open check a listed
-pending row. Hold passes at every corner in both modes (+0.2 ps at FF);
-clock-pin slew (51.7 ps at TT), port register skew (40.0 ps against 44.4)
-and IR (1.664% on VDD, 1.688% on VSS, against 2.0%) pass. Still open:
-setup at SS (-26.3 ps on one endpoint, a port register into a clock gate's
-enable; every read bus path now passes), slew on 3 pins, and 188 router
-violations at the spine end by `u_bank7`'s corner, the bottom edge's
-fill_data pins and one right-column pin, with 33 DRC markers and 6 LVS
-short groups at the same places. Equivalence, the RTL match, the
-gate-level bench (22 of 22), power and mutants pass. Scan shift, the design
-checks, the whole unit's phase power (idle 10.7%, half-rate 36.4% of full
-load), its SRAM enable check and the memory BIST on the top's final
-netlist pass on run 11.
-Flat timing misses setup by 43.2 ps at SS (74 endpoints, mostly the read
-bus into the partitions' read lanes); its hold now passes. The partition's
-timing views, as written so far, leave the SDC's derate and the boundary
-slews out of their setup and hold checks, which is most of the gap between
-sign-off and flat timing (`runs/top_closure.rst`). The flow now retimes
-those checks with the derate and the slews that the top gives, and pads
-the cells of the vertical spine, where most router violations lie; both
-were judged at global route in trials and no detailed route has been made
-with them, so the next make rebuilds the partition's views and the top
-from its placement (run 12, routed to global route so far). Every open
-item stands in `signoff/pending`.
+The top is routed to GDS as run 13, the flow of `cde27ad` from its
+floorplan: partition views whose setup and hold checks are timed again with
+the SDC's derate and the top's boundary slews, the vertical spine's cells
+padded, edge pins kept clear of the supply strap columns, no cell within 3
+um of `u_bank7`'s corner at the spine, and an ECO stage that also gives a
+clock gate whose enable misses setup its faster twin. The main route ended
+at 48 violations (run 11: 199), none of them at the places where run 11's
+lay. The ECO stage's route stopped twice in pin access at untouched scan
+enable pins and ran again from round 0 each time, and its router reported
+2,642 violations at its end; sign-off's own router check of the same
+database counts 40 (run 11: 188). Its whole `signoff run` gives SIGNOFF
+OPEN with 24 checks passed, every open check a listed pending row. Hold
+passes at every corner in both modes (+1.1 ps at FF); clock-pin slew (48.8
+ps at TT), port register skew (43.9 ps against 44.4) and IR (1.798% on
+VDD, 1.496% on VSS, against 2.0%) pass. Still open: setup at SS (-24.2 ps
+on 2 endpoints, into the write bus gate's enable), slew on 4 pins (two
+wire repeaters at 530 and 514 ps), 40 router violations (15 shorts, 24 of
+the violations M6 shorts to VDD at the middle column's right edge), 4 DRC
+markers and 3 LVS short groups. Equivalence, the RTL match, the gate-level bench (22 of 22), power
+and mutants pass; the design checks and scan shift pass on run 13. Flat
+timing reads the same worst path as sign-off (-24.2 ps, 25 endpoints;
+run 11: -43.2 against -26.3), since the views now carry the derate. Phase
+power, SRAM enables and the memory BIST were last run on run 11's routed
+top. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -52,40 +47,42 @@ Figures name their run; the runs are listed in [runs/index.rst](runs/index.rst).
 Partition figures come from its whole sign-off run on the tree of commit
 `58befff` (record
 [runs/partition_feedthroughs.rst](runs/partition_feedthroughs.rst)). Top
-figures marked "sign-off" come from the whole sign-off run of run 11's
+figures marked "sign-off" come from the whole sign-off run of run 13's
 routed top ([runs/top_closure.rst](runs/top_closure.rst)): the flow of
-commit `3903616` (placement, tree and global route of `b6efd5f`, whose
-scripts for those stages are unchanged up to that commit), with the
-partition views of `58befff`. Its own checks (scan shift, design checks,
-flat timing, memory BIST, the whole unit's phase power and SRAM enables)
-ran on the same database with the scripts of `a6cc67f`. Figures marked "run 10" come from the routed top before it (flow
-of `d915e69`, same global route), and "run 8" from
-the earlier routed top (flow of `10f866b`). Figures marked "flow" come from
+commit `cde27ad` from its floorplan, with the partition views written by
+that commit's scripts from the partition of `58befff`. Its design checks,
+scan shift and flat timing ran on the same database with the same commit's
+scripts. Figures marked "run 11" come from the routed top before it (flow
+of `3903616`, placement, tree and global route of `b6efd5f`), whose own
+checks ran with the scripts of `a6cc67f`; the whole unit's phase power,
+SRAM enables and memory BIST stand on run 11. "Run 10" is the routed top
+before that (flow of `d915e69`), and "run 8" the earlier routed top (flow
+of `10f866b`). Figures marked "flow" come from
 stage reports, and bench figures from the bench of commit `0e1f0fd`.
 
 | target | specification | partition (`tsu_bank`) | top (`tsu`) |
 |---|---|---|---|
-| setup at SS, 1.125 GHz (888.9 ps) | slack at least 0 | +3.8 ps at SS, TT +24.2, FF +33.8, shift mode +79.6 at SS (sign-off) | -26.3 ps at SS on 1 of 27,505 endpoints (a port register into a clock gate's enable; every read bus path passes); TT +108.8, FF +166.9; shift mode +231.0 (sign-off, run 11); -119.6 ps before the ECO stage's swaps and gate advance (flow, run 11); run 10: -32.5 ps on 35 endpoints (sign-off) |
-| hold at SS, TT and FF | slack at least 0 | +12.3 ps SS, +9.0 ps TT, +3.1 ps FF (sign-off) | +4.4 ps SS, +4.7 ps TT, +0.2 ps FF in both modes (sign-off, run 11); 4,753 hold cells from the flow and 228 delay cells from the ECO stage; run 8: -19.2 ps at FF (sign-off) |
-| clock skew, clock-pin slew | 44 ps at port registers; 60 ps at TT | 34.5 ps skew, port registers 17.6 ps, clock slew 25.6 ps (sign-off, passes) | port registers 40.0 ps at SS (0 of 1,670 over 44.4), clock-pin slew 51.7 ps at TT (0 of 8,866 over) (sign-off, run 11); run 8: 46.4 ps and 120.7 ps (sign-off) |
-| routing | no violation | 0 router violations, DRC and LVS pass (sign-off) | 188 router violations (45 shorts) at the spine end by `u_bank7`'s corner (x 216 to 222 um, y 282 to 286 um), the bottom edge's fill_data pins and one right-column res_data pin; 33 DRC markers in seven rules at the same places; 6 LVS short groups (sign-off, run 11); global route overflow 0; 199 after the main route's round 16, 185 after the ECO stage's rounds (flow, run 11); run 10: 539 (sign-off) |
-| static IR drop | partition 0.4% and top 2.0% at the workload's full load, where sign-off measures, so that 1.25 times that load stays within 3% together | at full load VDD 0.299%, VSS 0.286%, both at the even SRAM (sign-off, 22.0 mW); 0.37% and 0.36% scaled to 1.25 times | at full load VDD 1.664% (11.7 mV) and VSS 1.688% (11.8 mV), within 2.0% (sign-off, run 11); 2.08% and 2.11% scaled to 1.25 times; run 8: 2.445% on VDD (sign-off) |
+| setup at SS, 1.125 GHz (888.9 ps) | slack at least 0 | +3.8 ps at SS, TT +24.2, FF +33.8, shift mode +79.6 at SS (sign-off) | -24.2 ps at SS on 2 of 27,500 endpoints (the operand queue's `front_valid` into the write bus gate's enable); TT +115.7, FF +174.3; shift mode +202.4 (sign-off, run 13); -119.5 ps before the ECO stage, -23.0 after it (flow, run 13); run 11: -26.3 ps on 1 endpoint (sign-off) |
+| hold at SS, TT and FF | slack at least 0 | +12.3 ps SS, +9.0 ps TT, +3.1 ps FF (sign-off) | +5.3 ps SS, +3.0 ps TT, +1.1 ps FF in both modes (sign-off, run 13); 5,056 hold cells from the flow and 269 delay cells from the ECO stage; run 11: +0.2 ps at FF (sign-off) |
+| clock skew, clock-pin slew | 44 ps at port registers; 60 ps at TT | 34.5 ps skew, port registers 17.6 ps, clock slew 25.6 ps (sign-off, passes) | port registers 43.9 ps at SS (0 of 1,670 over 44.4), clock-pin slew 48.8 ps at TT (0 of 8,866 over) (sign-off, run 13); run 11: 40.0 ps and 51.7 ps (sign-off) |
+| routing | no violation | 0 router violations, DRC and LVS pass (sign-off) | 40 router violations (15 shorts): 24 M6 shorts to VDD at the middle column's right edge (x 216.9 um), 9 shorts on M2 and M3 and 7 spacing markers in the top band's right part, at the notch's side and one in the bottom band; 4 DRC markers (M6 bends at the middle column's right edge) on the deck's 205 sampled windows; 3 LVS short groups (sign-off, run 13); global route overflow 0; 48 after the main route's round 16; the ECO stage's router reported 2,642 at its end, a count not yet explained (flow, run 13); run 11: 188 router violations, 33 DRC markers, 6 LVS short groups (sign-off) |
+| static IR drop | partition 0.4% and top 2.0% at the workload's full load, where sign-off measures, so that 1.25 times that load stays within 3% together | at full load VDD 0.299%, VSS 0.286%, both at the even SRAM (sign-off, 22.0 mW); 0.37% and 0.36% scaled to 1.25 times | at full load VDD 1.798% (12.6 mV) and VSS 1.496% (10.5 mV), within 2.0% (sign-off, run 13); 2.25% and 1.87% scaled to 1.25 times; run 11: VDD 1.664%, VSS 1.688% (sign-off); run 8: 2.445% on VDD (sign-off) |
 | idle and half-rate standard-cell power | at most 15% and 40% of full load | 10.3% and 37.3% at SS, 6.2% and 34.7% at TT (eight copies of the final netlist of `58befff` in the top's RTL) | whole unit 10.7% and 36.4% of 84.9 mW at SS (routed top with the partition's final netlist in every copy, run 11) |
 | SRAM enables | asserted only on access cycles | pass: enabled in exactly the access cycles (eight copies of the final netlist of `58befff` in the top's RTL) | pass on the whole unit: 16 SRAMs, 12,344 enable cycles, 12,344 access cycles (routed top with the partition's final netlist in every copy, run 11) |
-| flops behind clock gates | at least 95% | 98.1% (design checks) | 98.5% of the top's, 98.2% of the unit's (design checks, run 11) |
+| flops behind clock gates | at least 95% | 98.1% (design checks) | 98.5% of the top's, 98.2% of the unit's (design checks, run 13) |
 | partition utilization | 47% | 49.4% (design checks on the final database), 46.0% at placement | - |
 | channels between partitions | at most 12 um | - | 11.52 um between columns, 11.904 um between rows |
-| SLVT share | at most 25% | 5.2% (design checks) | 6.3% of the top's cells, 5.4% over the unit (design checks, run 11) |
+| SLVT share | at most 25% | 5.2% (design checks) | 6.5% of the top's cells, 5.5% over the unit (design checks, run 13) |
 | column read latency | at most 9 cycles | 8 (bench `workload`) | 8 |
 | tile transpose, tile load at full rate | 32 cycles each | 32, 32 | 32, 32 |
 | chains through the copies | every bus in its stated cycle at every copy | chain run: 11 of 11 settings pass on the RTL | same run |
-| scan shift through every chain | every bit out as shifted in | 4 chains of 731 flops pass on the final netlist | passes on the routed top with the partition's final netlist in every copy (run 11) |
+| scan shift through every chain | every bit out as shifted in | 4 chains of 731 flops pass on the final netlist | passes on the routed top with the partition's final netlist in every copy (run 13) |
 | four-state simulation | no control output unknown after reset | passes on the final netlist | not rerun |
-| gate-level bench, final netlist | passes | 22 of 22 runs (sign-off) | 22 of 22 runs (sign-off, run 11) |
-| slew, capacitance, fanout | within the kit's and the SDC's limits (320 ps at SS) | pass (sign-off) | slew over 320 ps on 3 pins at SS, worst 345 ps; capacitance and port buffers pass (sign-off, run 11); run 10: 21 pins, worst 573 ps |
+| gate-level bench, final netlist | passes | 22 of 22 runs (sign-off) | 22 of 22 runs (sign-off, run 13) |
+| slew, capacitance, fanout | within the kit's and the SDC's limits (320 ps at SS) | pass (sign-off) | slew over 320 ps on 4 pins at SS (worst wire14538/A 530 ps, wire14537/A 514 ps), on 2 at TT and FF; capacitance and port buffers pass (sign-off, run 13); run 11: 3 pins, worst 345 ps |
 | memory BIST on the final netlist | March test covers all 16 SRAMs; a planted fault reported for its SRAM alone | - | passes on run 11's final netlist with the partition's final netlist in every copy: 16 of 16 SRAMs, fault in `u_bank4`'s odd SRAM flagged there alone (`make bist-final`) |
-| whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS (`58befff`) | SIGNOFF OPEN (run 11): 24 passed; open setup, slew, routing, DRC, LVS, each a pending row; run 10: SIGNOFF FAIL, 22 passed |
-| flat timing across the hierarchy | setup and hold met | - | setup -43.2 ps at SS (74 endpoints: read bus registers into the partitions' read lanes, u_bank0's read lanes into the result pipeline, the clock gate's enable), hold +2.9 ps at FF and shift mode pass (run 11); run 10: -88.1 ps setup, -1.1 ps hold |
+| whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS (`58befff`) | SIGNOFF OPEN (run 13): 24 passed; open setup, slew, routing, DRC, LVS, each a pending row; run 11: SIGNOFF OPEN, 24 passed |
+| flat timing across the hierarchy | setup and hold met | - | setup -24.2 ps at SS on 25 endpoints (the write bus gate's enable; the read bus into `u_bank5`'s read lanes -18.3; `u_bank0`'s read lanes into the result pipeline -12.6), hold at FF and shift mode pass (run 13); run 11: -43.2 ps on 74 endpoints |
 
 ## Closed and open
 
@@ -180,49 +177,50 @@ Closed:
   hold from -8.3 ps to a pass; its route reruns a net whose pin loses its
   access point (DRT-1231), which did not happen here.
 
+- Run 13's flow, each change at a cause that run 11's routed top showed:
+  the partition views' setup and hold checks are timed again with the
+  SDC's derate and the top's boundary slews (flat timing and sign-off now
+  read the same worst path, -24.2 ps, where run 11 read -43.2 against
+  -26.3); edge pins keep clear of the supply strap columns (161 moved; no
+  router violation at the bottom edge or the notch's edge after the main
+  route, against 38 and 34 in run 11); no cell within 3 um of `u_bank7`'s
+  corner at the spine (none of the main route's 48 violations there,
+  against 96 of run 11's 185); the vertical spine's cells padded by one
+  site.
+
 Open (each failing check is listed in `signoff/pending` with its figure):
-- The top's setup at SS: -26.3 ps on one endpoint in run 11, from the
-  operand queue's port register `u_uop_queue.input_data[31]` into the
-  enable of the operand pipeline's write bus gate. The gate clocks about 220
-  ps ahead of the register, the path is SLVT already, and a port register's
-  clock stays as built for the port skew bar, so no ECO repair takes it.
-- Slew over 320 ps on 3 pins at SS, worst 345 ps, on two nets whose
-  drivers keep only 15.6 ps of setup, which the ECO stage's slew buffers
-  leave alone.
-- The top's routing: 188 router violations after run 11's ECO stage (45
-  shorts), in the square where the top band meets the vertical spine at
-  `u_bank7`'s corner, at the bottom edge's fill_data pins on M5 to M7
-  against VSS, and at one right-column res_data pin, with the DRC markers
-  (33) and LVS shorts (6 groups) that follow. The vertical spine holds 51%
-  of its rows in cells after placement and 95% in its densest bin after the
-  tree, 2,362 of them hold cells.
-- Flat timing across the hierarchy: setup -43.2 ps at SS on 74 endpoints
-  (the read bus registers into the partitions' read lanes, `u_bank0`'s read
-  lanes into the result pipeline, the clock gate's enable); hold and shift
-  mode pass. Sign-off reads the read bus met because the partition's
-  timing views leave the SDC's derate and the boundary slews out of their
-  checks. Its check passes over `read_spef`'s warning on the tail copies'
-  unconnected chain-end ports; the first bad input written for that rule
-  (`misplaced_port`) raises no warning, since `read_spef` checks no
-  connection entry against its net, so `make test-flat-timing` fails on it,
-  a listed miss; the second (`foreign_port`) reaches the rule.
-- Not yet routed: partition views with their checks retimed
-  (`flow/tsu_bank/view_checks.tcl`):
-  `write_timing_model` leaves the SDC's derate and the boundary slews out
-  of its setup and hold checks (the read bus check into `u_bank5` read
-  112.6 ps against 152.0 ps in flat timing); each check is now timed again
-  in the views session, derated, at the slews that run 10's top gives. With
-  the vertical spine's cells padded by one site as well, a trial from run
-  10's grid read -28.2 ps of setup at global route (-37.3 before), hold met
-  at both corners and the spine's densest bin at 86.4% (94.9%). Run 12 is
-  that flow: its global route gave the same figures with overflow 0, and
-  its detailed route had not finished when this record was written; no ECO
-  stage or sign-off has been run on it.
-- The bottom edge's pins: all 16 fill_data pins that run 11's router left
-  with violations lie under an M7 strap column, where the strap ends 0.11
-  um above the pin and the M8 strap and the rails' via stacks close the
-  way up; the pin plan keeps pins clear of supply shapes on their own layer
-  only (`runs/top_closure.rst`).
+- The top's setup at SS: -24.2 ps on 2 endpoints in run 13, from the
+  operand queue's `front_valid` register into the enable of the operand
+  pipeline's write bus gate. The ECO stage gave that gate its SLVT twin
+  (whose setup is 20 ps or so below the RVT gate's) and the read bus
+  gate's branch its SLVT twins; the path runs from a port register's
+  gate through the operand decode across the die, and the gate clocks
+  about 220 ps ahead of the registers.
+- Slew over 320 ps on 4 pins at SS in run 13 (two wire repeaters at 530
+  and 514 ps, at every corner).
+- The top's routing: 40 router violations at sign-off on run 13 (15
+  shorts), 24 of them M6 shorts to VDD at the right edge of the middle
+  column's partitions (x 216.9 um) and the rest in the top band's right
+  part, at the notch's side and one in the bottom band, with 4 DRC markers (M6 bends at the same
+  edge) and 3 LVS short groups. The main route ended at 48. The ECO
+  stage's route stopped twice in pin access (DRT-1231) at scan enable pins
+  that it had not touched, destroyed those nets' wires and ran again from
+  round 0, and its router reported 2,642 violations at its end, which
+  sign-off's check of the same database does not see; that count is not
+  yet explained.
+- The tree stage loses about 50 ps of setup in its last legalization: on
+  run 13 the repairs' new cells moved 43,568 um in all (39.4 um at most),
+  and setup went from -16.3 ps in the session (with a second setup repair
+  after hold) to -66.5 ps (`runs/top_closure.rst`).
+- Flat timing across the hierarchy: setup -24.2 ps at SS on 25 endpoints in
+  run 13 (the write bus gate's enable; the read bus into `u_bank5`'s read
+  lanes -18.3 ps, which sign-off reads met; `u_bank0`'s read lanes into the
+  result pipeline -12.6 ps); hold and shift mode pass. Its check passes
+  over `read_spef`'s warning on the tail copies' unconnected chain-end
+  ports; the first bad input written for that rule (`misplaced_port`)
+  raises no warning, since `read_spef` checks no connection entry against
+  its net, so `make test-flat-timing` fails on it, a listed miss; the
+  second (`foreign_port`) reaches the rule.
 - The floorplan's IR estimate (R7) shares power by cell count and is
   superseded by sign-off's figure above; the R1 check's command and read bus
   paths at placement parasitics stay listed.
