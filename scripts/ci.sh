@@ -33,6 +33,13 @@ for level in tsu tsu_bank; do
     -j "$THREADS" --out "$OUT/$level.function"
 done
 
+# COVERAGE
+# On at every landing since the RTL freeze
+for level in tsu tsu_bank; do
+  step "$level-coverage" signoff run "signoff/$level.toml" --only coverage \
+    -j "$THREADS" --out "$OUT/$level.coverage"
+done
+
 # On at every landing since the bench passes
 if [[ $MUTANTS == 1 ]]; then
   for level in tsu tsu_bank; do
