@@ -18,8 +18,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # TEST MODE
-# The tester holds scan_en high for the whole shift
-set_case_analysis 1 [get_ports scan_en]
+# The tester holds scan_en high through the shift, lowers it for the
+# capture and raises it again before the next shift edge. It is left free,
+# so that its paths to every scan flop's SE pin and every clock gate's test
+# enable are timed against the shift clock, setup and hold, together with
+# the paths that it selects.
 
 source /opt/signoff/sdc.tcl
 

@@ -531,8 +531,11 @@ estimate_parasitics -placement
 
 # CONSTRAINTS AFTER THE TREE
 # The budgets now count from the mean register arrival. The scan enable is
-# left free so that the shift paths along the chains get their hold repair;
-# its setup belongs to the shift mode.
+# left free so that its paths to every scan flop and clock gate, and the
+# shift paths along the chains, get their hold repair against the functional
+# clock, which has the shift clock's edges for hold. Its setup is not timed
+# here: the shift mode's SDC leaves it free and times it there against the
+# shift clock, from a 4 ns budget outside the port.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 unset_case_analysis [get_ports scan_en]
@@ -615,7 +618,7 @@ write_db $build_dir/cts.odb
 
 # REPORTS
 set report [open $build_dir/cts.rpt w]
-puts $report "sdc $sdc_file, scan_en free, its setup left to the shift mode"
+puts $report "sdc $sdc_file, scan_en free for hold, its setup not timed here (timed in the shift mode)"
 puts $report "clock_gate_splits [llength $gate_splits]"
 puts $report "clock_trim_buffers $trim_buffers"
 puts $report "after_tree_worst_setup_slack_ps $tree_wns"

@@ -14,6 +14,8 @@ source flow/tsu/crossing.tcl
 set_top_layer_rc
 set ::clock_tree_built 1
 read_sdc $sdc_file
+# The scan enable as in the tree stage: free for hold, its setup timed in
+# the shift mode only.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
@@ -279,7 +281,7 @@ save_image -resolution 0.3 -display_option [list "Heat Maps/Routing Congestion" 
 
 # REPORTS
 set report [open $build_dir/grt.rpt w]
-puts $report "sdc $sdc_file, scan_en free, its setup left to the shift mode"
+puts $report "sdc $sdc_file, scan_en free for hold, its setup not timed here (timed in the shift mode)"
 puts $report "nets_without_their_non_default_rule $ndr_nets"
 puts $report "overflow $overflow"
 puts $report "overflow_placed_by_congestion_report $congested"

@@ -10,6 +10,8 @@ set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+# The scan enable as in the tree stage: free for hold, its setup timed in
+# the shift mode only.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
@@ -73,7 +75,7 @@ write_db $build_dir/grt.odb
 
 # REPORTS
 set report [open $build_dir/grt.rpt w]
-puts $report "sdc $::env(SDC), scan_en free, its setup left to the shift mode"
+puts $report "sdc $::env(SDC), scan_en free for hold, its setup not timed here (timed in the shift mode)"
 puts $report "before_repair_worst_setup_slack_ps $routed_wns"
 puts $report "before_repair_worst_hold_slack_ps $routed_hold_wns"
 puts $report "layers_with_antenna_rules $antenna_rules"
