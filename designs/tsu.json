@@ -49,7 +49,8 @@
       "+test=bist +seed=7 +sram_fault=u_bank4*sram_odd +sram_fault_zero=u_bank5*sram_even",
       "+test=core_reset +seed=8",
       "+test=reg_reset +seed=9",
-      "+test=partial_write +seed=10"
+      "+test=partial_write +seed=10",
+      "+test=counter_write +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

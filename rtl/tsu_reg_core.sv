@@ -114,8 +114,14 @@ module tsu_reg_core (
   end
 
   // EVENT COUNTERS
-  // A write in the same cycle as an event loads the written value.
+  // A write in the same cycle as an event loads the written value, and the
+  // event is not counted. Each counter takes its event one edge late, from a
+  // register, so the edge after a write to a counter drops the late event,
+  // which belongs to the write's own edge; a write of that later edge still
+  // loads its value.
   logic        result_event;
+  logic        uop_count_written;
+  logic        result_count_written;
   logic [31:0] uop_count;
   logic [31:0] result_count;
   logic [31:0] scratch;
@@ -129,7 +135,17 @@ module tsu_reg_core (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || write_uop_count || (uop_accepted && count_enable)) begin
+    if (!rst_n) begin
+      uop_count_written    <= 1'b0;
+      result_count_written <= 1'b0;
+    end else begin
+      uop_count_written    <= write_uop_count;
+      result_count_written <= write_result_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || write_uop_count || (uop_accepted && count_enable && !uop_count_written)) begin
       if (!rst_n) begin
         uop_count <= '0;
       end else if (write_uop_count) begin
@@ -141,7 +157,7 @@ module tsu_reg_core (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || write_result_count || (result_event && count_enable)) begin
+    if (!rst_n || write_result_count || (result_event && count_enable && !result_count_written)) begin
       if (!rst_n) begin
         result_count <= '0;
       end else if (write_result_count) begin

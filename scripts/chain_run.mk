@@ -25,7 +25,7 @@ chain-run: $(CHAIN_RUN_CELL_MODELS)
 # reaches no output of the unit, so only the chain checks can see it.
 CHAIN_TEST := $(CHAIN_RUN_DIR)/test
 CHAIN_TEST_PLUSARGS := +test=workload
-CHAIN_DAMAGES := fill_swapped rbus_flipped tie_raised
+CHAIN_DAMAGES := fill_swapped rbus_flipped tie_raised result_counted
 chain_damage_fill_swapped := s/{fill_word\[6\], fill_word\[3\], fill_word\[0\]}/{fill_word[3], fill_word[6], fill_word[0]}/
 chain_damage_rbus_flipped := s/rbus_entry\[3\] = read_bus;/rbus_entry[3] = read_bus ^ 512'h1;/
 chain_damage_tie_raised := /tsu_bank u_bank7 (/,/);/s/\.bank_rdata_chain    ('0)/.bank_rdata_chain    ('1)/
@@ -34,6 +34,11 @@ chain_damage_line_rbus_flipped := ^FAIL .*chain: rbus_data of u_bank3 is
 chain_damage_line_tie_raised := ^FAIL .*chain: bank_rdata_chain of u_bank7 is .* (tied to zero)
 chain_damage_line_no_tap := ^FAIL .*chain checks off, the tap is not in the build; .*no chain count line
 
+# The counter tap must see a result event counted on the edge after a
+# RESULT_COUNT write of the event's own edge.
+chain_damage_result_counted := s/ && !result_count_written//
+chain_damage_line_result_counted := ^FAIL .*RESULT_COUNT is .* expected
+
 test-chain-run: $(CHAIN_RUN_CELL_MODELS)
 	rm -rf $(CHAIN_TEST)
 	mkdir -p $(CHAIN_TEST)
@@ -41,19 +46,21 @@ test-chain-run: $(CHAIN_RUN_CELL_MODELS)
 	  damaged=$(CHAIN_TEST)/$$damage; \
 	  mkdir -p $$damaged/source/rtl; \
 	  cp rtl/*.sv $$damaged/source/rtl/; \
-	  tap=tb/tsu_chain_tap.sv; \
+	  tap=tb/tsu_chain_tap.sv; file=tsu.sv; plusargs="$(CHAIN_TEST_PLUSARGS)"; \
 	  case $$damage in \
 	    fill_swapped) edit="$(chain_damage_fill_swapped)"; expected="$(chain_damage_line_fill_swapped)";; \
 	    rbus_flipped) edit="$(chain_damage_rbus_flipped)"; expected="$(chain_damage_line_rbus_flipped)";; \
 	    tie_raised) edit="$(chain_damage_tie_raised)"; expected="$(chain_damage_line_tie_raised)";; \
+	    result_counted) edit="$(chain_damage_result_counted)"; expected="$(chain_damage_line_result_counted)"; \
+	      file=tsu_reg_core.sv; plusargs="+test=counter_write +seed=11";; \
 	    no_tap) edit=""; expected="$(chain_damage_line_no_tap)"; tap=$$damaged/no_tap.sv; : > $$tap;; \
 	  esac; \
 	  if [ -n "$$edit" ]; then \
-	    sed -i -e "$$edit" $$damaged/source/rtl/tsu.sv || exit 1; \
-	    diff rtl/tsu.sv $$damaged/source/rtl/tsu.sv | grep '^>' | sed "s/^/$$damage: /" | grep . \
+	    sed -i -e "$$edit" $$damaged/source/rtl/$$file || exit 1; \
+	    diff rtl/$$file $$damaged/source/rtl/$$file | grep '^>' | sed "s/^/$$damage: /" | grep . \
 	      || { echo "$$damage: the edit changed nothing"; exit 1; }; \
 	  fi; \
-	  if $(CHAIN_RUN) --source-root $$damaged/source --tap $$tap --plusargs "$(CHAIN_TEST_PLUSARGS)" \
+	  if $(CHAIN_RUN) --source-root $$damaged/source --tap $$tap --plusargs "$$plusargs" \
 	    --out $$damaged > $$damaged.out 2>&1; then \
 	    cat $$damaged.out; echo "chain run passed damage $$damage"; exit 1; fi; \
 	  grep -q "$$expected" $$damaged.out || { cat $$damaged.out; echo "damage $$damage failed for another reason"; exit 1; }; \

@@ -56,6 +56,20 @@ package tsu_chain_pkg;
   logic [127:0] tap_bank_rdata_chain [8];
   logic [191:0] tap_bank_rdata [8];
 
+  // COUNTER SAMPLES
+  // The counter tap in the register core writes these at every falling edge
+  // of clk, with the same timing as the chain tap.
+  longint       tap_counter_samples = 0;
+  logic         tap_counter_rst_n;
+  logic         tap_write_uop_count;
+  logic         tap_write_result_count;
+  logic [31:0]  tap_write_data;
+  logic         tap_uop_accepted;  // high in the cycle after each accepted micro-op
+  logic         tap_result_transfer;
+  logic         tap_count_enable;
+  logic [31:0]  tap_uop_count;
+  logic [31:0]  tap_result_count;
+
 endpackage
 
 package tsu_bench_pkg;
@@ -123,6 +137,8 @@ package tsu_bench_pkg;
     logic [511:0] prev_res_data /* verilator public */ = '0;
     logic [63:0] prev_res_mask /* verilator public */ = '0;
     longint results_checked /* verilator public */ = 0;
+    longint uop_edge /* verilator public */ = -1;  // edge of the last micro-op accepted
+    bit write_at_open /* verilator public */ = 1'b0;  // the pending register write enters the model at R + 5
 
     // LOGS FOR FIGURES
     bit log_on /* verilator public */ = 1'b0;
@@ -171,6 +187,24 @@ package tsu_bench_pkg;
     // reads of a word written one or two cycles before, by [RWRITE, LOAD, CWRITE][distance - 1][row, column read]
     longint chain_write_read [3][2][2] /* verilator public */;
 
+    // COUNTER CHECKS
+    // by [UOP_COUNT, RESULT_COUNT]
+    longint counter_seen /* verilator public */ = 0;  // counter tap samples already checked
+    longint counter_cycles /* verilator public */ = 0;
+    bit counter_prior /* verilator public */ = 1'b0;  // the sample of the edge before is held below
+    bit counter_prior_rst_n /* verilator public */;
+    bit counter_prior_write [2] /* verilator public */;
+    logic [31:0] counter_prior_data /* verilator public */;
+    bit counter_prior_transfer /* verilator public */;
+    bit counter_tracking [2] /* verilator public */;  // written since the last core reset
+    logic [31:0] counter_expected [2] /* verilator public */;
+    bit counter_met [2] /* verilator public */;  // the last write met an event, not yet compared
+    longint counter_write_edge [2] /* verilator public */;
+    bit counter_write_met [2] /* verilator public */;
+    longint counter_met_writes [2] /* verilator public */;
+    longint counter_met_checked [2] /* verilator public */;
+    longint counter_compares /* verilator public */ = 0;
+
     // REGISTER PORT DRIVER STATE
     int reg_state /* verilator public */ = REG_IDLE;
     bit reg_cmd_valid /* verilator public */ = 1'b0;
@@ -181,6 +215,7 @@ package tsu_bench_pkg;
     bit reg_cmd_done /* verilator public */ = 1'b0;
     bit reg_cmd_aborted /* verilator public */ = 1'b0;
     bit reg_cmd_acked /* verilator public */ = 1'b0;
+    bit reg_cmd_applied /* verilator public */ = 1'b0;  // already in the model when reg_ack rises
     logic [31:0] reg_cmd_rdata /* verilator public */ = '0;
     bit reg_overlap /* verilator public */ = 1'b0;  // a core reset began while the request waited for reg_ack
     longint reg_req_edge /* verilator public */ = 0;
@@ -568,6 +603,79 @@ package tsu_bench_pkg;
                chain_cycles, chain_reset_cycles, chain_scan_cycles, chain_fill_beats, chain_lookahead, next, after);
     endfunction
 
+    // COUNTER CHECKS
+    // From the counter tap, in the chain run only. After a write to a counter
+    // the counter holds the written value plus the events of later edges, and
+    // an event at the write's own edge is not counted. A counter may take an
+    // event one edge late, so it is compared only at edges without an event.
+    function bit counter_on();
+      return tap_counter_samples > 0;
+    endfunction
+
+    function string counter_name(int k);
+      return (k == 0) ? "UOP_COUNT" : "RESULT_COUNT";
+    endfunction
+
+    // Checks the edge before cur_edge: its writes, reset and result transfer
+    // from the sample before, its acceptance and the counters after it from
+    // this one.
+    function void counter_step();
+      longint y;
+      bit event_seen [2];
+      logic [31:0] value [2];
+      if (tap_counter_samples == counter_seen) return;
+      if (tap_counter_samples != counter_seen + 1) counter_prior = 1'b0;
+      counter_seen = tap_counter_samples;
+      y = cur_edge - 1;
+      if (counter_prior) begin
+        counter_cycles++;
+        event_seen[0] = tap_uop_accepted;
+        event_seen[1] = counter_prior_transfer;
+        value[0] = tap_uop_count;
+        value[1] = tap_result_count;
+        for (int k = 0; k < 2; k++) begin
+          if (!counter_prior_rst_n) begin
+            counter_tracking[k] = 1'b0;
+            counter_met[k] = 1'b0;
+          end else if (counter_prior_write[k]) begin
+            counter_tracking[k] = 1'b1;
+            counter_expected[k] = counter_prior_data;
+            counter_met[k] = event_seen[k] && tap_count_enable;
+            counter_write_edge[k] = y;
+            counter_write_met[k] = counter_met[k];
+            if (counter_met[k]) counter_met_writes[k]++;
+          end else if (counter_tracking[k] && event_seen[k] && tap_count_enable) begin
+            counter_expected[k]++;
+          end
+          if (counter_tracking[k] && !event_seen[k]) begin
+            counter_compares++;
+            if (value[k] != counter_expected[k]) begin
+              fail($sformatf("counter: %s is %h after edge %0d, expected %h after its write at edge %0d (%s)",
+                             counter_name(k), value[k], y, counter_expected[k], counter_write_edge[k],
+                             counter_write_met[k] ? "with an event at that edge" : "with no event at that edge"));
+            end
+            if (counter_met[k]) counter_met_checked[k]++;
+            counter_met[k] = 1'b0;
+          end
+        end
+      end
+      counter_prior = 1'b1;
+      counter_prior_rst_n = tap_counter_rst_n;
+      counter_prior_write[0] = tap_write_uop_count;
+      counter_prior_write[1] = tap_write_result_count;
+      counter_prior_data = tap_write_data;
+      counter_prior_transfer = tap_result_transfer;
+    endfunction
+
+    function void counter_summary();
+      if (counter_cycles == 0) begin
+        $display("tsu_tb: counter checks off, no tap in this build");
+        return;
+      end
+      $display("tsu_tb: counter checks on %0d cycles, %0d compares after counter writes: UOP_COUNT written at the edge of an acceptance %0d times (%0d compared), RESULT_COUNT written at the edge of a result transfer %0d times (%0d compared)",
+               counter_cycles, counter_compares, counter_met_writes[0], counter_met_checked[0], counter_met_writes[1], counter_met_checked[1]);
+    endfunction
+
     // CORE SIDE, ONE CYCLE
     // Runs a quarter period after each clk edge and prepares the next edge: the
     // ready and valid outputs seen now are those that the next edge samples.
@@ -590,6 +698,7 @@ package tsu_bench_pkg;
                        uop_queue.size(), model.fill_missing(), model.opnd_missing(), reg_state, traffic_left));
       end
       chain_step();
+      counter_step();
 
       // CORE RESET
       if (both_core_later) begin
@@ -720,6 +829,7 @@ package tsu_bench_pkg;
         last_progress = e;
         if (!discard) begin
           accepted = model.accept_uop(vif.uop_data);
+          uop_edge = e;
           if (probe_armed && probe_uop_edge < 0) probe_uop_edge = e;
           if (log_on) begin
             log_uop_serial.push_back(accepted.serial);
@@ -759,6 +869,17 @@ package tsu_bench_pkg;
         end
       end
       if (probe_armed && probe_uop_edge >= 0 && probe_res_edge < 0 && vif.res_valid) probe_res_edge = e;
+
+      // REGISTER WRITE PENDING AT R + 5
+      // Entered after the transfers of its edge, so that a counter write
+      // replaces the count of that edge's event.
+      if (write_at_open && e == closed_until + 1) begin
+        write_at_open = 1'b0;
+        if (reg_state == REG_REQUEST && reg_cmd_write && !reg_overlap) begin
+          void'(model.write_register(reg_cmd_addr, reg_cmd_wdata));
+          reg_cmd_applied = 1'b1;
+        end
+      end
 
       // SETTLED WRITES
       if (model.idle() && uop_queue.size() == 0 && !vif.res_valid && !discard) begin
@@ -858,7 +979,7 @@ package tsu_bench_pkg;
             reg_hi_uops = model.uop_count;
             reg_hi_results = model.result_count;
             if (reg_cmd_write && vif.reg_rdata != 32'h0) fail($sformatf("reg_rdata %h, not 0, for a write", vif.reg_rdata));
-            if (reg_cmd_write && !reg_overlap) begin
+            if (reg_cmd_write && !reg_overlap && !reg_cmd_applied) begin
               if (model.write_register(reg_cmd_addr, reg_cmd_wdata)) begin
                 model.bist_start();
                 bist_watch = 1'b1;
@@ -1075,6 +1196,7 @@ package tsu_bench_pkg;
       reg_cmd_done = 1'b0;
       reg_cmd_aborted = 1'b0;
       reg_cmd_acked = 1'b0;
+      reg_cmd_applied = 1'b0;
       reg_cmd_valid = 1'b1;
     endtask
 
@@ -2331,6 +2453,140 @@ package tsu_bench_pkg;
       readback_all();
     endtask
 
+    // COUNTER WRITE AT THE EDGE OF AN EVENT
+    // The UOP_COUNT write is pending when the core reset ends, so it is
+    // performed at R + 5, the edge at which the first micro-op is accepted.
+    // reg_req must rise 16 edges or more before R + 5: the front end takes up
+    // to two reg_clk cycles and the clk end's synchronizer two edges. A second
+    // micro-op at R + 6 must be counted, which shows at the ports that the
+    // write was not performed later.
+    task counter_write_at_open(bit power_up, int uops);
+      logic [31:0] data;
+      logic [31:0] expected;
+      longint first;
+      longint raised;
+      probe_uop_edge = -1;
+      probe_armed = 1'b1;
+      write_at_open = 1'b1;
+      if (power_up) begin
+        // edge 1 already samples rst_n low, and reg_req rises as reg_rst_n is released
+        rst_hold = 31;
+        reg_start(1'b1, REG_UOP_COUNT, 32'h0000_9000, 1'b1);
+        issue(OP_RREAD, 0, 0, 8'hff, 0, 0, 0);
+        if (uops > 1) issue(OP_RREAD, 1, 0, 8'hff, 1, 0, 0);
+      end else begin
+        core_reset_pulse(32);
+        issue(OP_RREAD, 0, 0, 8'hff, 0, 0, 0);
+        if (uops > 1) issue(OP_RREAD, 1, 0, 8'hff, 1, 0, 0);
+        cycle(4);
+        // with no extra setup cycle, reg_req rises at the second reg_clk edge, about S1 + 9
+        reg_start(1'b1, REG_UOP_COUNT, 32'h0000_9000, 1'b1);
+      end
+      reg_finish();
+      raised = reg_req_edge;
+      wait_quiet();
+      probe_armed = 1'b0;
+      first = closed_until + 1;
+
+      // LINE-UP
+      if (!reg_cmd_applied) fail("the UOP_COUNT write was not pending at R + 5");
+      if (raised > first - 16) begin
+        fail($sformatf("reg_req rose at edge %0d, too late for the write to be performed at R + 5 (edge %0d)", raised, first));
+      end
+      if (probe_uop_edge != first) begin
+        fail($sformatf("micro-op accepted at edge %0d, not at R + 5 (edge %0d), so it cannot meet the write", probe_uop_edge, first));
+      end
+      if (uops > 1 && uop_edge != first + 1) begin
+        fail($sformatf("second micro-op accepted at edge %0d, not at R + 6 (edge %0d)", uop_edge, first + 1));
+      end
+      if (counter_on() && (counter_write_edge[0] != first || !counter_write_met[0])) begin
+        fail($sformatf("counter: UOP_COUNT written at edge %0d, not with the micro-op accepted at R + 5 (edge %0d)", counter_write_edge[0], first));
+      end
+
+      // COUNT
+      expected = 32'h0000_9000 + 32'(uops - 1);
+      if (model.read_value(REG_UOP_COUNT) != expected) begin
+        fail($sformatf("model UOP_COUNT %h, expected %h", model.read_value(REG_UOP_COUNT), expected));
+      end
+      register_read(REG_UOP_COUNT, data);
+      if (data == expected + 32'h1) begin
+        fail($sformatf("UOP_COUNT reads %h, expected %h: the micro-op accepted at R + 5, the edge of the write, was counted", data, expected));
+      end else if (uops > 1 && data == expected - 32'h1) begin
+        fail($sformatf("UOP_COUNT reads %h, expected %h: the write was performed after R + 5 and did not meet the first micro-op", data, expected));
+      end else if (data != expected) begin
+        fail($sformatf("UOP_COUNT reads %h, expected %h", data, expected));
+      end
+      if (!failed) begin
+        $display("tsu_tb: UOP_COUNT write raised at edge %0d and performed at R + 5 (edge %0d), micro-ops accepted from that edge %0d, reads %h",
+                 raised, first, uops, data);
+      end
+      reg_check(REG_RESULT_COUNT);
+      reg_check_status();
+      register_write(REG_STATUS, 32'h2);
+    endtask
+
+    // RESULT_COUNT written in a burst of result beats, one at every edge. The
+    // edge of the write is not seen at the ports, so the count is checked
+    // only within the beats between request and acknowledge; the counter tap
+    // checks it exactly.
+    task counter_write_in_burst(output bit every_edge);
+      logic [31:0] value;
+      logic [31:0] data;
+      logic [31:0] span;
+      longint seen;
+      int gaps;
+      wait_quiet();
+      issue(OP_RREAD, 0, 0, 8'hff, 0, 31, 0);
+      issue(OP_RREAD, 2, 0, 8'hff, 0, 31, 0);
+      seen = results_checked;
+      while (results_checked < seen + 4 && !failed) cycle(1);
+      value = rng_test.next32();
+      reg_start(1'b1, REG_RESULT_COUNT, value);
+      gaps = 0;
+      while (!reg_cmd_done && !failed) begin
+        cycle(1);
+        if (reg_state == REG_REQUEST && !(prev_res_valid && prev_res_ready)) gaps++;
+      end
+      every_edge = gaps == 0;
+      span = reg_hi_results - reg_lo_results;
+      wait_quiet();
+      register_read(REG_RESULT_COUNT, data);
+      if (!in_range(data, model.result_count, model.result_count + span)) begin
+        fail($sformatf("RESULT_COUNT reads %h after a write of %h in a burst, outside %h to %h",
+                       data, value, model.result_count, model.result_count + span));
+      end
+      model.result_count = data;
+    endtask
+
+    task test_counter_write();
+      int lined_up;
+      bit every_edge;
+      edge_limit = 20000;
+
+      // POWER-UP RESET OF 32 CYCLES
+      counter_write_at_open(1'b1, 1);
+
+      // CORE RESETS ALONE, AT OTHER PHASES OF reg_clk
+      for (int it = 0; it < 6; it++) begin
+        wait_quiet();
+        cycle(rng_test.below(9));
+        counter_write_at_open(1'b0, 1 + it % 2);
+      end
+
+      // RESULT_COUNT IN A RESULT BURST
+      lined_up = 0;
+      for (int it = 0; it < 3; it++) begin
+        counter_write_in_burst(every_edge);
+        if (every_edge) lined_up++;
+      end
+      $display("tsu_tb: RESULT_COUNT written in 3 result bursts, %0d with a beat at every edge from request to acknowledge", lined_up);
+      if (counter_on() && counter_met_checked[1] == 0) begin
+        fail("counter: no RESULT_COUNT write met a result transfer, so the check was not exercised");
+      end
+      wait_quiet();
+      for (int i = 0; i < 10; i++) reg_check(8'(i));
+    endtask
+
     task run_test();
       case (test_name)
         "workload": test_workload();
@@ -2342,6 +2598,7 @@ package tsu_bench_pkg;
         "core_reset": test_core_reset();
         "reg_reset": test_reg_reset();
         "partial_write": test_partial_write();
+        "counter_write": test_counter_write();
         default: fail("unknown test");
       endcase
     endtask
@@ -2373,6 +2630,15 @@ package tsu_bench_pkg;
           for (int engine = 0; engine < 2; engine++) chain_write_read[kind][age][engine] = 0;
         end
       end
+      for (int k = 0; k < 2; k++) begin
+        counter_prior_write[k] = 1'b0;
+        counter_tracking[k] = 1'b0;
+        counter_met[k] = 1'b0;
+        counter_write_edge[k] = -1;
+        counter_write_met[k] = 1'b0;
+        counter_met_writes[k] = 0;
+        counter_met_checked[k] = 0;
+      end
       if ($value$plusargs("period_ns=%f", period_arg)) clk_period = period_arg;
       if ($value$plusargs("seed=%d", seed_arg)) seed = seed_arg;
       if ($value$plusargs("test=%s", test_arg)) test_name = test_arg;
@@ -2398,6 +2664,7 @@ package tsu_bench_pkg;
       if (!failed) begin
         $display("tsu_tb: %0d result beats checked, %0d clk cycles", results_checked, cur_edge);
         chain_summary();
+        counter_summary();
         $display("BENCH PASS");
       end
     endtask

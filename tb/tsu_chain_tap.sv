@@ -122,3 +122,49 @@ bind tsu_bank tsu_chain_tap u_chain_tap (
   .bank_rdata_chain (bank_rdata_chain),
   .bank_rdata       (bank_rdata)
 );
+
+module tsu_counter_tap
+  import tsu_chain_pkg::*;
+(
+  input logic        clk,
+  input logic        rst_n,
+  input logic        write_uop_count,
+  input logic        write_result_count,
+  input logic [31:0] request_data,
+  input logic        uop_accepted,
+  input logic        result_transfer,
+  input logic        count_enable,
+  input logic [31:0] uop_count,
+  input logic [31:0] result_count
+);
+
+  always @(negedge clk) begin
+    tap_counter_rst_n = rst_n;
+    tap_write_uop_count = write_uop_count;
+    tap_write_result_count = write_result_count;
+    tap_write_data = request_data;
+    tap_uop_accepted = uop_accepted;
+    tap_result_transfer = result_transfer;
+    tap_count_enable = count_enable;
+    tap_uop_count = uop_count;
+    tap_result_count = result_count;
+    tap_counter_samples++;
+  end
+
+endmodule
+
+// A counter write can meet its event only at an edge that the ports do not
+// show, so the event counters are checked from inside the register core, in
+// the chain run alone.
+bind tsu_reg_core tsu_counter_tap u_counter_tap (
+  .clk                (clk),
+  .rst_n              (rst_n),
+  .write_uop_count    (write_uop_count),
+  .write_result_count (write_result_count),
+  .request_data       (request_data),
+  .uop_accepted       (uop_accepted),
+  .result_transfer    (result_transfer),
+  .count_enable       (count_enable),
+  .uop_count          (uop_count),
+  .result_count       (result_count)
+);

@@ -510,6 +510,9 @@ package tsu_model_pkg;
       endcase
     endfunction
 
+    // A counter write entered after the events of its own edge replaces their
+    // count, as the unit does. The bench enters a write when it sees reg_ack,
+    // or at R + 5 for a write pending there.
     // returns 1 when the write starts a BIST run
     function bit write_register(logic [7:0] addr, logic [31:0] data);
       case (addr)
