@@ -269,8 +269,11 @@ each output.
      - left
      - 400 ps in ``func`` (``reg_clk`` for chain 4), 4.0 ns in ``shift``
 
-In ``shift`` every port has 4.0 ns. Every output comes from a register or from
-registers through logic, and no output depends combinationally on an input.
+In ``shift`` every port has 4.0 ns. ``scan_en`` is timed there like the other
+inputs, to every scan flop and clock gate, so that the tester may lower it for a
+capture and raise it again between two shift edges. Every output comes from
+a register or from registers through logic, and no output depends
+combinationally on an input.
 
 Power
 -----
@@ -336,8 +339,9 @@ registers. After power-up we expect software to do the following:
 2. Write 1 to ``STATUS.core_reset`` (index 0x02, bit 1) to clear it.
 3. Run the memory BIST if wanted by writing 1 to ``BIST_CTRL.start`` (index
    0x08), then poll ``STATUS`` until ``bist_done`` is set, and read
-   ``BIST_FAIL`` (index 0x09). The run takes about 1,300 ``clk`` cycles and
-   leaves every tile at zero.
+   ``BIST_FAIL`` (index 0x09). On an idle unit ``bist_busy`` clears and
+   ``bist_done`` is set at the 1,285th ``clk`` edge after the one that
+   performs the start write, and the run leaves every tile at zero.
 
 A write that the unit performed just before a core reset is undone by the
 reset but still acknowledged. Software that must know that a write has held

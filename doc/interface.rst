@@ -153,9 +153,10 @@ any rule below is broken:
   64 bits).
 
 An illegal micro-op is accepted on the port like any other. It consumes no
-fill or operand beat, produces no result, changes no tile, sets
-``STATUS.illegal`` and is captured in ``ILLEGAL_UOP`` if ``STATUS.illegal`` was
-clear. It counts in ``UOP_COUNT``.
+fill or operand beat, produces no result and changes no tile. It sets
+``STATUS.illegal`` in its turn, once every earlier micro-op has started, so
+possibly before they have finished, and is captured in ``ILLEGAL_UOP`` if
+``STATUS.illegal`` was clear. It counts in ``UOP_COUNT``.
 
 Operations
 ----------
@@ -273,7 +274,9 @@ Reads of other indices return 0, and writes to them are ignored.
      - ``CTRL``
      - RW
      - 0x00000001
-     - [0] ``count_enable``: event counters count while 1; [31:1] read 0
+     - [0] ``count_enable``: event counters count while 1, and an event in
+       the cycle of a ``CTRL`` write may be counted under either value;
+       [31:1] read 0
    * - 0x02
      - ``STATUS``
      - RO, W1C
@@ -284,7 +287,8 @@ Reads of other indices return 0, and writes to them are ignored.
      - ``ILLEGAL_UOP``
      - RO
      - 0
-     - the first illegal micro-op since ``STATUS.illegal`` was last clear
+     - the first illegal micro-op since ``STATUS.illegal`` was last clear,
+       which keeps its value through a clear until the next capture
    * - 0x04
      - ``UOP_COUNT``
      - RW
@@ -317,10 +321,12 @@ Reads of other indices return 0, and writes to them are ignored.
 - ``STATUS.core_reset`` is set by ``rst_n`` and stays set until software
   writes 1 to it. A write performed just before a core reset is undone by the
   reset although it is still acknowledged, and this bit lets software see it.
-- ``STATUS.bist_done`` is set when a BIST run ends and cleared when one starts.
+- ``STATUS.bist_done`` is set when a BIST run ends and cleared when a start
+  write is performed.
   ``STATUS.bist_fail`` is the OR of ``BIST_FAIL``.
 - A register write in the same cycle as a counter event loads the written
-  value, and the event is not counted. A W1C write of ``STATUS.illegal`` in
+  value, and the event is not counted. A read in the cycle of a counter event
+  may return the count before or after it. A W1C write of ``STATUS.illegal`` in
   the same cycle as a new illegal micro-op leaves the bit set, and the new
   micro-op is captured.
 
@@ -329,18 +335,22 @@ Memory BIST
 
 Writing 1 to ``BIST_CTRL.start`` while ``STATUS.bist_busy`` is 0 starts a run,
 and a start while it is 1 is ignored. ``STATUS.bist_busy`` is set when the
-start write is performed and cleared when the run ends. ``uop_ready`` goes low
-once the write has been performed, and the run begins when every accepted micro-op has finished and
-its results have been transferred. It clears ``BIST_FAIL``, runs March C- over
-all 128 words of all 16 SRAMs at once with backgrounds of all zeros and all
-ones, and sets a fail flag for each SRAM in which any read mismatched:
+start write is performed and cleared when the run ends. ``uop_ready`` is
+sampled low from the edge after the one that performs the write, and the run
+begins when every accepted micro-op has finished and its results have been
+transferred. It clears ``BIST_FAIL``, runs March C- over all 128 words of all
+16 SRAMs at once with backgrounds of all zeros and all ones, and sets a fail
+flag for each SRAM in which any read mismatched:
 
 ``up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) down(r0)``
 
-Each read or write takes one cycle, so a run takes 1,280 cycles plus a few of
-pipeline. At the end every row of every tile reads as zero, ``STATUS.bist_done``
-is set, and ``uop_ready`` may rise again. Fill and operand beats are accepted
-during a run as usual.
+Each read or write takes one cycle. Let ``X`` be the edge that performs the
+start write. A micro-op offered at ``X`` is still accepted, and the run waits
+for it. In a unit that is idle and accepts nothing at ``X``, ``uop_ready`` is
+sampled low at the 1,286 edges after ``X`` and ``STATUS.bist_busy`` clears at
+edge ``X + 1,285``. At the end every row of every tile reads as zero,
+``STATUS.bist_done`` is set, and ``uop_ready`` may rise again. Fill and
+operand beats are accepted during a run as usual.
 
 Resets
 ------
@@ -365,13 +375,14 @@ and ``reg_rst_n`` by ``reg_clk``.
 operand and result buffers and every beat in flight, and returns every
 register to its reset value (so ``STATUS.core_reset`` becomes 1) and any BIST
 run is abandoned, which leaves every tile undefined. ``res_valid``,
-``uop_ready``, ``fill_ready`` and ``opnd_ready`` are low from the edge after
-the first edge that samples ``rst_n`` low. A transfer at or after the first edge that samples
+``uop_ready``, ``fill_ready`` and ``opnd_ready`` are driven low by the edge
+after the first edge that samples ``rst_n`` low, and first sampled low at the
+edge after that. A transfer at or after the first edge that samples
 ``rst_n`` low is discarded. Tile contents are kept, but a row or column that a
 write micro-op accepted before the reset may or may not have been written, in
 any mix of its bytes. Let edge ``R`` be the first edge that samples ``rst_n``
-high. ``uop_ready``, ``fill_ready`` and ``opnd_ready`` stay low until after
-edge ``R + 4``, so the first transfer can happen at edge ``R + 5``.
+high. ``uop_ready``, ``fill_ready`` and ``opnd_ready`` rise at edge ``R + 4``,
+so a transfer offered at edge ``R + 5`` takes place there.
 
 A core reset alone does not disturb the register port. An access that is
 pending at the reset is performed exactly once after it. One that was
@@ -381,6 +392,9 @@ access is performed before edge ``R + 5``.
 
 **Register port reset** (``reg_rst_n``) lowers ``reg_ack`` and returns the
 ``reg_clk`` side of the handshake to idle. An access in progress is performed
-once or not at all, and which one is not defined. After the reset the unit does
-not raise ``reg_ack`` for a new request until the ``clk`` side has finished
-with the old one. ``reg_rst_n`` has no other effect.
+once or not at all, and which one is not defined. ``reg_req`` must be low when
+``reg_rst_n`` is released, and a request raised after the release is a new
+one. After the reset the unit does not raise ``reg_ack`` for a new request
+until the ``clk`` side has finished with the old one. ``reg_rst_n`` has no
+other effect. When both resets are asserted, an access in progress is
+performed once or not at all, as for ``reg_rst_n`` alone.

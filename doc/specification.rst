@@ -11,9 +11,14 @@ partitions (``tsu_bank``, instances ``u_bank0`` to ``u_bank7``).
 What is seen at the ports and registers is specified in the `Interface`_ page,
 and the cycle-by-cycle contract between the top and a partition in the
 `Bank partition`_ page. This page gives the organisation behind them, the
-timing and floorplan plan, and the sizes and margins we derive from it. No
-layout has been built yet, so every size, area, power and track figure below
-is a planning estimate unless it is a limit of the specification.
+timing and floorplan plan, and the sizes and margins we derive from it. Both
+levels are placed and routed. The cell counts from synthesis and placement,
+the partition outline, the pin counts, the band and channel widths and the
+routing figures of the first full pass are measured or as built. The track
+use at each cut, the timing and hold of the chained paths, the planned cell,
+flop and scan chain counts with the areas derived from them, and the SRAM
+power, power density and band rail drop are planning estimates. The measured
+timing, power and IR drop of the routed levels are in the run records.
 
 Storage and data layout
 -----------------------
@@ -309,7 +314,8 @@ With ``rst_n`` sampled low at edges S1 to S4 and high at R = S5:
      - transfers at this edge are discarded
    * - S2
      - top stage asserts
-     - top flops reset, ``res_valid`` and every ready low
+     - top flops reset, ``res_valid`` and every ready driven low and first
+       sampled low at S3, transfers at this edge discarded
    * - S3
      - partition entry stage asserts
      -
@@ -327,7 +333,7 @@ With ``rst_n`` sampled low at edges S1 to S4 and high at R = S5:
      - gate enables return to their look-ahead
    * - R+4
      - none
-     - first partition edge out of reset
+     - first partition edge out of reset, every ready driven high
    * - R+5
      - none
      - first transfer on any port, first register access

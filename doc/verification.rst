@@ -48,8 +48,8 @@ Runs
 ----
 
 The sign-off command runs at most twelve runs of the bench, all together under
-40 seconds. The bench has eleven. Run one after another on the RTL they take
-about 18 s together, the longest (``+test=core_reset``) under 5 s. In the top's
+40 seconds. The bench has twelve. Run one after another on the RTL they take
+about 24 s together, the longest (``+test=core_reset``) under 5 s. In the top's
 function check (``signoff run signoff/tsu.toml --only lock,design,bench``),
 three at a time on a loaded machine, they took 31 s.
 
@@ -89,17 +89,17 @@ three at a time on a loaded machine, they took 31 s.
        the run, a second start ignored, tiles read as zero, a second run
        whose ``BIST_FAIL`` reads zero just after it starts
      -
-   * - ``+test=bist +seed=7 +sram_fault=u_bank3*sram_odd
+   * - ``+test=bist +seed=7 +sram_fault=u_bank4*sram_odd
        +sram_fault_zero=u_bank5*sram_even``
-     - the same with bit 0 of word 5 stuck at 1 in the odd SRAM of bank 3
+     - the same with bit 0 of word 5 stuck at 1 in the odd SRAM of bank 4
        and stuck at 0 in the even SRAM of bank 5, so that each background
-       must find its fault; exactly ``BIST_FAIL`` bits 7 and 10 are set
+       must find its fault; exactly ``BIST_FAIL`` bits 9 and 10 are set
      -
    * - ``+test=core_reset +seed=8``
      - a three-cycle ``scan_en`` pulse in the power-up reset, after which
        both resets are held for their power-up lengths again,
        accesses on every port at power-up release and after 16 mid-traffic
-       core resets, the readies low until after R + 4, four resets after
+       core resets, the readies low until they rise at R + 4, four resets after
        settled writes with every ``opnd_mask`` bit set on the idle operand
        port and all tiles read back, a reset during BIST, and a 4-cycle core
        reset in each cycle of a register read and of a register write
@@ -119,11 +119,25 @@ three at a time on a loaded machine, they took 31 s.
        engine or the other, whose first beat takes the word that the last
        write beat stored
      - R6, R12
+   * - ``+test=counter_write +seed=11``
+     - a ``UOP_COUNT`` write pending at the end of a 32-cycle power-up reset
+       and of six core resets alone, performed at R + 5 with the first
+       micro-op, three times with a second micro-op at R + 6 that must be
+       counted, and three ``RESULT_COUNT`` writes in a burst of result beats,
+       one at every edge
+     -
 
-Two cases are not checked, because the bench cannot line them up at the
-ports: a register write in the same cycle as a counter event, and a W1C of
-``STATUS.illegal`` in the same cycle as a new illegal micro-op. ``scan_out``
-is not checked by the bench.
+A register write in the same cycle as a counter event is checked at the
+ports for ``UOP_COUNT``. In ``+test=counter_write`` the write is pending when
+a core reset ends, so it is performed at R + 5 together with the first
+micro-op, and the count is read back. A ``RESULT_COUNT`` write cannot be lined
+up with a result beat at the ports, so the chain run also binds a counter tap
+(``tsu_counter_tap``) into ``tsu_reg_core``. With the tap, the bench expects
+a counter to hold the written value plus the events of later edges after
+every write, and ``+test=counter_write`` fails unless a ``RESULT_COUNT`` write
+met a result transfer and was compared. A W1C of ``STATUS.illegal`` in the
+same cycle as a new illegal micro-op is not checked, because the bench cannot
+line it up at the ports. ``scan_out`` is not checked by the bench.
 
 The gate-level runs of sign-off repeat every run on the synthesized netlist
 and on the final netlist, from three random starts and from all ones. That
@@ -184,7 +198,7 @@ The tap reaches inside the unit, which the sign-off bench must not do, so the
 chain run is not one of the sign-off runs. The sign-off runs print that the
 chain checks are off and keep every other check. The tap finds a partition's
 ports by name, so the chain run can take a partition netlist in place of the
-RTL. So far it has run on the RTL only, with all eleven run settings.
+RTL. So far it has run on the RTL only, with all twelve run settings.
 
 We saw the chain run fail on each of nine faults planted in a copy of the
 top's RTL, each at the first edge at which it showed: a row address bit
@@ -239,9 +253,9 @@ changed to remove one. A test that fails stays in, listed as a miss.
 With the bench as described above, ``signoff run signoff/tsu_bank.toml
 --only mutants`` (signoff 1.6d, default draw) catches 28 of 30 partition
 mutants over all modules and 20 of 20 in control logic. The same run of
-``signoff/tsu.toml`` on the RTL with the partition feedthroughs catches 29 of
-30 and 20 of 20. Two partition mutants survive, and no check at the ports can
-catch either:
+``signoff/tsu.toml`` on the RTL of commit ``a800661``, with the twelve runs
+above, catches 30 of 30 and 20 of 20 (one more mutant proved equivalent).
+Two partition mutants survive, and no check at the ports can catch either:
 
 - 8, the test enable of the odd SRAM's clock gate inverted. The gate is then
   always open, but the SRAM enable is still asserted only at the edges for
@@ -257,14 +271,14 @@ Both change only SRAM activity (clock pulses or enable cycles without an
 access), which is for the SRAM enable check to judge and which the bench
 cannot see. The sign-off command's own analysis did not set them aside.
 
-The top's survivor, 22, holds ``ctl_bist_clear`` at 0 where it enters the
-feedthrough of ``u_bank7``, so ``u_bank4`` and ``u_bank1`` keep the fail flags
-of an earlier BIST run. The chain run catches it at the first clear. At the
-ports it shows only while an SRAM of column 1 carries a planted fault, when
-the read of ``BIST_FAIL`` just after the second start of ``+test=bist`` finds
-that flag still set. We saw this with the fault in the odd SRAM of bank 4. The
-run with planted faults puts them in banks 3 and 5, so the sign-off runs miss
-it.
+A mutant that holds ``ctl_bist_clear`` at 0 where it enters the feedthrough
+of ``u_bank7`` leaves ``u_bank4`` and ``u_bank1`` with the fail flags of an
+earlier BIST run. The chain run catches it at the first clear. At the ports
+it shows only while an SRAM of column 1 carries a planted fault, when the
+read of ``BIST_FAIL`` just after the second start of ``+test=bist`` finds
+that flag still set. The run with planted faults puts one in the odd SRAM of
+``u_bank4``, which is in column 1, so under this mutant that read finds bit 9
+still set and the run fails.
 
 RTL freeze
 ----------
@@ -274,10 +288,13 @@ time with its reason from a report: at ``d08f011`` for the buses that pass
 through the partitions (the R1 record of the first full pass), and at
 ``0e1f0fd`` for the result pipeline's free-place count, which let
 ``res_ready`` reach the pop decision across the die (R23, the top's timing
-after the tree). The RTL is frozen again at ``0e1f0fd``. On that tree the
-bench passes (15 of 15 runs at the top), the chain run passes 11 of 11
-settings, and the top's mutant run catches every mutant, in control logic
-too. The partition's RTL has not changed since ``d08f011``. A later change to ``rtl/`` needs its
+after the tree). The RTL was frozen again at ``0e1f0fd``. Since then the
+register core has changed once, at ``a800661``, for a counter write in the
+cycle of a counter event, with the failing run ``+test=counter_write`` as its
+reason. On that tree the top's bench check passes with its twelve runs, the chain
+run passes 12 of 12 settings, coverage passes at both levels, and the top's
+mutant run catches every mutant, in control logic too. The partition's RTL
+has not changed since ``d08f011``. A later change to ``rtl/`` needs its
 reason from a report, a review or a failing test, named in its commit.
 
 Project scripts
