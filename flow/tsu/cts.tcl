@@ -224,6 +224,83 @@ clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable
 
+# CLONED GATES
+# The builder's clone of a gate gets no tree below it. One clone drove three
+# registers in two groups 75 um apart, legs too short for the wire repair
+# below, at 250 ps of clock slew. Its registers are grouped within 20 um of
+# each other, the clone moves to its first group and each other group gets a
+# gate of its own on the same enable.
+proc split_clone_gates {block clock_net gates limit_um} {
+  set limit [um $limit_um]
+  set splits {}
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]] || $inst in $gates} {
+      continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set groups {}
+    foreach load [$gated_net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      lassign [[$load getInst] getLocation] x y
+      set placed 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index 0] first_x first_y
+        if {abs($x - $first_x) + abs($y - $first_y) <= $limit} {
+          lset groups $index 1 [concat [lindex $groups $index 1] [list $load]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list [list $x $y] [list $load]]
+      }
+    }
+    set index 0
+    foreach group $groups {
+      set members [lindex $group 1]
+      set sum_x 0
+      set sum_y 0
+      foreach load $members {
+        lassign [[$load getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set gate $inst
+      if {$index > 0} {
+        set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_group$index]
+        set group_net [odb::dbNet_create $block [$gated_net getName]_group$index]
+        foreach pin [$inst getITerms] {
+          set pin_name [[$pin getMTerm] getName]
+          if {$pin_name eq "GCLK"} {
+            [$gate findITerm GCLK] connect $group_net
+          } elseif {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] in {SIGNAL CLOCK}} {
+            [$gate findITerm $pin_name] connect [$pin getNet]
+          }
+        }
+        foreach load $members {
+          $load disconnect
+          $load connect $group_net
+        }
+        lappend splits "[$gate getName] [llength $members] of [$inst getName]"
+      }
+      $gate setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $gate setPlacementStatus PLACED
+      incr index
+    }
+  }
+  return $splits
+}
+set clone_splits [split_clone_gates $block $clock_net $gates 20.0]
+foreach split $clone_splits {
+  puts "cloned gate split: $split"
+}
+if {[llength $clone_splits]} {
+  global_connect
+}
+
 # The builder clones a gate whose registers lie far apart, and the clone
 # takes its clock from the port's net as the gate did. Left there it was
 # clocked 370 ps ahead of its registers' balanced arrival, so clones hang on
@@ -620,6 +697,7 @@ write_db $build_dir/cts.odb
 set report [open $build_dir/cts.rpt w]
 puts $report "sdc $sdc_file, scan_en free for hold, its setup not timed here (timed in the shift mode)"
 puts $report "clock_gate_splits [llength $gate_splits]"
+puts $report "cloned_gate_splits [llength $clone_splits]"
 puts $report "clock_trim_buffers $trim_buffers"
 puts $report "after_tree_worst_setup_slack_ps $tree_wns"
 puts $report "after_tree_worst_hold_slack_ps $tree_hold_wns"
