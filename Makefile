@@ -257,9 +257,11 @@ $(TOP)/grt.odb: $(TOP)/grt.hash
 $(TOP)/drt.hash: $(TOP)/grt.odb FORCE
 	$(call input_hash,$@,$< flow/tsu/drt.tcl flow/tsu/inputs.tcl flow/common/platform.tcl)
 
-# Detailed routing takes most of the machine, at a thread count of its own
-# that its prerequisites do not inherit.
-$(TOP)/drt.odb: private TOP_THREADS := 10
+# Detailed routing and the ECO stage, whose route takes most of its time,
+# use most of the machine, at a thread count of their own that their
+# prerequisites do not inherit.
+TOP_ROUTE_THREADS := 14
+$(TOP)/drt.odb: private TOP_THREADS := $(TOP_ROUTE_THREADS)
 $(TOP)/drt.odb: $(TOP)/drt.hash
 	$(TOP_RUN) -log $(TOP)/drt.log flow/tsu/drt.tcl
 
@@ -277,6 +279,7 @@ $(TOP)/final.hash: $(TOP)/filled.odb FORCE
 	$(call input_hash,$@,$< $(TOP_VIEWS)/tsu_bank_ss.lib $(TOP_VIEWS)/tsu_bank_ff.lib $(TOP_SDC) flow/tsu/eco.tcl \
 	  flow/common/eco_swaps.tcl flow/tsu/eco_repairs.tcl flow/common/extraction.tcl $(TOP_TIMING) $(TOP_SETUP))
 
+$(TOP)/final.odb: private TOP_THREADS := $(TOP_ROUTE_THREADS)
 $(TOP)/final.odb: $(TOP)/final.hash
 	SDC=$(TOP_SDC) BANK_LIB_FF=$(TOP_VIEWS)/tsu_bank_ff.lib ECO_STEP=extract $(TOP_RUN) -log $(TOP)/eco_extract.log flow/tsu/eco.tcl
 	SDC=$(TOP_SDC) BANK_LIB_FF=$(TOP_VIEWS)/tsu_bank_ff.lib $(TOP_RUN) -log $(TOP)/eco.log flow/tsu/eco.tcl

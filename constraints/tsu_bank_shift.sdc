@@ -42,3 +42,9 @@ set_output_delay {*}$core -min 0 [all_outputs]
 # Pins re-driven by a feedthrough from an entry pin that has 6 ns outside
 # leave 200 ps for the feedthrough.
 set_output_delay {*}$core -max 3773 [get_ports {*_thru lane_data bank_rdata}]
+
+# The scan enable leaves through the end of its own buffer tree, about 570 ps
+# at SS, so its feedthrough gets 1 ns. The top's 4 ns outside the unit and
+# two hops of the column must reach the last copy within the 6 ns above,
+# which flat timing checks.
+set_output_delay {*}$core -max 2973 [get_ports scan_en_thru]

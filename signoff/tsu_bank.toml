@@ -86,9 +86,15 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["*_thru", "lane_data", "bank_rdata"]
+name = ["ctl_*_thru", "rst_n_thru", "wbus_data_thru", "wbus_mask_thru", "fill_word_thru", "rbus_data_thru", "lane_data", "bank_rdata"]
 modes = ["shift"]
 output_ns = [0.0, 3.773]
+
+# The scan enable leaves through the end of its own buffer tree.
+[[timing.port]]
+name = ["scan_en_thru"]
+modes = ["shift"]
+output_ns = [0.0, 2.973]
 
 [[timing.port]]
 name = ["ctl_*", "rst_n", "wbus_data", "wbus_mask", "fill_word", "rbus_data", "bank_rdata_chain", "lane_chain"]
