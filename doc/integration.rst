@@ -9,12 +9,12 @@ set of views. Its behaviour at the ports is specified in the `Interface`_
 page and its organisation in the `Specification`_.
 
 The design is not signed off. The floorplan described here is the one that
-the flow builds now, with every bus passing through the partitions. Its top
-is routed (run 13 of the top closure record) and its views are built from
-that database, but it misses setup, slew and routing (see Open items), so
-every top-level view describes a block that is not signed off. Run 14, the
-ECO stage run again on run 13's main route, is the top's latest sign-off;
-its views were not built.
+the flow builds now, with every bus passing through the partitions. The
+partition is signed off on the current RTL. The top of the current RTL is
+routed (run 16) but has no sign-off yet. Its last signed-off layout, run
+14, predates the register core change of the current RTL; run 13's top,
+whose views were built, predates it too. So every top-level view describes
+a block that is not signed off.
 
 Views
 -----
@@ -352,8 +352,11 @@ access pending at a core reset is performed exactly once after it.
 Open items
 ----------
 
-The top is not signed off. Each miss stands in ``signoff/pending`` with its
-figure. On the routed top of run 14 (sign-off run recorded in the top
+The top is not signed off. The top of the current RTL (run 16) is routed
+with setup -17.9 ps and 7 router violations after the ECO stage by the
+flow's reports, and has no sign-off run yet. Each miss of the last signed-off
+top stands in ``signoff/pending`` with its figure. On the routed top of run
+14 (RTL before the register core change; sign-off run recorded in the top
 closure record):
 
 - Setup -20.6 ps at SS on 2 of 27,500 endpoints, into the enable of the
@@ -381,7 +384,7 @@ netlist, the RTL match, the gate-level bench, scan shift through every
 chain and the memory BIST pass on the same database; the whole unit's
 phase power and its SRAM enable check pass on run 11's routed top. The
 partition with feedthroughs is signed off: its whole sign-off run gives
-SIGNOFF PASS at ``58befff``.
+SIGNOFF PASS at ``da7734b``, with ``scan_en`` timed in shift mode.
 
 .. _Interface: interface.html
 .. _Specification: specification.html

@@ -1059,6 +1059,36 @@ from the stage reports under ``build/LEVEL/``, sign-off figures from
      - -
      - clock slew 79.3 ps
      - ``top_closure.rst``
+   * - partition built again from an empty folder (``da7734b``, eight threads), ``scan_en`` free in shift mode
+     - tsu_bank
+     - GDS, whole sign-off run (first: FAIL on ``scan_en_thru`` in shift mode; third: SIGNOFF PASS)
+     - +3.2 (sign-off; shift mode +90.8)
+     - 0
+     - +3.1 FF (sign-off)
+     - 0
+     - pass (stock classes only)
+     - 7,187 um2 die, 18,379 cells, 49.5%
+     - ``counter_write.rst``
+   * - top run 16 tree stage, RTL of ``a800661``, first try (flow of ``da7734b`` before ``bd25f05``)
+     - tsu
+     - global route
+     - -26.3 (tree -80.2)
+     - -568
+     - -2.4 SS, +4.3 FF
+     - 0
+     - -
+     - clock slew 250.9 ps at a cloned gate's register
+     - ``counter_write.rst``
+   * - top run 16, cloned gates split (``bd25f05``)
+     - tsu
+     - global route
+     - -27.7 (tree -76.1)
+     - -563
+     - +11.5 SS, +4.1 FF
+     - 0
+     - -
+     - clock slew 110.2 ps at wire15436/A (tree: 76.0 ps)
+     - ``counter_write.rst``
 
 The checks that the flow makes on its own databases are shown failing in
 ``global_place_checks.rst``, and the scan shift and four-state simulations in

@@ -1,0 +1,253 @@
+Counter writes, the scan enable in shift mode, and run 16
+=========================================================
+
+Three faults against the Interface page and the statement of work were
+mended together, and both levels were then built again from an empty build
+folder on the new tree: the partition to GDS and its whole sign-off, the top
+as run 16.
+
+Counter write in the cycle of its event
+---------------------------------------
+
+The Interface page (Register port) says that a register write in the same
+cycle as a counter event loads the written value and the event is not
+counted. Both counters took their event one edge late: ``uop_accepted``
+comes from a register in the micro-op queue, and ``result_event`` is
+``result_transfer`` registered in the register core. A write's priority in
+``tsu_reg_core`` therefore covered the event of the edge before it, and the
+event of the write's own edge was added one edge after the write had loaded.
+
+The new run ``+test=counter_write +seed=11`` holds a ``UOP_COUNT`` write of
+0x00009000 over a core reset with the micro-op 0x20ff0000 offered
+throughout, so that the write and the acceptance both fall on edge R + 5,
+the first that the reset rules allow. It checks that both really share that
+edge and that the request rose early enough, and reads the count back. On
+the RTL before the mend (``81522d3``'s
+``tsu_reg_core.sv``), in a Verilator build of the sign-off bench:
+
+::
+
+    BENCH FAIL: UOP_COUNT reads 00009001, expected 00009000: the micro-op
+    accepted at R + 5, the edge of the write, was counted
+
+It failed on 40 of 40 seeds there, and the other eleven runs passed. The
+mend (``a800661``) registers each counter's write and drops the late event
+on the edge after a write to that counter; a write of that later edge still
+loads its value. The run passes on 40 of 40 seeds.
+
+A ``RESULT_COUNT`` write cannot be lined up with a result beat at the ports,
+so the chain run binds a counter tap into the register core, and the bench
+then checks after every counter write that the counter holds the written
+value plus the events of later edges. ``make test-chain-run`` has a damage
+for it, the ``RESULT_COUNT`` half of the mend undone::
+
+    result_counted: FAIL +test=counter_write +seed=11: BENCH FAIL
+      counter_write: counter: RESULT_COUNT is f20abe1b after edge 1903,
+      expected f20abe1a after its write at edge 1863 (with an event at that
+      edge)
+
+With the mend, the top's function check (lock, design, bench, coverage)
+passes, the chain run passes 12 of 12 settings, and the top's mutant run
+catches 30 of 30 mutants and 20 of 20 in control logic (``signoff run
+signoff/tsu.toml --only mutants``, 321 s on three jobs).
+
+Scan enable in shift mode
+-------------------------
+
+Both shift SDCs held ``scan_en`` at 1 and both functional SDCs at 0, and the
+tree and global route stages set its setup false in their functional
+sessions, so no mode timed its setup to the scan flops' SE pins and the
+clock gates' test enables. The shift SDCs now leave it free, so that
+sign-off's shift mode times it against the 10 ns clock, setup and hold, at
+every corner (``b688368``). The flow still repairs its hold in the
+functional sessions with it free.
+
+The first whole sign-off of the rebuilt partition with it free failed on
+one path, the scan enable's own feedthrough::
+
+    fail output_setup/shift/SS: -0.37064 ns (at least 0), scan_en to
+      scan_en_thru; 1 of 1666 endpoints miss
+
+The partition's shift SDC gave every re-driven pin 200 ps behind an entry
+pin with 6 ns outside. ``scan_en_thru`` is driven from the end of the
+enable's own buffer tree (nine BUFx16f in series, then its feedthrough
+buffer), about 570 ps at SS. It now has 1 ns: an output delay of 2,973 ps
+in the partition's shift SDC and the same budget in the partition's
+sign-off configuration, whose rule for the other re-driven pins stays at
+3,773 ps. The top's 4 ns outside the unit and two hops of a column must
+then reach the last copy within the 6 ns of the entry pin, which the
+project's flat timing checks across the hierarchy.
+
+CI coverage
+-----------
+
+The RTL is frozen, so CI now runs ``signoff run --only coverage`` at both
+levels after the function step (``5ca476b``), about 50 s each on three
+jobs.
+
+Partition built from an empty folder
+------------------------------------
+
+The build folder was empty, so the partition was built again from its RTL,
+which has not changed, with the flow of ``b688368`` for the partition (no
+partition script has changed since) at eight threads. The partition runs
+recorded before ran at seven, so its layout is a new one. Its stages took
+about an hour: the detailed route 46 minutes (rounds 0 to 3 took 9.5, 13, 11
+and 7.7 minutes beside other runs), with 9,221 violations after round 0 and
+none at the end; the ECO stage swapped 423 cells to SLVT and took setup
+from -16.9 to +3.2 ps.
+
+Three whole sign-off runs (``signoff run signoff/tsu_bank.toml``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - what failed
+   * - shift SDC with ``scan_en`` free
+     - SIGNOFF FAIL
+     - ``scan_en`` to ``scan_en_thru`` -370.6 ps at SS in shift mode; the
+       record check, whose figures this new layout moved
+   * - ``scan_en_thru`` given 1 ns in the SDC, ``--record``
+     - SIGNOFF FAIL
+     - the sdc check: the configuration's rule for every re-driven pin
+       still asked for 3.773 ns outside ``scan_en_thru``
+   * - the configuration's budget for ``scan_en_thru`` set to match
+       (``da7734b``), ``--record``
+     - SIGNOFF PASS, 27 checks
+     - -
+
+The passing run's figures against the partition of ``58befff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``58befff``
+     - ``da7734b``
+   * - setup at SS, TT, FF (ps)
+     - +3.8, +24.2, +33.8
+     - +3.2, +20.6, +30.3
+   * - setup in shift mode at SS (ps)
+     - +79.6 (``scan_en`` held at 1)
+     - +90.8 (``scan_en`` free)
+   * - hold at SS, TT, FF (ps)
+     - +12.3, +9.0, +3.1
+     - +15.9, +13.8, +3.1
+   * - clock skew, port registers, clock slew
+     - 34.5 ps, 17.6 ps, 25.6 ps
+     - 37.9 ps, 22.9 ps, 25.2 ps
+   * - IR drop VDD, VSS
+     - 0.299%, 0.286%
+     - 0.299%, 0.286% (at the even SRAM)
+   * - timed endpoints
+     - 15,406
+     - 18,375
+
+In shift mode sign-off now times ``scan_en`` to 2,968 SE pins (every scan
+flop and clock gate) at each corner. From its ``sta.tsv`` at SS: the worst
+setup to an SE pin is +3.005 ns (``u_rrq_row.stored[4][12]/SE``), the
+feedthrough to ``scan_en_thru`` +429 ps (TT +577, FF +659), and the worst
+hold +31.1 ps at SS, +20.1 ps at TT and +13.5 ps at FF
+(``u_cmd.row_addr``).
+
+The project's own checks pass on this partition's final netlist and
+database (``make -k scan-shift-bank four-state four-state-netlist
+design-checks-bank``)::
+
+    shift chain 0..3: PASS, 795 bits through 731 flops
+    FOUR STATE PASS (RTL and final netlist)
+    bank_utilization_pct 49.5 47.0+/-3.0 PASS
+    bank_slvt_pct 5.0 <=25.0 PASS
+    bank_gated_flops_pct 98.1 >=95.0 PASS
+
+Not rerun on this partition: phase power and SRAM enables (they stand on the
+final netlist of ``58befff``) and the hand-off views.
+
+Top run 16
+----------
+
+Run 16 is the top built from the synthesis of ``a800661``'s RTL (8,868
+flops, two more than before: the counters' write registers) with the top's
+flow as it was after run 15 (``ad406ab`` and the ECO stage of
+``b4222ea``), on the partition above. Placement took three minutes and read
+-3.0 ps at SS.
+
+The first tree stage ended at -80.2 ps and its global route at -26.3 ps
+with overflow 0, but with 250.9 ps of clock slew at
+``u_sequencer.ctl_col_esize[1]/CLK``. The tree builder had cloned one of
+the sequencer's gates onto three registers in two groups 75 um apart
+(``u_sequencer.ctl_col_parity`` at x 147 um, two ``ctl_col_esize`` bits at
+x 221 um) and left the clone's net without a tree, and each leg from the
+clone, placed between them, stayed under the 60 um at which the wire repair
+adds a repeater. The tree stage now groups a clone's registers within 20 um
+and gives each further group a gate of its own on the same enable
+(``bd25f05``)::
+
+    cloned gate split: clone_1__33521__group1 2 of clone_1__33521_
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - first try
+     - clones split (``bd25f05``)
+   * - tree: setup, TNS at SS
+     - -80.2 ps, -347.8 ps
+     - -76.1 ps, -381.5 ps
+   * - tree: clock slew
+     - 247.2 ps at ``ctl_col_esize[1]/CLK``
+     - 76.0 ps at ``u_sequencer.order_entry[43]/CLK``
+   * - global route: overflow
+     - 0
+     - 0
+   * - global route: setup, TNS at SS
+     - -26.3 ps, -568.2 ps
+     - -27.7 ps, -562.6 ps
+   * - global route: hold SS, FF
+     - -2.4 ps, +4.3 ps
+     - +11.5 ps, +4.1 ps
+   * - global route: clock slew
+     - 250.9 ps
+     - 110.2 ps at ``wire15436/A``
+
+The worst paths at global route run from input ports into clock gate
+enables: ``res_ready`` into the result pipeline's entry gates (-27.7,
+-25.2, -24.3 ps) and ``fill_valid`` into the fill pipeline's input gate
+(-23.0 ps), then the read bus into ``u_bank7`` (-15.1 ps). The database
+holds 4,981 hold cells after the tree stage (5,000 in the first try).
+
+The detailed route (14 threads, 1 h 14 min, peak 25.7 GB) ended at 43
+violations after round 16, fewer than run 15 at each round it reached:
+
+::
+
+    run 16 rounds 0-16: 25,371 10,331 10,154 2,170 1,089 668 416 267 232
+                        183 159 96 74 54 54 44 43
+    run 15 rounds 0-9:  25,825 10,063 9,809 2,348 1,188 824 653 495 429 317
+
+The fill stage and the ECO stage (14 threads, 49 minutes) followed; the
+ECO route ran from 1,596 violations after its round 0 to 7. The ECO
+stage's report:
+
+::
+
+    setup_wns_before_ps -100.6
+    hold_wns_before_ps -23.9
+    pins_over_300_ps_after 93
+    cells_swapped_to_slvt 987
+    setup_wns_after_data_swaps_ps -37.6
+    clock_gates_swapped_for_their_enables 5
+    setup_wns_after_ps -17.9
+    hold_wns_after_swaps_ps -13.5
+    slew_buffers 62
+    hold_delay_cells 125
+    router_violations_after_new_cells 7
+    hold_wns_after_ps -2.5 (new cells' wires estimated from the extraction
+      before them)
+
+The slew figure is the flow's own guard of 300 ps, not sign-off's 320 ps.
+The whole sign-off run of run 16 had not finished when this record was
+written; the project's own checks (flat timing, design checks, scan shift,
+memory BIST) have not run on it.

@@ -12,51 +12,53 @@ laid out as an L around the vector register file.
 **Not signed off.** The first full pass showed that the top could not reach
 the partitions' M6 area pins (review findings R1 and R11), so every bus now
 passes through the partitions on edge pins, re-driven by a buffer in each
-copy. On that design the partition is routed to GDS and signed off: its
-whole `signoff run` gives SIGNOFF PASS, and the project's own checks on its
-final netlist pass. The RTL is frozen again at `0e1f0fd`.
+copy. The RTL was frozen at `0e1f0fd` and has changed once since, at
+`a800661`: a register write to `UOP_COUNT` or `RESULT_COUNT` in the cycle of
+a counter event now loads the written value and the event is not counted,
+as the Interface page says (the new bench run `+test=counter_write` failed
+before the change). The shift mode now leaves `scan_en` free at both levels,
+so that sign-off times it to every scan flop and clock gate against the
+shift clock (`b688368`, `da7734b`).
 
-The top is routed to GDS as run 14: run 13's flow of `cde27ad` to the main
-route (partition views timed with the SDC's derate and the top's boundary
-slews, the vertical spine's cells padded, edge pins kept clear of the
-supply strap columns, no cell within 3 um of `u_bank7`'s corner at the
-spine), then the ECO stage of `f21f136`, which also put slew buffers at the
-middle of long nets' routes, added 1 um M7 strips inside the copies' side
-edges to the routed database and routed the main route's 33 violation nets
-again. Its whole `signoff run` gives SIGNOFF OPEN with 25 checks passed, every open check a
-listed pending row. Against run 13, router violations fell from 40 to 20
-(the 24 M6 shorts at the middle column's right edge are gone), DRC passes
-on the deck's sampled windows (4 markers before) and LVS has 2 short groups
-(3); setup at SS is -20.6 ps on 2 endpoints (-24.2), into the write bus
-gate's enable, and one output, `res_data[265]`, now misses by 6.0 ps; slew
-misses rose from 4 pins to 6 (the scan links' repeaters, 612 ps), since the
-new buffers' nets took long routes again. Hold passes at every corner in
-both modes (+3.1 ps at FF); clock-pin slew (48.8 ps at TT), port register
-skew (43.9 ps against 44.4) and IR (1.800% on VDD, 1.496% on VSS, against
-2.0%) pass. The ECO stage's own router ended at 5,452 violations and did
-not converge: the incremental global route gave the rerouted nets no new
-guides, so the stage no longer adds strips or reroutes nets (`b4222ea`).
-Equivalence, the RTL match, the gate-level bench (22 of 22), power and
-mutants pass; the design checks, scan shift and the memory BIST pass on run
-14. Flat timing reads the same worst path as sign-off (-20.6 ps, 25
-endpoints). Phase power and SRAM enables were last run on run 11's routed
-top, and the hand-off views were built from run 13's. Every open item
-stands in `signoff/pending`.
+The partition's RTL did not change. It was built again from an empty build
+folder on this tree, and its whole `signoff run` gives SIGNOFF PASS
+(`da7734b`, record [runs/counter_write.rst](runs/counter_write.rst)); the
+project's own checks on its final netlist pass.
 
-The flow at the head of the tree has moved on: run 15, the flow of
-`ad406ab` from run 13's placement, legalizes each of the tree stage's
-repairs before the next and ends with threshold swaps, and blocks M7 in 1
-um strips inside the copies' side edges from the global route on. Its
-global route has no overflow and reads setup -22.7 ps at SS (run 13:
--70.8, run 12: -28.2) with hold met at both corners; its detailed route was
-running when these figures were written (317 violations after round 9,
-run 13: 328), and it has no sign-off yet.
+The top of this tree is run 16: synthesized from the RTL of `a800661` and
+laid out from an empty folder on the partition above with the flow of
+`bd25f05`, whose tree stage now gives the registers of a gate that the tree
+builder cloned gates of their own (a clone without a tree had left 250.9
+ps of clock slew). Its global route has no overflow and reads setup -27.7
+ps at SS with hold met at both corners; the detailed route (14 threads)
+ended at 43 violations after round 16 (run 15: 317 after round 9), and the
+ECO stage at 7 router violations, setup -17.9 ps and hold -2.5 ps on the
+new cells' estimated wires, with 93 pins over 300 ps of slew by its own
+count (flow reports). Its whole `signoff run` had not finished when these
+figures were written, and the project's own checks have not run on it, so
+no sign-off figure of the top below comes from the current RTL.
+
+Run 14 is the last top with a whole sign-off: the RTL before `a800661` and
+the shift SDC that held `scan_en` at 1, routed with the flow of `cde27ad`
+and the ECO stage of `f21f136` on the partition of `58befff`. Its whole
+`signoff run` gave SIGNOFF OPEN with 25 checks passed: setup -20.6 ps at SS
+on 2 endpoints into the write bus gate's enable and -6.0 ps on the output
+`res_data[265]`, slew over 320 ps on 6 pins (the scan links' repeaters),
+20 router violations and 2 LVS short groups, with hold, clock-pin slew,
+port register skew, IR, DRC, equivalence, the gate-level bench, power and
+mutants passing; the design checks, scan shift and the memory BIST passed
+on it, and flat timing read sign-off's worst path. Its databases are gone
+with the build folder; the figures stand in the table below as "run 14".
+Phase power and SRAM enables were last run on run 11's routed top, and the
+hand-off views on run 13's. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
 Figures name their run; the runs are listed in [runs/index.rst](runs/index.rst).
 Partition figures come from its whole sign-off run on the tree of commit
-`58befff` (record
+`da7734b`, built from an empty folder (record
+[runs/counter_write.rst](runs/counter_write.rst)), but for phase power and
+SRAM enables, which stand on the partition of `58befff` (record
 [runs/partition_feedthroughs.rst](runs/partition_feedthroughs.rst)). Top
 figures marked "sign-off" come from the whole sign-off run of run 14's
 routed top ([runs/top_closure.rst](runs/top_closure.rst)): the flow of
@@ -71,21 +73,22 @@ checks ran with the scripts of `a6cc67f`; the whole unit's phase power,
 SRAM enables and memory BIST stand on run 11. "Run 10" is the routed top
 before that (flow of `d915e69`), and "run 8" the earlier routed top (flow
 of `10f866b`). Figures marked "flow" come from
-stage reports, and bench figures from the bench of commit `0e1f0fd`.
+stage reports, and bench figures from the bench of commit `0e1f0fd`
+(the same at `a800661`).
 
 | target | specification | partition (`tsu_bank`) | top (`tsu`) |
 |---|---|---|---|
-| setup at SS, 1.125 GHz (888.9 ps) | slack at least 0 | +3.8 ps at SS, TT +24.2, FF +33.8, shift mode +79.6 at SS (sign-off) | -20.6 ps at SS on 2 of 27,500 endpoints (the operand queue's `front_valid` into the write bus gate's enable) and -6.0 ps on the output `res_data[265]`; TT and FF pass (TT +115.4 ps); shift mode +202.4 (sign-off, run 14); -119.5 ps before the ECO stage, -23.0 after it (flow, run 14); run 13: -24.2 ps on 2 endpoints, outputs met (sign-off); run 15 at global route: -22.7 ps (flow) |
-| hold at SS, TT and FF | slack at least 0 | +12.3 ps SS, +9.0 ps TT, +3.1 ps FF (sign-off) | +3.6 ps SS, +5.5 ps TT, +3.1 ps FF in both modes (sign-off, run 14); 5,056 hold cells from the flow and 269 delay cells from the ECO stage; run 13: +1.1 ps at FF (sign-off) |
-| clock skew, clock-pin slew | 44 ps at port registers; 60 ps at TT | 34.5 ps skew, port registers 17.6 ps, clock slew 25.6 ps (sign-off, passes) | port registers 43.9 ps at SS (0 of 1,670 over 44.4), clock-pin slew 48.8 ps at TT (0 of 8,866 over) (sign-off, run 14; the same in run 13); run 11: 40.0 ps and 51.7 ps (sign-off) |
+| setup at SS, 1.125 GHz (888.9 ps) | slack at least 0 | +3.2 ps at SS, TT +20.6, FF +30.3, shift mode +90.8 at SS with `scan_en` free (sign-off) | -20.6 ps at SS on 2 of 27,500 endpoints (the operand queue's `front_valid` into the write bus gate's enable) and -6.0 ps on the output `res_data[265]`; TT and FF pass (TT +115.4 ps); shift mode +202.4 (sign-off, run 14); -119.5 ps before the ECO stage, -23.0 after it (flow, run 14); run 13: -24.2 ps on 2 endpoints, outputs met (sign-off); run 15 at global route: -22.7 ps (flow); run 16 (RTL of `a800661`): -27.7 ps at global route, -17.9 ps after the ECO stage (flow) |
+| hold at SS, TT and FF | slack at least 0 | +15.9 ps SS, +13.8 ps TT, +3.1 ps FF (sign-off) | +3.6 ps SS, +5.5 ps TT, +3.1 ps FF in both modes (sign-off, run 14); 5,056 hold cells from the flow and 269 delay cells from the ECO stage; run 13: +1.1 ps at FF (sign-off) |
+| clock skew, clock-pin slew | 44 ps at port registers; 60 ps at TT | 37.9 ps skew, port registers 22.9 ps, clock slew 25.2 ps (sign-off, passes) | port registers 43.9 ps at SS (0 of 1,670 over 44.4), clock-pin slew 48.8 ps at TT (0 of 8,866 over) (sign-off, run 14; the same in run 13); run 11: 40.0 ps and 51.7 ps (sign-off) |
 | routing | no violation | 0 router violations, DRC and LVS pass (sign-off) | 20 router violations (12 shorts): 6 M3 shorts and 2 spacing markers at the supply via stacks in the top band's right part, by the notch and in the bottom band; 6 M7 shorts with the M7 strips that the ECO stage added inside the left column's left edge over the main route's wires; 6 spacing markers at the notch's obstruction; DRC passes on the deck's 205 sampled windows; 2 LVS short groups (sign-off, run 14); global route overflow 0; the ECO stage's router ended at 5,452 and did not converge (flow, run 14); run 13: 40 router violations (24 M6 shorts at the middle column's right edge), 4 DRC markers, 3 LVS short groups (sign-off) |
 | static IR drop | partition 0.4% and top 2.0% at the workload's full load, where sign-off measures, so that 1.25 times that load stays within 3% together | at full load VDD 0.299%, VSS 0.286%, both at the even SRAM (sign-off, 22.0 mW); 0.37% and 0.36% scaled to 1.25 times | at full load VDD 1.800% (12.6 mV) and VSS 1.496% (10.5 mV), within 2.0% (sign-off, run 14); 2.25% and 1.87% scaled to 1.25 times; run 13: VDD 1.798%, VSS 1.496%; run 11: VDD 1.664%, VSS 1.688% (sign-off); run 8: 2.445% on VDD (sign-off) |
 | idle and half-rate standard-cell power | at most 15% and 40% of full load | 10.3% and 37.3% at SS, 6.2% and 34.7% at TT (eight copies of the final netlist of `58befff` in the top's RTL) | whole unit 10.7% and 36.4% of 84.9 mW at SS (routed top with the partition's final netlist in every copy, run 11) |
 | SRAM enables | asserted only on access cycles | pass: enabled in exactly the access cycles (eight copies of the final netlist of `58befff` in the top's RTL) | pass on the whole unit: 16 SRAMs, 12,344 enable cycles, 12,344 access cycles (routed top with the partition's final netlist in every copy, run 11) |
 | flops behind clock gates | at least 95% | 98.1% (design checks) | 98.5% of the top's, 98.2% of the unit's (design checks, run 14) |
-| partition utilization | 47% | 49.4% (design checks on the final database), 46.0% at placement | - |
+| partition utilization | 47% | 49.5% (design checks on the final database), 46.0% at placement | - |
 | channels between partitions | at most 12 um | - | 11.52 um between columns, 11.904 um between rows |
-| SLVT share | at most 25% | 5.2% (design checks) | 6.5% of the top's cells, 5.5% over the unit (design checks, run 14) |
+| SLVT share | at most 25% | 5.0% (design checks) | 6.5% of the top's cells, 5.5% over the unit (design checks, run 14) |
 | column read latency | at most 9 cycles | 8 (bench `workload`) | 8 |
 | tile transpose, tile load at full rate | 32 cycles each | 32, 32 | 32, 32 |
 | chains through the copies | every bus in its stated cycle at every copy | chain run: 11 of 11 settings pass on the RTL | same run |
@@ -94,7 +97,7 @@ stage reports, and bench figures from the bench of commit `0e1f0fd`.
 | gate-level bench, final netlist | passes | 22 of 22 runs (sign-off) | 22 of 22 runs (sign-off, run 14) |
 | slew, capacitance, fanout | within the kit's and the SDC's limits (320 ps at SS) | pass (sign-off) | slew over 320 ps on 6 pins at SS (worst wire14538/A 612 ps and slew_eco_621904/A 556 ps, both on `u_bank1`'s scan links), on 3 at TT and FF; capacitance and port buffers pass (sign-off, run 14); run 13: 4 pins, worst 530 ps |
 | memory BIST on the final netlist | March test covers all 16 SRAMs; a planted fault reported for its SRAM alone | - | passes on run 14's final netlist with the partition's final netlist in every copy: 16 of 16 SRAMs, fault in `u_bank4`'s odd SRAM flagged there alone (`make bist-final`); the same on run 11's |
-| whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS (`58befff`) | SIGNOFF OPEN (run 14): 25 passed; open setup, slew, routing, LVS, each a pending row; DRC passes; run 13: SIGNOFF OPEN, 24 passed |
+| whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS (`da7734b`, built from an empty folder) | SIGNOFF OPEN (run 14): 25 passed; open setup, slew, routing, LVS, each a pending row; DRC passes; run 13: SIGNOFF OPEN, 24 passed |
 | flat timing across the hierarchy | setup and hold met | - | setup -20.6 ps at SS on 25 endpoints, TNS -211.4 ps (the write bus gate's enable; the read bus into `u_bank5`'s read lanes -18.3; `u_bank0`'s read lanes into the result pipeline -12.4), hold at FF and shift mode pass (run 14); run 13: -24.2 ps on 25 endpoints |
 
 ## Closed and open
@@ -118,18 +121,34 @@ Closed:
   them behind those buffers, and the scan shift simulation passes on a placed
   top with the partition's final netlist in every copy
   (`runs/top_closure.rst`).
-- The partition: SIGNOFF PASS in its whole sign-off run at `58befff`
-  (setup +3.8 ps and hold +3.1 ps at their worst corners, IR 0.299% and
-  0.286%, port skew 17.6 ps, routing, DRC and LVS clean, gate-level bench
-  22 of 22), and the project's own checks on its final netlist pass: scan
-  shift, four-state simulation and the design checks (49.4% utilization).
+- The partition: SIGNOFF PASS in its whole sign-off run at `da7734b`,
+  built from an empty folder (setup +3.2 ps and hold +3.1 ps at their worst
+  corners, IR 0.299% and 0.286%, port skew 22.9 ps, routing, DRC and LVS
+  clean, gate-level bench 22 of 22, `scan_en` timed in shift mode), and the
+  project's own checks on its final netlist pass: scan shift, four-state
+  simulation and the design checks (49.5% utilization). It passed at
+  `58befff` before, with `scan_en` held in shift mode.
   The ECO stage fixes the last slew, setup and hold misses by
   same-footprint swaps (data cells to SLVT, clock buffers by one threshold
   step), and moves an input buffer that still misses to its pin with only
   its two nets routed again.
 - The result pipeline counts a freed place from the next cycle, with a fifth
-  FIFO entry (R23), so `res_ready` reaches no pop decision; the RTL is
+  FIFO entry (R23), so `res_ready` reaches no pop decision; the RTL was
   frozen again at `0e1f0fd`.
+- Counter writes (`a800661`): a `UOP_COUNT` or `RESULT_COUNT` write in the
+  cycle of a counter event loads the written value and the event is not
+  counted. `+test=counter_write` lines a `UOP_COUNT` write up with a
+  micro-op at R + 5 and failed on the RTL before (0x00009001 read back on
+  40 of 40 seeds); the chain run's counter tap checks `RESULT_COUNT` from
+  inside the register core, and `make test-chain-run` sees that check fail
+  with the `RESULT_COUNT` half of the change undone. The top's bench,
+  coverage and mutants (30 of 30, 20 of 20 in control logic) pass.
+- Scan enable in shift mode (`b688368`, `da7734b`): both shift SDCs leave
+  `scan_en` free, so sign-off times it to every SE pin and clock gate test
+  enable, setup and hold, at every corner. In the partition's sign-off the
+  worst setup to an SE pin is +3.0 ns, its feedthrough to `scan_en_thru`
+  +429 ps at SS (given 1 ns of the shift cycle), and hold +13.5 ps at FF.
+- CI runs the coverage group at both levels (`5ca476b`).
 - Memory BIST on the final netlists (`make bist-final`): the March test
   covers all 16 SRAMs and passes, and with a stuck-at fault planted in
   `u_bank4`'s odd SRAM the status names that SRAM alone; `make
@@ -201,7 +220,12 @@ Closed:
   against 96 of run 11's 185); the vertical spine's cells padded by one
   site.
 
-Open (each failing check is listed in `signoff/pending` with its figure):
+Open (each failing check is listed in `signoff/pending` with its figure;
+the rows describe run 14, the last top with a whole sign-off):
+- The top of the current RTL (`a800661`) is laid out as run 16 but has no
+  whole sign-off and no own checks yet; `scan_en` in shift mode is timed at
+  the partition, and at the top only once run 16's sign-off and flat timing
+  have run.
 - The top's setup at SS: -20.6 ps on 2 endpoints in run 14 (-24.2 in run
   13), from the operand queue's `front_valid` register into the enable of
   the operand pipeline's write bus gate, and -6.0 ps on the output
@@ -255,9 +279,11 @@ is signed off).
 
     bash .ci/run
 
-It runs `make ci`: the function checks and mutants of both levels, the chain
-run, the partition through global placement with its checks, the floorplan
-and scan check, the top's synthesis, and early sign-off of both levels.
+It runs `make ci`: the function checks, coverage and mutants of both levels,
+the chain run, the partition through global placement with its checks, the
+floorplan and scan check, the top's synthesis, and early sign-off of both
+levels. On `da7734b` it passed 12 of 12 steps in 20 minutes from a clean
+clone with an empty HOME, beside the top's detailed route.
 
 ## Building
 
@@ -276,9 +302,10 @@ database and rerun only when the content of its inputs changes:
 | checks of the checks | `test-chain-run`, `test-check-floorplan`, `test-global-place-checks`, `test-design-checks`, `test-flat-timing`, `test-scan-shift-top`, `test-power-phases`, `test-sram-enables`, `test-bist-final` |
 
 Thread counts are fixed in the Makefile (partition 8, `NUM_THREADS`,
-top 6, the top's detailed route 10), since the tools' results depend on them.
-The partition runs recorded in `runs/` since commit `90f521d` ran with
-`NUM_THREADS=7`. After a sign-off run, `scripts/record_figures.py LEVEL
+top 6, the top's detailed route and ECO stage 14), since the tools' results
+depend on them. The partition runs recorded in `runs/` from commit
+`90f521d` to `58befff` ran with `NUM_THREADS=7`, and the top's detailed
+routes up to run 15 with 10 threads and its ECO stages with 6. After a sign-off run, `scripts/record_figures.py LEVEL
 build/signoff/LEVEL/report.json` copies its figures into
 `runs/signoff.csv`, which sign-off's record check compares.
 
