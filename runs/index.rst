@@ -1089,6 +1089,16 @@ from the stage reports under ``build/LEVEL/``, sign-off figures from
      - -
      - clock slew 110.2 ps at wire15436/A (tree: 76.0 ps)
      - ``counter_write.rst``
+   * - top run 16, detailed route and ECO stage (14 threads)
+     - tsu
+     - GDS (ECO stage's report)
+     - -17.9 (before the ECO stage -100.6)
+     - -
+     - -2.5 (estimated)
+     - 0
+     - 43 router violations after the main route, 7 after the ECO route
+     - 93 pins over the flow's 300 ps slew guard
+     - ``counter_write.rst``
 
 The checks that the flow makes on its own databases are shown failing in
 ``global_place_checks.rst``, and the scan shift and four-state simulations in

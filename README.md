@@ -289,7 +289,8 @@ clone with an empty HOME, beside the top's detailed route.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs
 `signoff run` on each, and then the project's own checks on the final
-netlists. It takes about four hours on 15 cores. Its stages, each saved as a
+netlists. From an empty folder the partition took about an hour to its
+views and the top three more to its GDS (run 16), before the sign-off runs. Its stages, each saved as a
 database and rerun only when the content of its inputs changes:
 
 | level | targets |
