@@ -251,3 +251,26 @@ The slew figure is the flow's own guard of 300 ps, not sign-off's 320 ps.
 The whole sign-off run of run 16 had not finished when this record was
 written; the project's own checks (flat timing, design checks, scan shift,
 memory BIST) have not run on it.
+
+Run 16's whole sign-off run (``signoff run signoff/tsu.toml -j 14
+--record``) had not ended when this record was written. Of its finished
+checks, clocks failed (no pending row covers it)::
+
+    fail slew/func/TT: 62.469 ps (at most 60), u_sequencer.order_entry[209]/CLK;
+      1 of 8868 pins over
+
+and it reported these items of checks still running: setup -17.849 ps at SS
+on 47 of 27,505 endpoints (``read_bus[129]`` into ``u_bank5``), hold -2.562
+ps at FF on 2 (``u_sequencer.ctl_pop_mode[0]`` into ``u_bank6``), slew over
+0.32 ns on 4 pins at SS (worst ``wire14095/A`` 0.419 ns), one LVS short (VDD
+with ``_06296_``), and in shift mode setup -4.79 ns on 8,917 of 36,422
+endpoints, from ``scan_en`` to ``u_reg_front.request_write/SE`` and others.
+
+The shift miss is a fault of the top's shift SDC of ``b688368``: it gives
+``scan_en`` an input delay against both ``clk`` and ``reg_clk``, and with
+the port free every path from it into the other clock's flops counts as a
+crossing under the 888.9 ps bound. Two false paths from each clock through
+the port into the other were tried in early sign-off and failed there: they
+matched no path in the tool's reading, and the crossings into the ``reg_clk``
+side's clock gates stayed unbounded. The SDC is left as it was, and the miss
+is open.

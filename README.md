@@ -34,9 +34,23 @@ ps at SS with hold met at both corners; the detailed route (14 threads)
 ended at 43 violations after round 16 (run 15: 317 after round 9), and the
 ECO stage at 7 router violations, setup -17.9 ps and hold -2.5 ps on the
 new cells' estimated wires, with 93 pins over 300 ps of slew by its own
-count (flow reports). Its whole `signoff run` had not finished when these
-figures were written, and the project's own checks have not run on it, so
-no sign-off figure of the top below comes from the current RTL.
+count (flow reports). Its whole `signoff run` had not ended when these
+figures were written; the checks it had finished (record
+[runs/counter_write.rst](runs/counter_write.rst)) pass size, design,
+structure, bench, equivalence, coverage, crossings, the RTL match, grid,
+placement, macros, parasitics, corners, the gate-level bench (24 of 24),
+mutants, DRC, power, exceptions, constraints and IR, and fail clocks
+(clock-pin slew 62.5 ps at TT on 1 of 8,868 pins, no pending row, so the
+run cannot end better than SIGNOFF FAIL). It also reported setup -17.8 ps
+at SS on 47 endpoints (read bus into `u_bank5`), hold -2.6 ps at FF on 2
+(`u_sequencer.ctl_pop_mode` into `u_bank6`), slew over 320 ps on 4 pins
+(419 ps), 1 LVS short (VDD with `_06296_`), and in shift mode setup -4.79
+ns on 8,917 endpoints from `scan_en`: the top's shift SDC gives `scan_en` a
+budget against both clocks, so with it free every path from it into the
+other clock's flops is taken as a crossing and held to the 888.9 ps bound.
+That is a fault of the shift SDC of `b688368`, not yet mended (a false path
+through the port, tried, matched no path in the tool's reading and left the
+crossings unbounded). The project's own checks have not run on run 16.
 
 Run 14 is the last top with a whole sign-off: the RTL before `a800661` and
 the shift SDC that held `scan_en` at 1, routed with the flow of `cde27ad`
@@ -222,10 +236,15 @@ Closed:
 
 Open (each failing check is listed in `signoff/pending` with its figure;
 the rows describe run 14, the last top with a whole sign-off):
-- The top of the current RTL (`a800661`) is laid out as run 16 but has no
-  whole sign-off and no own checks yet; `scan_en` in shift mode is timed at
-  the partition, and at the top only once run 16's sign-off and flat timing
-  have run.
+- The top of the current RTL (`a800661`) is laid out as run 16; its whole
+  sign-off had not ended at landing and fails clock-pin slew (62.5 ps at
+  TT, 1 pin), with setup -17.8 ps, hold -2.6 ps at FF, slew on 4 pins and 1
+  LVS short seen; its own checks have not run.
+- The top's shift SDC: with `scan_en` free, its budget against each clock
+  makes every path into the other clock's flops a crossing bound to 888.9
+  ps, so shift mode reads -4.79 ns on 8,917 endpoints. `scan_en` is timed
+  correctly at the partition (+3.0 ns to every SE pin) but not yet at the
+  top.
 - The top's setup at SS: -20.6 ps on 2 endpoints in run 14 (-24.2 in run
   13), from the operand queue's `front_valid` register into the enable of
   the operand pipeline's write bus gate, and -6.0 ps on the output
