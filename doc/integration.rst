@@ -354,7 +354,10 @@ Open items
 
 The top is not signed off. The top of the current RTL (run 16) is routed
 with setup -17.9 ps and 7 router violations after the ECO stage by the
-flow's reports, and has no sign-off run yet. Each miss of the last signed-off
+flow's reports. Its sign-off run had not ended at this writing and fails
+clock-pin slew on one pin (62.5 ps at TT). In ``shift`` the top's SDC holds
+every path from ``scan_en`` into the other clock's flops to the 888.9 ps
+crossing bound (-4.79 ns), a fault of the SDC that is still open. Each miss of the last signed-off
 top stands in ``signoff/pending`` with its figure. On the routed top of run
 14 (RTL before the register core change; sign-off run recorded in the top
 closure record):
