@@ -54,3 +54,13 @@ set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # Hold is undefined between unrelated clocks, so only the bound applies
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+# scan_en has a budget against each clock, since the tester drives it in
+# the frame of whichever clock a flop runs on, so it reaches each clock's
+# flops in both frames. The frame of the other clock is no functional
+# crossing, and the bound of one clk period does not apply to it. Every
+# path from scan_en is held instead to one shift period less the setup
+# uncertainty, with the latencies left out: in its own clock's frame that is
+# the same-clock check's bound less the capture flop's clock latency, so no
+# path gets more time than that check gives it. Hold keeps the same-clock
+# check in each frame.
+set_max_delay 9973 -ignore_clock_latency -from [get_ports scan_en]
