@@ -22,7 +22,7 @@ OPENROAD_RUN = NUM_THREADS=$(NUM_THREADS) $(OPENROAD) -no_init -no_splash -exit
 .DELETE_ON_ERROR:
 .PHONY: pictures all ci signoff signoff-bank synth-bank synth-top floorplan-bank pdn-bank gpl-bank place-bank \
   views-bank-placed cts-bank grt-bank drt-bank final-bank gds-bank views-bank \
-  floorplan-top pdn-top place-top cts-top grt-top drt-top final-top gds-top r1-top r7-top test-r7-top abstract-top r8-top \
+  floorplan-top pdn-top place-top cts-top grt-top drt-top final-top closed-top gds-top r1-top r7-top test-r7-top abstract-top r8-top \
   check-floorplan test-check-floorplan test-global-place-checks clean clean-bank clean-synth-top clean-top FORCE
 
 all: place-bank synth-top
@@ -238,7 +238,8 @@ cts-top: $(TOP)/cts.odb
 grt-top: $(TOP)/grt.odb
 drt-top: $(TOP)/drt.odb
 final-top: $(TOP)/final.odb
-gds-top: $(TOP)/final.gds
+closed-top: $(TOP)/closed.odb
+gds-top: $(TOP)/closed.gds
 
 $(TOP)/cts.hash: $(TOP)/place.odb FORCE
 	$(call input_hash,$@,$< $(TOP_VIEWS)/tsu_bank_ss.lib $(TOP_VIEWS)/tsu_bank_ff.lib $(TOP_SDC) flow/tsu/cts.tcl flow/tsu/padding.tcl $(TOP_TIMING) $(TOP_SETUP))
@@ -287,9 +288,25 @@ $(TOP)/final.odb: $(TOP)/final.hash
 
 $(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb
 
+# CLOSING STAGE
+# The misses that the ECO stage leaves, taken on its routed database by
+# rules of their own (see flow/tsu/close.tcl): the closed database is the
+# one that sign-off reads.
+$(TOP)/closed.hash: $(TOP)/final.odb FORCE
+	$(call input_hash,$@,$< $(TOP)/eco_drc.rpt $(TOP_VIEWS)/tsu_bank_ss.lib $(TOP_VIEWS)/tsu_bank_ff.lib $(TOP_SDC) \
+	  flow/tsu/close.tcl flow/tsu/eco_repairs.tcl flow/common/eco_swaps.tcl flow/common/extraction.tcl $(TOP_TIMING) $(TOP_SETUP))
+
+$(TOP)/closed.odb: private TOP_THREADS := $(TOP_ROUTE_THREADS)
+$(TOP)/closed.odb: $(TOP)/closed.hash
+	SDC=$(TOP_SDC) BANK_LIB_FF=$(TOP_VIEWS)/tsu_bank_ff.lib CLOSE_STEP=extract $(TOP_RUN) -log $(TOP)/close_extract.log flow/tsu/close.tcl
+	SDC=$(TOP_SDC) BANK_LIB_FF=$(TOP_VIEWS)/tsu_bank_ff.lib $(TOP_RUN) -log $(TOP)/close.log flow/tsu/close.tcl
+	head -16 $(TOP)/close.rpt
+
+$(TOP)/closed.def $(TOP)/closed.v: $(TOP)/closed.odb
+
 # The partitions come from their own stream; the SRAMs stay empty cells.
-$(TOP)/final.gds: $(TOP)/final.odb $(BANK)/final.gds flow/common/stream.py
-	$(PYTHON_EXE) flow/common/stream.py $(TOP)/final.def $@ tsu 'fakeram7_.*' \
+$(TOP)/closed.gds: $(TOP)/closed.odb $(BANK)/final.gds flow/common/stream.py
+	$(PYTHON_EXE) flow/common/stream.py $(TOP)/closed.def $@ tsu 'fakeram7_.*' \
 	  --block tsu_bank $(TOP_VIEWS)/tsu_bank.lef $(BANK)/final.gds > $(TOP)/stream.log
 	cat $(TOP)/stream.log
 
@@ -414,7 +431,7 @@ signoff-bank: $(BANK)/final.gds $(VIEWS)/final.stamp
 # parasitics that sign-off extracted.
 SIGNOFF_TOP_JOBS := 14
 
-signoff: signoff-bank $(TOP)/final.gds
+signoff: signoff-bank $(TOP)/closed.gds
 	status=0; \
 	signoff run signoff/tsu.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/tsu || status=1; \
 	$(MAKE) -k scan-shift-top design-checks-top flat-timing power-phases sram-enables || status=1; \
@@ -424,7 +441,7 @@ signoff: signoff-bank $(TOP)/final.gds
 # PICTURES FOR THE RUN RECORDS
 # Written from the routed partition and top, then made smaller for the
 # repository by ImageMagick.
-pictures: $(BANK)/final.odb $(TOP)/final.odb
+pictures: $(BANK)/final.odb $(TOP)/closed.odb
 	DATABASE=$(BANK)/final.odb PICTURE=$(BANK)/final.png RESOLUTION=0.06 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(BANK)/picture.log 2>&1
 	convert $(BANK)/final.png -resize 700x -colors 64 runs/partition_routed.png

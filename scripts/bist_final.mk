@@ -3,7 +3,7 @@ BIST_DESIGN ?= designs/tsu.json
 BIST_THREADS ?= 2
 
 # NETLISTS
-BIST_TOP_NETLIST ?= build/tsu/final.v
+BIST_TOP_NETLIST ?= build/tsu/closed.v
 BIST_BANK_NETLIST ?= build/tsu_bank/views/tsu_bank.v
 
 # RUNS

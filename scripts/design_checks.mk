@@ -1,6 +1,6 @@
 DESIGN_CHECKS_DIR := build/design_checks
 DESIGN_CHECKS_BANK_DATABASE ?= build/tsu_bank/final.odb
-DESIGN_CHECKS_TOP_DATABASE ?= build/tsu/final.odb
+DESIGN_CHECKS_TOP_DATABASE ?= build/tsu/closed.odb
 DESIGN_CHECKS_BANK_LEF ?= build/tsu_bank/views/tsu_bank.lef
 DESIGN_CHECKS_RUN = $(or $(OPENROAD),openroad) -no_init -no_splash -exit -threads 1
 

@@ -9,7 +9,7 @@ FLAT_OPENROAD = $(or $(OPENROAD),openroad) -no_init -no_splash -exit -threads 1
 # The top's netlist and SPEF default to the routed top and its sign-off run,
 # the partition's to its hand-off netlist and its sign-off run. Each SPEF
 # folder holds one file a corner (SS.spef, FF.spef).
-FLAT_TOP_NETLIST ?= build/tsu/final.v
+FLAT_TOP_NETLIST ?= build/tsu/closed.v
 FLAT_TOP_SPEF_DIR ?= build/signoff/tsu/parasitics
 FLAT_BANK_NETLIST ?= build/tsu_bank/views/tsu_bank.v
 FLAT_BANK_SPEF_DIR ?= build/signoff/tsu_bank/parasitics

@@ -3,8 +3,8 @@ HANDOFF_SESSIONS := $(HANDOFF)/sessions
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 
-# Each level's views come from the folder holding its final.odb, final.v and
-# final.gds, by default the flow's own.
+
+
 HANDOFF_BANK_SOURCE ?= $(BANK)
 HANDOFF_TOP_SOURCE ?= $(TOP)
 
@@ -68,7 +68,7 @@ HANDOFF_TOP_VIEWS := $(HANDOFF_TOP)/tsu.gds $(HANDOFF_TOP)/tsu.lef $(HANDOFF_TOP
 
 # The copies are timed by the partition's hand-off Liberty, and their
 # abstract in the database is held to its hand-off LEF.
-$(HANDOFF_TOP_RUN)/views.hash: $(HANDOFF_TOP_SOURCE)/final.odb $(HANDOFF_BANK)/tsu_bank.lef $(HANDOFF_BANK_LIBERTY) FORCE
+$(HANDOFF_TOP_RUN)/views.hash: $(HANDOFF_TOP_SOURCE)/closed.odb $(HANDOFF_BANK)/tsu_bank.lef $(HANDOFF_BANK_LIBERTY) FORCE
 	@mkdir -p $(dir $@)
 	$(call input_hash,$@,$< $(HANDOFF_BANK)/tsu_bank.lef $(HANDOFF_BANK_LIBERTY) $(TOP_SDC) flow/tsu/handoff_views.tcl \
 	  flow/common/extraction.tcl flow/common/platform.tcl)
@@ -76,25 +76,25 @@ $(HANDOFF_TOP_RUN)/views.hash: $(HANDOFF_TOP_SOURCE)/final.odb $(HANDOFF_BANK)/t
 $(HANDOFF_TOP_RUN)/views.stamp: $(HANDOFF_TOP_RUN)/views.hash
 	rm -f $@
 	for corner in $(HANDOFF_CORNERS); do \
-	  CORNER=$$(echo $$corner | tr a-z A-Z) DATABASE=$(HANDOFF_TOP_SOURCE)/final.odb BANK_VIEWS=$(HANDOFF_BANK) \
+	  CORNER=$$(echo $$corner | tr a-z A-Z) DATABASE=$(HANDOFF_TOP_SOURCE)/closed.odb BANK_VIEWS=$(HANDOFF_BANK) \
 	    VIEWS_DIR=$(HANDOFF_TOP_RUN) SDC=$(TOP_SDC) NUM_THREADS=$(TOP_THREADS) \
 	    $(OPENROAD) -no_init -no_splash -exit -log $(HANDOFF_TOP_RUN)/views_$$corner.log flow/tsu/handoff_views.tcl || exit 1; \
 	done
 	cat $(addprefix $(HANDOFF_TOP_RUN)/tsu_,$(addsuffix .rpt,$(HANDOFF_CORNERS)))
 	touch $@
 
-$(HANDOFF_TOP)/tsu.gds: $(HANDOFF_TOP_SOURCE)/final.gds
+$(HANDOFF_TOP)/tsu.gds: $(HANDOFF_TOP_SOURCE)/closed.gds
 	$(call handoff_copy,$<)
 
-$(HANDOFF_TOP)/tsu.v: $(HANDOFF_TOP_SOURCE)/final.v
+$(HANDOFF_TOP)/tsu.v: $(HANDOFF_TOP_SOURCE)/closed.v
 	$(call handoff_copy,$<)
 
 # The abstract target and its notch check. The target takes the placed top
 # unless TOP_ABSTRACT_SOURCE names another database, so the hand-off refuses
 # an abstract of anything but the final one.
 $(HANDOFF_TOP)/tsu.lef: $(TOP)/tsu.lef $(TOP)/r8.stamp
-	@if [ "$(TOP_ABSTRACT_SOURCE)" != "$(HANDOFF_TOP_SOURCE)/final.odb" ]; then \
-	  echo "the abstract $< comes from $(TOP_ABSTRACT_SOURCE): set TOP_ABSTRACT_SOURCE=$(HANDOFF_TOP_SOURCE)/final.odb"; \
+	@if [ "$(TOP_ABSTRACT_SOURCE)" != "$(HANDOFF_TOP_SOURCE)/closed.odb" ]; then \
+	  echo "the abstract $< comes from $(TOP_ABSTRACT_SOURCE): set TOP_ABSTRACT_SOURCE=$(HANDOFF_TOP_SOURCE)/closed.odb"; \
 	  exit 1; \
 	fi
 	$(call handoff_copy,$<)

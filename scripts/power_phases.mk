@@ -14,7 +14,7 @@ POWER_BANK_SDC ?= constraints/tsu_bank_func.sdc
 # The top's netlist and parasitics are written from its database: extracted
 # from a routed one, estimated from placement for a placed one, which makes
 # the run a development run.
-POWER_TOP_DATABASE ?= build/tsu/final.odb
+POWER_TOP_DATABASE ?= build/tsu/closed.odb
 POWER_TOP_SDC ?= constraints/tsu_func.sdc
 POWER_UNIT_RUN := $(POWER_DIR)/unit_$(basename $(notdir $(POWER_TOP_DATABASE)))
 POWER_TOP_NETLIST ?= $(POWER_UNIT_RUN)/views/tsu.v

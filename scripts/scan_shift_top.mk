@@ -8,7 +8,7 @@
 # partition's. Chain 4 holds the reg_clk flops alone. Both clocks shift
 # together, in Verilator.
 SCAN_TOP_DIR := $(CHECKS_DIR)/scan_shift_top
-SCAN_TOP_DATABASE ?= build/tsu/final.odb
+SCAN_TOP_DATABASE ?= build/tsu/closed.odb
 SCAN_TOP_LENGTHS ?= build/tsu/place.rpt
 SCAN_TOP_BANK_DATABASE ?= build/tsu_bank/final.odb
 SCAN_TOP_BANK_LENGTHS ?= build/tsu_bank/global_place.rpt

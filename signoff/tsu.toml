@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/tsu/synth.v"
-odb = "build/tsu/final.odb"
-gds = "build/tsu/final.gds"
+odb = "build/tsu/closed.odb"
+gds = "build/tsu/closed.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,447 @@
+# CLOSING STAGE OF THE ROUTED TOP
+# Runs on the ECO stage's database and takes the misses that the ECO stage
+# left, by rules that it does not apply:
+# - a register that launches a missing setup path may take a faster twin
+#   (the ECO stage swaps data cells only), and a data cell on such a path
+#   may take one that keeps less hold guard than the ECO stage asks, as long
+#   as hold from it keeps the hold margin;
+# - a hold miss at a partition's pin gets a delay cell in front of that pin
+#   (the ECO stage gives delay cells only to the top's own cells);
+# - a flop that drives a net over the slew limit may take a faster twin, and
+#   a clock pin whose slew at the slow corner is over the target gets a
+#   clock buffer at the middle of its net's route;
+# - nets that the last route left in a violation are routed again with the
+#   new cells.
+# The timing at the end reads the parasitics extracted before the change,
+# so it is an estimate; sign-off extracts the new wires.
+source flow/tsu/corners.tcl
+source flow/tsu/clock_trunk.tcl
+source flow/common/extraction.tcl
+source flow/common/eco_swaps.tcl
+source flow/tsu/eco_repairs.tcl
+
+suppress_message STA 1212
+read_db [input CLOSE_SOURCE $build_dir/final.odb]
+read_bank_corners
+set block [ord::get_db_block]
+
+# PARASITICS
+# Extracted in a session of its own (CLOSE_STEP=extract), as in the ECO
+# stage, and read back for both corners.
+set spef [input CLOSE_SPEF $build_dir/close.spef]
+set step [input CLOSE_STEP close]
+if {$step eq "extract"} {
+  extract_routed $platform_dir $spef
+  exit
+}
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+set setup_margin 3.0
+set hold_margin 3.0
+# The kit's delay cells with their delays at FF and SS, in ps
+set delay_cells {
+  HB1xp67_ASAP7_75t_R 13.0 28.0
+  HB2xp67_ASAP7_75t_R 19.0 42.0
+  HB3xp67_ASAP7_75t_R 27.0 58.0
+  HB4xp67_ASAP7_75t_R 35.0 75.0
+}
+set before_wns [worst_path_slack max]
+set before_hold_wns [worst_path_slack min]
+set clock_insts [dict create]
+foreach inst [clock_network_insts $block {clk reg_clk}] {
+  dict set clock_insts [$inst getName] 1
+}
+set ports [port_registers $block]
+
+# SETUP
+# Along each path short of the margin, from its launching register to its
+# end, each RVT or LVT cell takes its SLVT twin, or else its LVT twin, where
+# hold at its outputs keeps the hold margin at both corners, or where each
+# hold path from it short of the margin can take a delay cell at its end
+# (see HOLD below: a swap of read_bus[131] to LVT, whose scan link to the
+# next register misses hold then, is so taken); the path stops
+# taking swaps once its end has the margin. Clock cells, clock gates and
+# partitions keep their masters. A port register may swap, since its clock
+# does not change. On run 16's routed top with sign-off's parasitics, the
+# read bus registers' SLVT twins gained about 45 ps of setup and lost about
+# 15 ps of hold at FF.
+proc closing_swappable {inst clock_insts} {
+  if {$inst eq "NULL" || [dict exists $clock_insts [$inst getName]] || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^(ICG|TAPCELL|FILLER|fakeram|HB)} $master_name]} {
+    return 0
+  }
+  return [regexp {_ASAP7_75t_(R|L)$} $master_name]
+}
+
+proc faster_twins {inst} {
+  set master_name [[$inst getMaster] getName]
+  if {[string match *_ASAP7_75t_R $master_name]} {
+    return {SL L}
+  }
+  return {SL}
+}
+
+# Whether every hold path from a cell that misses the margin ends at a pin
+# where the hold rule below can put a delay cell
+proc hold_misses_coverable {cell margin_ps} {
+  global delay_cells
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  foreach path_end [find_timing_paths -path_delay min -through $outputs -group_path_count 100 \
+      -endpoint_path_count 1 -slack_max $margin_ps] {
+    set need [expr {$margin_ps + 2.0 - [sta::format_time [$path_end slack] 3]}]
+    set setup [get_property [$path_end pin] slack_max]
+    if {![string is double -strict $setup]} {
+      return 0
+    }
+    set covered 0
+    foreach {delay_cell fast_ps slow_ps} $delay_cells {
+      if {$fast_ps >= $need && $setup >= 2.0 * $slow_ps + 10.0} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc setup_path_swaps {margin_ps hold_margin_ps clock_insts} {
+  set swaps [dict create]
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $margin_ps] {
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+      set inst [cell_of_pin $pin]
+      if {[closing_swappable $inst $clock_insts] && [lsearch -exact $cells $inst] < 0} {
+        lappend cells $inst
+      }
+    }
+    lappend ends [$path_end pin] $cells
+  }
+  foreach {end cells} $ends {
+    set end_name [get_full_name $end]
+    foreach inst $cells {
+      if {[get_property $end slack_max] >= $margin_ps} {
+        break
+      }
+      if {[dict exists $swaps [$inst getName]]} {
+        continue
+      }
+      set cell [get_cells [$inst getName]]
+      set original [$inst getMaster]
+      set before [get_property $end slack_max]
+      foreach flavour [faster_twins $inst] {
+        set twin [twin_of $inst $flavour]
+        if {$twin eq "NULL"} {
+          continue
+        }
+        $inst swapMaster $twin
+        if {[get_property $end slack_max] > $before && ([output_hold_slack $cell] >= $hold_margin_ps \
+            || [hold_misses_coverable $cell $hold_margin_ps])} {
+          dict set swaps [$inst getName] [$original getName]
+          break
+        }
+        $inst swapMaster $original
+      }
+    }
+    puts [format "setup path swaps: %s at %.1f ps" $end_name [get_property $end slack_max]]
+  }
+  return $swaps
+}
+set setup_swapped [setup_path_swaps $setup_margin $hold_margin $clock_insts]
+set after_setup_wns [worst_path_slack max]
+set after_setup_hold_wns [worst_path_slack min]
+
+# SLEW
+# A flop that drives a pin over 300 ps (sign-off's limit is 320 ps at SS)
+# takes its SLVT twin where hold from it keeps the margin. Other drivers
+# were swapped by the ECO stage.
+proc flop_slew_swaps {target_ps hold_margin_ps report_file} {
+  set swaps [dict create]
+  set_max_transition $target_ps [current_design]
+  report_check_types -max_slew -violators -digits 3 > $report_file
+  set handle [open $report_file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  foreach line $lines {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      set inst [sta::sta_to_db_inst $cell]
+      set master_name [[$inst getMaster] getName]
+      if {[dict exists $swaps [$inst getName]] || ![regexp {^(SDF|DFF).*_ASAP7_75t_(R|L)$} $master_name]} {
+        continue
+      }
+      $inst swapMaster [twin_of $inst SL]
+      if {[output_hold_slack $cell] < $hold_margin_ps} {
+        $inst swapMaster [[ord::get_db] findMaster $master_name]
+        continue
+      }
+      dict set swaps [$inst getName] $master_name
+    }
+  }
+  report_check_types -max_slew -violators -digits 3 > $report_file
+  return $swaps
+}
+set flop_slew_swapped [flop_slew_swaps 300.0 $hold_margin $build_dir/close_slew.rpt]
+# Nets still over it get buffers as in the ECO stage, where their driver
+# keeps 5 ps of setup.
+set slew_inserts [slew_buffer_inserts 300.0 5.0 BUFx6f_ASAP7_75t_L $build_dir/close_slew_buffers.rpt]
+
+# CLOCK PIN SLEW
+# Sign-off holds the slew at every register's clock pin to 60 ps at the
+# typical corner. Run 16 had one pin at 62.5 ps: a register 110 um from the
+# other sink of its leaf, behind two repeaters of the leaf's wire. The flow
+# times only the slow and fast corners, so a clock pin of a register whose
+# slew at the slow corner is over the target gets a clock buffer at the
+# middle of its net's route, where that lies over 20 um from the driver, or
+# beside the register where no point of the route is clear of the
+# partitions.
+# 70 ps at SS: run 16's pin read 78.4 ps at SS for 62.5 at TT.
+set clock_slew_target 70.0
+set clock_inserts {}
+set clock_nets [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= $clock_slew_target} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [dict exists $clock_nets [get_full_name $net]]} {
+    continue
+  }
+  dict set clock_nets [get_full_name $net] $slew
+  set db_net [sta::sta_to_db_net $net]
+  set driver {}
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set center [route_center_location $db_net $driver]
+  set driver_location [outside_location $driver]
+  set kind net
+  set target [get_full_name $net]
+  if {$center eq {}} {
+    # run 16's net crossed the partitions for its whole length: the buffer
+    # goes beside the register, in front of its clock pin, so that the
+    # register sees the buffer's edge and the long wire ends at a buffer
+    set kind pin
+    set target [get_full_name $pin]
+    set center [outside_location [sta::sta_to_db_pin $pin]]
+  }
+  lassign $driver_location dx dy
+  lassign $center cx cy
+  if {abs($cx - $dx) + abs($cy - $dy) > 20.0} {
+    lappend clock_inserts $kind $target $center
+    puts [format "clock pin slew: %s, %.1f ps at the slow corner, buffer at %s in front of the %s" \
+      [get_full_name $pin] $slew $center $kind]
+  } else {
+    puts [format "clock pin slew: %s, %.1f ps at the slow corner, route middle %s near its driver" \
+      [get_full_name $pin] $slew $center]
+  }
+}
+
+# HOLD
+# An end with less than 1 ps of hold gets one of the kit's delay cells in
+# front of its pin, a partition's pin too: the smallest whose delay at FF
+# brings it to the margin and 2 ps more, if the pin's setup slack keeps its
+# delay at SS twice over and 10 ps (the ECO stage's rule). Ends between 1 ps
+# and the margin stay: their wires do not change here.
+set delay_inserts {}
+set misses {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max 1.0] {
+  lappend misses [$path_end pin] [sta::format_time [$path_end slack] 3]
+}
+foreach {pin slack} $misses {
+  set need [expr {$hold_margin + 2.0 - $slack}]
+  set setup [get_property $pin slack_max]
+  if {![string is double -strict $setup]} {
+    continue
+  }
+  foreach {cell fast_ps slow_ps} $delay_cells {
+    if {$fast_ps >= $need && $setup >= 2.0 * $slow_ps + 10.0} {
+      lappend delay_inserts [get_full_name $pin] $cell $need
+      break
+    }
+  }
+}
+
+# NEW CELLS AND ROUTE
+# The nets of the last route's violations lose their wires as well, so that
+# the router takes them again with the new cells.
+set new_cells {}
+set index 0
+foreach {net_name location cell} $slew_inserts {
+  lappend new_cells net $net_name $cell $location close_slew_$index
+  incr index
+}
+set index 0
+foreach {kind target location} $clock_inserts {
+  lappend new_cells $kind $target BUFx4f_ASAP7_75t_SL $location close_clock_$index
+  incr index
+}
+set index 0
+foreach {pin_name cell need} $delay_inserts {
+  set pin [get_pins $pin_name]
+  set iterm [sta::sta_to_db_pin $pin]
+  lappend new_cells pin $pin_name $cell [outside_location $iterm] close_hold_$index
+  incr index
+}
+set violation_nets {}
+set violations_file [input CLOSE_VIOLATIONS $build_dir/eco_drc.rpt]
+set handle [open $violations_file]
+foreach line [split [read $handle] "\n"] {
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    set name [string map {\\ {}} $name]
+    if {$name ni {VDD VSS} && [lsearch -exact $violation_nets $name] < 0} {
+      lappend violation_nets $name
+    }
+  }
+}
+close $handle
+set route_violations 0
+if {$step eq "trial"} {
+  puts "trial: [llength $new_cells] new cells and [llength $violation_nets] nets to route left out"
+} elseif {[llength $new_cells] > 0 || [llength $violation_nets] > 0} {
+  remove_fillers
+  set_routing_layers -signal M2-M8 -clock M4-M7
+  set_global_routing_layer_adjustment M2 0.30
+  set_global_routing_layer_adjustment M3 0.15
+  set_global_routing_layer_adjustment M4-M7 0.20
+  set_global_routing_layer_adjustment M8 1.0
+  global_route -start_incremental
+  if {[llength $new_cells] > 0} {
+    place_new_cells $block $new_cells
+  }
+  foreach name $violation_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "net $name of the last route's violations is not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  # signals on M2 to M7 as in the detailed route stage; a one-gcell guide
+  # on M8 goes
+  set_routing_layers -signal M2-M7
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] eq "M8"} {
+        set box [$guide getBox]
+        if {[$box dx] > [um 0.6] || [$box dy] > [um 0.6]} {
+          error "net [$net getName] has a route guide on M8, above the top's signal layers"
+        }
+        odb::dbGuide_destroy $guide
+      }
+    }
+  }
+  detailed_route -droute_end_iter 16 -verbose 1 -output_drc $build_dir/close_drc.rpt
+  set handle [open $build_dir/close_drc.rpt]
+  set route_violations [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+  set fillers {}
+  foreach flavour {R L SL} {
+    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+}
+# An inserted cell may not carry a net's name (see the finish stage)
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    error "cell [$inst getName] carries the name of a net"
+  }
+}
+set after_wns [worst_path_slack max]
+set after_hold_wns [worst_path_slack min]
+# Liberty's limits alone, as sign-off reads them: the design-wide limit set
+# above also held partition pins and ports, which have none
+set_max_transition 1e6 [current_design]
+report_check_types -max_slew -violators -digits 3 > $build_dir/close_slew.rpt
+set handle [open $build_dir/close_slew.rpt]
+set slew_left [llength [lsearch -all [split [read $handle] "\n"] "*VIOLATED*"]]
+close $handle
+
+# CLOSED DATABASE
+if {$step ne "trial"} {
+  write_db $build_dir/closed.odb
+  write_def $build_dir/closed.def
+  write_verilog $build_dir/closed.v
+}
+
+# REPORT
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(TAPCELL|FILLER)} $name] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL $name]} {
+    incr slvt
+  }
+}
+set report [open $build_dir/close.rpt w]
+puts $report "sdc $sdc_file, parasitics $spef at both corners, step $step"
+puts $report "setup_wns_before_ps [sta::format_time $before_wns 1]"
+puts $report "hold_wns_before_ps [sta::format_time $before_hold_wns 1]"
+puts $report "setup_path_swaps [dict size $setup_swapped]"
+puts $report "setup_wns_after_swaps_ps [sta::format_time $after_setup_wns 1]"
+puts $report "hold_wns_after_swaps_ps [sta::format_time $after_setup_hold_wns 1]"
+puts $report "flop_slew_swaps [dict size $flop_slew_swapped]"
+puts $report "slew_buffers [expr {[llength $slew_inserts] / 3}]"
+puts $report "clock_pin_buffers [expr {[llength $clock_inserts] / 3}]"
+puts $report "hold_delay_cells [expr {[llength $delay_inserts] / 3}]"
+puts $report "violation_nets_rerouted [llength $violation_nets] $violation_nets"
+puts $report "router_violations_after $route_violations"
+puts $report "setup_wns_after_ps [sta::format_time $after_wns 1] (new cells' wires estimated from the extraction before them)"
+puts $report "hold_wns_after_ps [sta::format_time $after_hold_wns 1] (same)"
+puts $report "pins_over_liberty_slew_after $slew_left (same)"
+puts $report [format "slvt_cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+dict for {name master} $setup_swapped {
+  puts $report "setup swap $name $master to [[[$block findInst $name] getMaster] getName]"
+}
+dict for {name master} $flop_slew_swapped {
+  puts $report "slew swap $name $master to [[[$block findInst $name] getMaster] getName]"
+}
+foreach {net_name location cell} $slew_inserts {
+  puts $report "slew buffer $cell on $net_name at $location"
+}
+foreach {kind target location} $clock_inserts {
+  puts $report "clock buffer BUFx4f_ASAP7_75t_SL in front of the $kind $target at $location"
+}
+foreach {pin_name cell need} $delay_inserts {
+  puts $report [format "hold delay cell %s before %s for %.1f ps" $cell $pin_name $need]
+}
+close $report
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew input_pins} -format full_clock_expanded \
+  > $build_dir/close_paths.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew input_pins} -format full_clock_expanded \
+  > $build_dir/close_hold_paths.rpt
