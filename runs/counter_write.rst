@@ -274,3 +274,50 @@ the port into the other were tried in early sign-off and failed there: they
 matched no path in the tool's reading, and the crossings into the ``reg_clk``
 side's clock gates stayed unbounded. The SDC is left as it was, and the miss
 is open.
+
+Shift SDC mended
+----------------
+
+In the tool's reading an exception ``-through`` the port itself matches no
+path (the port is the path's start), and ``-through [get_nets scan_en]``
+crashed the timer in early sign-off (signal 11 in
+``ExceptionThru::matches``, while seeding the input delays); through the
+port net's load pins it matched no path either. Sign-off's constrained
+check keeps every crossing bounded, so a full false path is no choice.
+The top's shift SDC now holds every path from ``scan_en`` to one shift
+period less the setup uncertainty, with the latencies left out
+(``af1c6fd``)::
+
+    set_max_delay 9973 -ignore_clock_latency -from [get_ports scan_en]
+
+In its own clock's frame that is the same-clock check's bound less the
+capture flop's clock latency, so no path gets more time than that check
+gives it, and the hold checks of each frame stay. Early sign-off on the
+synthesis netlist (``signoff run signoff/tsu.toml --early build/tsu/synth.v``):
+exceptions, constrained and sdc pass, the exception covering the 17 clock
+gate test enables that the netlist has before scan insertion; constrained
+notes that ``scan_en`` is timed by ``set_max_delay`` alone.
+
+Run 16's whole sign-off
+-----------------------
+
+With that SDC, run 16's whole sign-off (``signoff run signoff/tsu.toml -j 12
+--record``, 47 minutes) gave SIGNOFF FAIL with 24 checks passed. The shift
+mode's setup now passes at every corner; exceptions (the bound covers
+27,502 endpoints in shift mode), constrained and sdc pass. Failed or open::
+
+    FAIL clocks: slew/func/TT 62.469 ps (at most 60),
+      u_sequencer.order_entry[209]/CLK; 1 of 8868 pins over
+    OPEN slack: setup/func/SS -0.017849 ns, read_bus[129]/QN to
+      u_bank5/rbus_data[129]; 47 of 27505 endpoints miss
+      hold/func/FF and hold/shift/FF -0.002562 ns,
+      u_sequencer.ctl_pop_mode[0]/QN to u_bank6/ctl_pop_mode[0]; 2 miss
+    OPEN electrical: slew/func/SS and slew/shift/SS: 4 pins over; worst
+      wire14095/A 0.4191 ns (at most 0.32)
+    OPEN routing: Metal_Spacing M2 3 and M4 1 (wires 7 to 13 nm from the
+      notch's obstruction at x 259.2 um), M7 2 (VSS and net15409), Short M3
+      1 (VDD and _06296_ at 191.781 300.510 um)
+    OPEN lvs: 1 short, VDD to _06296_
+
+The routing items are the ECO route's own 7 violations. The figures went to
+``runs/signoff.csv`` (``c921583``).
