@@ -82,7 +82,7 @@ the L. ``make`` copies it into the hand-off only after the notch check has
 passed on it and failed on the stock abstract. The check places a block the
 size of the notch beside the unit and looks for overlaps on every layer. The
 abstract is copied only when it was made from the routed database, so the
-hand-off is run with ``TOP_ABSTRACT_SOURCE=build/tsu/final.odb``. Before the
+hand-off is run with ``TOP_ABSTRACT_SOURCE=build/tsu/closed.odb``. Before the
 top is routed the abstract comes from its placement, for the notch check
 alone.
 

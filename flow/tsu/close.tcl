@@ -11,7 +11,7 @@
 #   a clock pin whose slew at the slow corner is over the target gets a
 #   clock buffer at the middle of its net's route;
 # - nets that the last route left in a violation are routed again with the
-#   new cells.
+#   new cells, and their cells next to a marker move along their row.
 # The timing at the end reads the parasitics extracted before the change,
 # so it is an estimate; sign-off extracts the new wires.
 source flow/tsu/corners.tcl
@@ -308,21 +308,108 @@ foreach {pin_name cell need} $delay_inserts {
   lappend new_cells pin $pin_name $cell [outside_location $iterm] close_hold_$index
   incr index
 }
+# The last route's violations: their signal nets lose their wires, and a
+# cell of such a net that stands within 2 um of a marker moves 1 um along its
+# row, away from the marker, so that the router reaches its pins from
+# another point. In the first closing run on run 16 the five nets were
+# routed again with their cells in place and every marker came back where
+# it was: the M3 short of _06296_ at an OA222 pin under a VDD via stack, and
+# the M2 and M4 wires 13 nm from the notch's obstruction at cells and a
+# port that abut it; the clock net net15409 came back with four markers for
+# two, so clock nets keep their wires.
 set violation_nets {}
+set moves [dict create]
 set violations_file [input CLOSE_VIOLATIONS $build_dir/eco_drc.rpt]
 set handle [open $violations_file]
+set marker_nets {}
 foreach line [split [read $handle] "\n"] {
-  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-    set name [string map {\\ {}} $name]
-    if {$name ni {VDD VSS} && [lsearch -exact $violation_nets $name] < 0} {
+  if {[regexp {^\s*srcs:} $line]} {
+    set marker_nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend marker_nets [string map {\\ {}} $name]
+    }
+    continue
+  }
+  if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+    continue
+  }
+  foreach name $marker_nets {
+    if {$name in {VDD VSS}} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "net $name of the last route's violations is not in the database"
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    if {[lsearch -exact $violation_nets $name] < 0} {
       lappend violation_nets $name
+    }
+    set cx [expr {($x1 + $x2) / 2.0}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+      }
+      set box [$inst getBBox]
+      set gap_x [expr {max([to_um [$box xMin]] - $x2, $x1 - [to_um [$box xMax]], 0.0)}]
+      set gap_y [expr {max([to_um [$box yMin]] - $y2, $y1 - [to_um [$box yMax]], 0.0)}]
+      if {$gap_x + $gap_y > 2.0 || [dict exists $moves [$inst getName]]} {
+        continue
+      }
+      set centre [expr {([to_um [$box xMin]] + [to_um [$box xMax]]) / 2.0}]
+      dict set moves [$inst getName] [expr {$centre < $cx ? -1.0 : 1.0}]
     }
   }
 }
 close $handle
+
+# New cells and moved cells are legalized alone, all others locked; the
+# nets on their pins lose their wires.
+proc place_closing_cells {block inserts moves} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moves [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set touched {}
+  dict for {name dx} $moves {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + [um $dx]}] $y
+    lappend touched $inst
+  }
+  foreach {kind target cell location name} $inserts {
+    # the tool appends a number to the names given
+    if {$kind eq "pin"} {
+      set buffer [insert_buffer -load_pins [get_pins $target] -buffer_cell $cell \
+        -location $location -buffer_name $name -net_name ${name}_net]
+    } else {
+      set buffer [insert_buffer -net [get_nets $target] -buffer_cell $cell \
+        -location $location -buffer_name $name -net_name ${name}_net]
+    }
+    lappend touched [sta::sta_to_db_inst $buffer]
+  }
+  detailed_placement -max_displacement {20 20}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
 set route_violations 0
 if {$step eq "trial"} {
-  puts "trial: [llength $new_cells] new cells and [llength $violation_nets] nets to route left out"
+  puts "trial: [llength $new_cells] new cells, [dict size $moves] moves and [llength $violation_nets] nets to route left out"
 } elseif {[llength $new_cells] > 0 || [llength $violation_nets] > 0} {
   remove_fillers
   set_routing_layers -signal M2-M8 -clock M4-M7
@@ -331,9 +418,7 @@ if {$step eq "trial"} {
   set_global_routing_layer_adjustment M4-M7 0.20
   set_global_routing_layer_adjustment M8 1.0
   global_route -start_incremental
-  if {[llength $new_cells] > 0} {
-    place_new_cells $block $new_cells
-  }
+  place_closing_cells $block $new_cells $moves
   foreach name $violation_nets {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -418,6 +503,7 @@ puts $report "slew_buffers [expr {[llength $slew_inserts] / 3}]"
 puts $report "clock_pin_buffers [expr {[llength $clock_inserts] / 3}]"
 puts $report "hold_delay_cells [expr {[llength $delay_inserts] / 3}]"
 puts $report "violation_nets_rerouted [llength $violation_nets] $violation_nets"
+puts $report "cells_moved_from_markers [dict size $moves]"
 puts $report "router_violations_after $route_violations"
 puts $report "setup_wns_after_ps [sta::format_time $after_wns 1] (new cells' wires estimated from the extraction before them)"
 puts $report "hold_wns_after_ps [sta::format_time $after_hold_wns 1] (same)"
@@ -434,6 +520,9 @@ foreach {net_name location cell} $slew_inserts {
 }
 foreach {kind target location} $clock_inserts {
   puts $report "clock buffer BUFx4f_ASAP7_75t_SL in front of the $kind $target at $location"
+}
+dict for {name dx} $moves {
+  puts $report "moved $name by $dx um along its row"
 }
 foreach {pin_name cell need} $delay_inserts {
   puts $report [format "hold delay cell %s before %s for %.1f ps" $cell $pin_name $need]

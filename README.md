@@ -315,14 +315,14 @@ database and rerun only when the content of its inputs changes:
 | level | targets |
 |---|---|
 | partition | `synth-bank`, `floorplan-bank`, `pdn-bank`, `gpl-bank`, `place-bank`, `cts-bank`, `grt-bank`, `drt-bank`, `final-bank` (fill, then the threshold-swap ECO), `gds-bank`, `views-bank`, `signoff-bank` |
-| top | `synth-top`, `floorplan-top`, `pdn-top`, `place-top`, `cts-top`, `grt-top`, `drt-top`, `final-top`, `gds-top` |
+| top | `synth-top`, `floorplan-top`, `pdn-top`, `place-top`, `cts-top`, `grt-top`, `drt-top`, `final-top` (fill, then the ECO stage), `closed-top` (the closing stage on the routed database), `gds-top` |
 | top floorplan checks | `r1-top`, `r7-top`, `r8-top` |
 | hand-off views | `handoff-bank`, `handoff-top`, `handoff` |
 | own checks | `chain-run`, `scan-shift-bank`, `scan-shift-top`, `four-state`, `four-state-netlist`, `design-checks-bank`, `design-checks-top`, `flat-timing`, `power-phases-bank`, `power-phases`, `sram-enables`, `bist-final` |
 | checks of the checks | `test-chain-run`, `test-check-floorplan`, `test-global-place-checks`, `test-design-checks`, `test-flat-timing`, `test-scan-shift-top`, `test-power-phases`, `test-sram-enables`, `test-bist-final` |
 
 Thread counts are fixed in the Makefile (partition 8, `NUM_THREADS`,
-top 6, the top's detailed route and ECO stage 14), since the tools' results
+top 6, the top's detailed route, ECO stage and closing stage 14), since the tools' results
 depend on them. The partition runs recorded in `runs/` from commit
 `90f521d` to `58befff` ran with `NUM_THREADS=7`, and the top's detailed
 routes up to run 15 with 10 threads and its ECO stages with 6. After a sign-off run, `scripts/record_figures.py LEVEL
