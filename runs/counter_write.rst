@@ -321,3 +321,61 @@ mode's setup now passes at every corner; exceptions (the bound covers
 
 The routing items are the ECO route's own 7 violations. The figures went to
 ``runs/signoff.csv`` (``c921583``).
+
+Closing stage
+-------------
+
+The ECO stage had left these misses for reasons of its own rules: it swaps
+data cells only, so the read bus registers that launch the setup misses kept
+RVT; it gives delay cells only to the top's own cells, so the two hold
+misses at ``u_bank6``'s pins kept theirs; its slew buffers keep 10 ps of
+setup at the driver, so ``u_result_pipe.res_data[268]``'s net (6.6 ps) kept
+its 419 ps; and no rule looks at clock-pin slew.
+``u_sequencer.order_entry[209]`` hangs 110 um from the other sink of its
+leaf, behind two repeaters of the leaf's wire (``wire15413``,
+``wire15412``), whose route crosses the partitions for its whole length.
+
+A closing stage on the routed database (``flow/tsu/close.tcl``, ``make
+closed-top``, 14 threads, about 35 minutes) applies rules that the ECO stage
+does not, and writes ``closed.odb``, which sign-off, the GDS and the
+project's own checks now read. A trial of its decisions on run 16's
+database with sign-off's parasitics (``CLOSE_STEP=trial``, no route) gave
+setup -17.8 to +1.4 ps and no pin over Liberty's slew limit before any
+route. Its run on run 16:
+
+::
+
+    setup_wns_before_ps -17.8
+    hold_wns_before_ps -2.6
+    setup_path_swaps 70
+    setup_wns_after_swaps_ps 1.4
+    hold_wns_after_swaps_ps -15.8
+    flop_slew_swaps 3
+    clock_pin_buffers 1
+    hold_delay_cells 5
+    violation_nets_rerouted 4 net8845 net21432 {opnd_data[10]} _06296_
+    cells_moved_from_markers 3
+    router_violations_after 4
+
+The 70 swaps are 56 read bus registers (55 to SLVT, ``read_bus[131]`` to
+LVT), the registers of the sequencer's and the BIST controller's missing
+paths, two output registers, and five buffers. Hold from
+``read_bus[131]`` and ``read_bus[237]`` then missed on their scan links
+into ``u_fill_pipe.fill_word[385]`` and ``read_bus[291]`` (-15.8 ps), which
+took delay cells (HB3 and HB1) with their setup slack kept; the two
+``u_bank6`` pins took HB1 cells. The three output registers whose nets were
+over 300 ps took SLVT twins, which brought every pin under Liberty's 320 ps
+with the parasitics before the change. The clock pin took a BUFx4f in
+front of it, beside the register.
+
+The first run rerouted the five violation nets with their cells in place:
+every marker came back where it was, and the clock net ``net15409`` came
+back with four markers for its two (10 in all). The stage now moves a cell
+of a violation net that lies within 2 um of a marker by 1 um along its row,
+away from the marker, and leaves clock nets' wires alone. The route then
+went from 3,821 violations after round 0 to 4 after round 16: the VDD
+short of ``_06296_`` (at ``_25373_``'s pin under a VDD via stack) and one
+of the three notch markers are gone; ``net21432`` and the port net
+``opnd_data[10]`` still come within 13 nm and 61 nm of the notch's
+obstruction, and ``net15409`` keeps its two M7 spacing markers beside a VSS
+strap.
