@@ -445,7 +445,9 @@ pictures: $(BANK)/final.odb $(TOP)/closed.odb
 	DATABASE=$(BANK)/final.odb PICTURE=$(BANK)/final.png RESOLUTION=0.06 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(BANK)/picture.log 2>&1
 	convert $(BANK)/final.png -resize 700x -colors 64 runs/partition_routed.png
-	convert $(TOP)/final.png -resize 700x -colors 64 runs/top_routed.png
+	DATABASE=$(TOP)/closed.odb PICTURE=$(TOP)/closed.png RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(TOP)/picture.log 2>&1
+	convert $(TOP)/closed.png -resize 700x -colors 64 runs/top_routed.png
 
 # The top band's spine end after global route, cells only (runs/top_closure.rst:
 # run 10). BAND_DATABASE names another run's global route database.
