@@ -11,10 +11,11 @@ page and its organisation in the `Specification`_.
 The design is not signed off. The floorplan described here is the one that
 the flow builds now, with every bus passing through the partitions. The
 partition is signed off on the current RTL. The top of the current RTL is
-routed (run 16) but has no sign-off yet. Its last signed-off layout, run
-14, predates the register core change of the current RTL; run 13's top,
-whose views were built, predates it too. So every top-level view describes
-a block that is not signed off.
+run 16, routed and taken through the closing stage (``closed.odb``); its
+whole sign-off met every target but routing, whose four router
+violations are open. The top-level views were last built on run 13's top,
+which predates the register core change of the current RTL, so every
+top-level view describes a block that is not signed off.
 
 Views
 -----
@@ -352,42 +353,34 @@ access pending at a core reset is performed exactly once after it.
 Open items
 ----------
 
-The top is not signed off. The top of the current RTL (run 16) is routed
-with setup -17.9 ps and 7 router violations after the ECO stage by the
-flow's reports. Its sign-off run had not ended at this writing and fails
-clock-pin slew on one pin (62.5 ps at TT). In ``shift`` the top's SDC holds
-every path from ``scan_en`` into the other clock's flops to the 888.9 ps
-crossing bound (-4.79 ns), a fault of the SDC that is still open. Each miss of the last signed-off
-top stands in ``signoff/pending`` with its figure. On the routed top of run
-14 (RTL before the register core change; sign-off run recorded in the top
-closure record):
+The top is not signed off. On run 16's closed database (RTL of
+``a800661``; sign-off run recorded in the record of the counter write
+change), sign-off's setup and hold pass at every corner in both modes, with
+setup +0.9 ps and hold +1.5 ps at their worst, and so do slew, clock-pin
+slew, port register skew, IR, DRC and LVS. Open, each in ``signoff/pending``:
 
-- Setup -20.6 ps at SS on 2 of 27,500 endpoints, into the enable of the
-  operand pipeline's write bus gate, and -6.0 ps on the output
-  ``res_data[265]``. Setup at TT and FF, shift mode and hold at every
-  corner pass (hold +3.1 ps at FF).
-- Slew over 320 ps on 6 pins at SS (repeaters on ``u_bank1``'s scan links,
-  up to 612 ps).
-- Routing: 20 router violations by sign-off's count (12 shorts), at the
-  supply via stacks of the top band's right part and the bottom band, at
-  the notch's obstruction, and M7 shorts with strips that the ECO stage
-  added; 2 LVS short groups; DRC passes on the deck's sampled windows.
+- Routing: 4 router violations: two wires within spacing of the notch's
+  obstruction at x 259.2 um (``net21432`` on M2 and the port net
+  ``opnd_data[10]`` on M4), at cells and port pins that abut the notch's
+  edge, and two M7 spacing markers of a clock net beside a VSS strap in
+  the channel left of ``u_bank3``.
 - Flat timing across the hierarchy, with the partition's netlist and SPEF in
-  every copy: setup -20.6 ps at SS on 25 endpoints (the same worst path as
-  sign-off; read bus paths into ``u_bank5`` -18.3 ps); hold and shift mode
-  pass.
+  every copy: setup -25.1 ps at SS on 126 endpoints (the read bus into the
+  read lanes of ``u_bank5`` and ``u_bank2``) and hold -4.8 ps at FF on 3
+  (``u_bank7``'s read lanes into the result pipeline), which sign-off reads
+  met through the partition's views. A reader who times the unit flat sees
+  these misses.
 
-Run 13, whose views are the ones built, missed setup by 24.2 ps on the same
-enable, slew on 4 pins (up to 530 ps), and routing with 40 router
-violations, 4 DRC markers and 3 LVS short groups.
+Run 13, whose views are the ones built, missed setup by 24.2 ps on the
+write bus gate's enable, slew on 4 pins (up to 530 ps), and routing with 40
+router violations, 4 DRC markers and 3 LVS short groups.
 
-Clock-pin slew, port register skew and IR pass at sign-off on run 14 (see
-the README's table for the figures). Equivalence to the synthesized
-netlist, the RTL match, the gate-level bench, scan shift through every
-chain and the memory BIST pass on the same database; the whole unit's
-phase power and its SRAM enable check pass on run 11's routed top. The
-partition with feedthroughs is signed off: its whole sign-off run gives
-SIGNOFF PASS at ``da7734b``, with ``scan_en`` timed in shift mode.
+Equivalence to the synthesized netlist, the RTL match, the gate-level
+bench, the design checks, scan shift through every chain and the memory
+BIST pass on run 16's closed database; the whole unit's phase power and its
+SRAM enable check pass on run 11's routed top and have not run on run 16. The partition with feedthroughs is
+signed off: its whole sign-off run gives SIGNOFF PASS at ``da7734b``, with
+``scan_en`` timed in shift mode.
 
 .. _Interface: interface.html
 .. _Specification: specification.html

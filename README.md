@@ -7,7 +7,7 @@ elements. The design is in ASAP7 at 1.125 GHz: one top level (`tsu`) with
 eight hardened bank partitions (`tsu_bank`, two fakeram7_128x64 SRAMs each),
 laid out as an L around the vector register file.
 
-![Top level routed, run 14](runs/top_routed.png)
+![Top level routed, run 16 after the closing stage](runs/top_routed.png)
 
 **Not signed off.** The first full pass showed that the top could not reach
 the partitions' M6 area pins (review findings R1 and R11), so every bus now
@@ -16,55 +16,47 @@ copy. The RTL was frozen at `0e1f0fd` and has changed once since, at
 `a800661`: a register write to `UOP_COUNT` or `RESULT_COUNT` in the cycle of
 a counter event now loads the written value and the event is not counted,
 as the Interface page says (the new bench run `+test=counter_write` failed
-before the change). The shift mode now leaves `scan_en` free at both levels,
-so that sign-off times it to every scan flop and clock gate against the
-shift clock (`b688368`, `da7734b`).
+before the change). The shift mode leaves `scan_en` free at both levels, so
+that sign-off times it to every scan flop and clock gate against the shift
+clock (`b688368`, `da7734b`); at the top every path from `scan_en` is held
+to one shift period (`af1c6fd`), since its budget against each clock had
+made its arrival in the other clock's frame a crossing under the 888.9 ps
+bound.
 
 The partition's RTL did not change. It was built again from an empty build
 folder on this tree, and its whole `signoff run` gives SIGNOFF PASS
 (`da7734b`, record [runs/counter_write.rst](runs/counter_write.rst)); the
 project's own checks on its final netlist pass.
 
-The top of this tree is run 16: synthesized from the RTL of `a800661` and
-laid out from an empty folder on the partition above with the flow of
-`bd25f05`, whose tree stage now gives the registers of a gate that the tree
-builder cloned gates of their own (a clone without a tree had left 250.9
-ps of clock slew). Its global route has no overflow and reads setup -27.7
-ps at SS with hold met at both corners; the detailed route (14 threads)
-ended at 43 violations after round 16 (run 15: 317 after round 9), and the
-ECO stage at 7 router violations, setup -17.9 ps and hold -2.5 ps on the
-new cells' estimated wires, with 93 pins over 300 ps of slew by its own
-count (flow reports). Its whole `signoff run` had not ended when these
-figures were written; the checks it had finished (record
-[runs/counter_write.rst](runs/counter_write.rst)) pass size, design,
-structure, bench, equivalence, coverage, crossings, the RTL match, grid,
-placement, macros, parasitics, corners, the gate-level bench (24 of 24),
-mutants, DRC, power, exceptions, constraints and IR, and fail clocks
-(clock-pin slew 62.5 ps at TT on 1 of 8,868 pins, no pending row, so the
-run cannot end better than SIGNOFF FAIL). It also reported setup -17.8 ps
-at SS on 47 endpoints (read bus into `u_bank5`), hold -2.6 ps at FF on 2
-(`u_sequencer.ctl_pop_mode` into `u_bank6`), slew over 320 ps on 4 pins
-(419 ps), 1 LVS short (VDD with `_06296_`), and in shift mode setup -4.79
-ns on 8,917 endpoints from `scan_en`: the top's shift SDC gives `scan_en` a
-budget against both clocks, so with it free every path from it into the
-other clock's flops is taken as a crossing and held to the 888.9 ps bound.
-That is a fault of the shift SDC of `b688368`, not yet mended (a false path
-through the port, tried, matched no path in the tool's reading and left the
-crossings unbounded). The project's own checks have not run on run 16.
+The top of this tree is run 16: synthesized from the RTL of `a800661`, laid
+out from an empty folder on the partition above with the flow of `bd25f05`
+(main route 43 violations after round 16, ECO stage 7), and then taken
+through the closing stage on the routed database (`make closed-top`,
+`flow/tsu/close.tcl`). That stage swaps the registers that launch the last
+setup misses to faster twins, puts delay cells before the last hold misses
+(at partition pins too) and a buffer before the one clock pin over the
+slew limit, and moves the cells beside the last route's markers before it
+routes their nets again; it ended at 4 router violations. Its whole
+`signoff run` (figures in `runs/signoff.csv` at `a0bb6fa`) passed 25 of its
+29 checks, clocks, IR, DRC, the gate-level bench, power and mutants among
+them. Setup (+0.9 ps at SS), hold (+1.5 ps at FF), slew and LVS were met,
+but the slack, electrical and lvs checks read FAIL, since `signoff/pending`
+still held rows for the misses that the closing stage had removed; those
+rows are gone now. Routing is open on the 4 router violations. That run's
+verdict was therefore SIGNOFF FAIL. A second run with the present pending
+list was cut off before it ended, and its build folder was lost with the
+machine, so no run of this tree has given the top its verdict yet.
 
-Run 14 is the last top with a whole sign-off: the RTL before `a800661` and
-the shift SDC that held `scan_en` at 1, routed with the flow of `cde27ad`
-and the ECO stage of `f21f136` on the partition of `58befff`. Its whole
-`signoff run` gave SIGNOFF OPEN with 25 checks passed: setup -20.6 ps at SS
-on 2 endpoints into the write bus gate's enable and -6.0 ps on the output
-`res_data[265]`, slew over 320 ps on 6 pins (the scan links' repeaters),
-20 router violations and 2 LVS short groups, with hold, clock-pin slew,
-port register skew, IR, DRC, equivalence, the gate-level bench, power and
-mutants passing; the design checks, scan shift and the memory BIST passed
-on it, and flat timing read sign-off's worst path. Its databases are gone
-with the build folder; the figures stand in the table below as "run 14".
-Phase power and SRAM enables were last run on run 11's routed top, and the
-hand-off views on run 13's. Every open item stands in `signoff/pending`.
+The project's own checks on the closed database: the design checks, the
+scan shift through all five chains and the memory BIST pass. Flat timing
+across the hierarchy (the partition's final netlist and SPEF in every
+copy) fails: setup -25.1 ps at SS on 126 endpoints, 124 of them the read
+bus into `u_bank5`'s and `u_bank2`'s read lanes, and hold -4.8 ps at FF on
+3 (`u_bank7`'s read lanes into the result pipeline); sign-off, which times
+the partitions through their views, reads both met. Phase power and the SRAM enable check were last run on
+run 11's routed top. The
+hand-off views were last built on run 13's top. Every open item stands in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -74,7 +66,12 @@ Partition figures come from its whole sign-off run on the tree of commit
 [runs/counter_write.rst](runs/counter_write.rst)), but for phase power and
 SRAM enables, which stand on the partition of `58befff` (record
 [runs/partition_feedthroughs.rst](runs/partition_feedthroughs.rst)). Top
-figures marked "sign-off" come from the whole sign-off run of run 14's
+figures marked "run 16 closed" come from run 16's closed database (RTL of
+`a800661`, flow of `bd25f05`, closing stage of `cb160c7`): its whole
+sign-off run, whose figures `runs/signoff.csv` holds at `a0bb6fa`, and the
+project's own checks on it (record
+[runs/counter_write.rst](runs/counter_write.rst)). Figures marked
+"sign-off" come from the whole sign-off run of run 14's
 routed top ([runs/top_closure.rst](runs/top_closure.rst)): the flow of
 commit `cde27ad` to the main route, with the partition views written by
 that commit's scripts from the partition of `58befff`, and the ECO stage
@@ -92,27 +89,27 @@ stage reports, and bench figures from the bench of commit `0e1f0fd`
 
 | target | specification | partition (`tsu_bank`) | top (`tsu`) |
 |---|---|---|---|
-| setup at SS, 1.125 GHz (888.9 ps) | slack at least 0 | +3.2 ps at SS, TT +20.6, FF +30.3, shift mode +90.8 at SS with `scan_en` free (sign-off) | -20.6 ps at SS on 2 of 27,500 endpoints (the operand queue's `front_valid` into the write bus gate's enable) and -6.0 ps on the output `res_data[265]`; TT and FF pass (TT +115.4 ps); shift mode +202.4 (sign-off, run 14); -119.5 ps before the ECO stage, -23.0 after it (flow, run 14); run 13: -24.2 ps on 2 endpoints, outputs met (sign-off); run 15 at global route: -22.7 ps (flow); run 16 (RTL of `a800661`): -27.7 ps at global route, -17.9 ps after the ECO stage (flow) |
-| hold at SS, TT and FF | slack at least 0 | +15.9 ps SS, +13.8 ps TT, +3.1 ps FF (sign-off) | +3.6 ps SS, +5.5 ps TT, +3.1 ps FF in both modes (sign-off, run 14); 5,056 hold cells from the flow and 269 delay cells from the ECO stage; run 13: +1.1 ps at FF (sign-off) |
-| clock skew, clock-pin slew | 44 ps at port registers; 60 ps at TT | 37.9 ps skew, port registers 22.9 ps, clock slew 25.2 ps (sign-off, passes) | port registers 43.9 ps at SS (0 of 1,670 over 44.4), clock-pin slew 48.8 ps at TT (0 of 8,866 over) (sign-off, run 14; the same in run 13); run 11: 40.0 ps and 51.7 ps (sign-off) |
-| routing | no violation | 0 router violations, DRC and LVS pass (sign-off) | 20 router violations (12 shorts): 6 M3 shorts and 2 spacing markers at the supply via stacks in the top band's right part, by the notch and in the bottom band; 6 M7 shorts with the M7 strips that the ECO stage added inside the left column's left edge over the main route's wires; 6 spacing markers at the notch's obstruction; DRC passes on the deck's 205 sampled windows; 2 LVS short groups (sign-off, run 14); global route overflow 0; the ECO stage's router ended at 5,452 and did not converge (flow, run 14); run 13: 40 router violations (24 M6 shorts at the middle column's right edge), 4 DRC markers, 3 LVS short groups (sign-off) |
-| static IR drop | partition 0.4% and top 2.0% at the workload's full load, where sign-off measures, so that 1.25 times that load stays within 3% together | at full load VDD 0.299%, VSS 0.286%, both at the even SRAM (sign-off, 22.0 mW); 0.37% and 0.36% scaled to 1.25 times | at full load VDD 1.800% (12.6 mV) and VSS 1.496% (10.5 mV), within 2.0% (sign-off, run 14); 2.25% and 1.87% scaled to 1.25 times; run 13: VDD 1.798%, VSS 1.496%; run 11: VDD 1.664%, VSS 1.688% (sign-off); run 8: 2.445% on VDD (sign-off) |
+| setup at SS, 1.125 GHz (888.9 ps) | slack at least 0 | +3.2 ps at SS, TT +20.6, FF +30.3, shift mode +90.8 at SS with `scan_en` free (sign-off) | +0.9 ps at SS, the worst over both modes and every corner (sign-off, run 16 closed; -17.8 ps on 47 endpoints before the closing stage); -20.6 ps at SS on 2 of 27,500 endpoints (the operand queue's `front_valid` into the write bus gate's enable) and -6.0 ps on the output `res_data[265]`; TT and FF pass (TT +115.4 ps); shift mode +202.4 (sign-off, run 14); -119.5 ps before the ECO stage, -23.0 after it (flow, run 14); run 13: -24.2 ps on 2 endpoints, outputs met (sign-off); run 15 at global route: -22.7 ps (flow); run 16 (RTL of `a800661`): -27.7 ps at global route, -17.9 ps after the ECO stage (flow) |
+| hold at SS, TT and FF | slack at least 0 | +15.9 ps SS, +13.8 ps TT, +3.1 ps FF (sign-off) | +1.5 ps, the worst over both modes and every corner (sign-off, run 16 closed; -2.6 ps at FF before the closing stage); +3.6 ps SS, +5.5 ps TT, +3.1 ps FF in both modes (sign-off, run 14); 5,056 hold cells from the flow and 269 delay cells from the ECO stage; run 13: +1.1 ps at FF (sign-off) |
+| clock skew, clock-pin slew | 44 ps at port registers; 60 ps at TT | 37.9 ps skew, port registers 22.9 ps, clock slew 25.2 ps (sign-off, passes) | clock-pin slew within 60 ps at TT and port registers within 44.4 ps (the clocks check passes, sign-off, run 16 closed; 62.5 ps on 1 pin before the closing stage); port registers 43.9 ps at SS (0 of 1,670 over 44.4), clock-pin slew 48.8 ps at TT (0 of 8,866 over) (sign-off, run 14; the same in run 13); run 11: 40.0 ps and 51.7 ps (sign-off) |
+| routing | no violation | 0 router violations, DRC and LVS pass (sign-off) | 4 router violations: two wires by the notch's obstruction at x 259.2 um (`net21432` on M2, `opnd_data[10]` on M4) and two M7 spacing markers of the clock net `net15409` beside a VSS strap; DRC and LVS pass (sign-off, run 16 closed); 20 router violations (12 shorts): 6 M3 shorts and 2 spacing markers at the supply via stacks in the top band's right part, by the notch and in the bottom band; 6 M7 shorts with the M7 strips that the ECO stage added inside the left column's left edge over the main route's wires; 6 spacing markers at the notch's obstruction; DRC passes on the deck's 205 sampled windows; 2 LVS short groups (sign-off, run 14); global route overflow 0; the ECO stage's router ended at 5,452 and did not converge (flow, run 14); run 13: 40 router violations (24 M6 shorts at the middle column's right edge), 4 DRC markers, 3 LVS short groups (sign-off) |
+| static IR drop | partition 0.4% and top 2.0% at the workload's full load, where sign-off measures, so that 1.25 times that load stays within 3% together | at full load VDD 0.299%, VSS 0.286%, both at the even SRAM (sign-off, 22.0 mW); 0.37% and 0.36% scaled to 1.25 times | within 2.0% on both rails (the IR check passes, sign-off, run 16 closed); run 14: at full load VDD 1.800% (12.6 mV) and VSS 1.496% (10.5 mV), within 2.0% (sign-off); 2.25% and 1.87% scaled to 1.25 times; run 13: VDD 1.798%, VSS 1.496%; run 11: VDD 1.664%, VSS 1.688% (sign-off); run 8: 2.445% on VDD (sign-off) |
 | idle and half-rate standard-cell power | at most 15% and 40% of full load | 10.3% and 37.3% at SS, 6.2% and 34.7% at TT (eight copies of the final netlist of `58befff` in the top's RTL) | whole unit 10.7% and 36.4% of 84.9 mW at SS (routed top with the partition's final netlist in every copy, run 11) |
 | SRAM enables | asserted only on access cycles | pass: enabled in exactly the access cycles (eight copies of the final netlist of `58befff` in the top's RTL) | pass on the whole unit: 16 SRAMs, 12,344 enable cycles, 12,344 access cycles (routed top with the partition's final netlist in every copy, run 11) |
-| flops behind clock gates | at least 95% | 98.1% (design checks) | 98.5% of the top's, 98.2% of the unit's (design checks, run 14) |
+| flops behind clock gates | at least 95% | 98.1% (design checks) | 98.5% of the top's, 98.2% of the unit's (design checks, run 16 closed; the same on run 14) |
 | partition utilization | 47% | 49.5% (design checks on the final database), 46.0% at placement | - |
 | channels between partitions | at most 12 um | - | 11.52 um between columns, 11.904 um between rows |
-| SLVT share | at most 25% | 5.0% (design checks) | 6.5% of the top's cells, 5.5% over the unit (design checks, run 14) |
+| SLVT share | at most 25% | 5.0% (design checks) | 6.9% of the top's cells, 5.4% over the unit (design checks, run 16 closed); run 14: 6.5% and 5.5% |
 | column read latency | at most 9 cycles | 8 (bench `workload`) | 8 |
 | tile transpose, tile load at full rate | 32 cycles each | 32, 32 | 32, 32 |
 | chains through the copies | every bus in its stated cycle at every copy | chain run: 11 of 11 settings pass on the RTL | same run |
-| scan shift through every chain | every bit out as shifted in | 4 chains of 731 flops pass on the final netlist | passes on the routed top with the partition's final netlist in every copy (run 14) |
+| scan shift through every chain | every bit out as shifted in | 4 chains of 731 flops pass on the final netlist | passes through all five chains on the closed database with the partition's final netlist in every copy: chains 0 to 3 of 8,120, 8,120, 8,108 and 8,088 bits, chain 4 of 144 (run 16 closed); the same on run 14 |
 | four-state simulation | no control output unknown after reset | passes on the final netlist | not rerun |
-| gate-level bench, final netlist | passes | 22 of 22 runs (sign-off) | 22 of 22 runs (sign-off, run 14) |
-| slew, capacitance, fanout | within the kit's and the SDC's limits (320 ps at SS) | pass (sign-off) | slew over 320 ps on 6 pins at SS (worst wire14538/A 612 ps and slew_eco_621904/A 556 ps, both on `u_bank1`'s scan links), on 3 at TT and FF; capacitance and port buffers pass (sign-off, run 14); run 13: 4 pins, worst 530 ps |
-| memory BIST on the final netlist | March test covers all 16 SRAMs; a planted fault reported for its SRAM alone | - | passes on run 14's final netlist with the partition's final netlist in every copy: 16 of 16 SRAMs, fault in `u_bank4`'s odd SRAM flagged there alone (`make bist-final`); the same on run 11's |
-| whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS (`da7734b`, built from an empty folder) | SIGNOFF OPEN (run 14): 25 passed; open setup, slew, routing, LVS, each a pending row; DRC passes; run 13: SIGNOFF OPEN, 24 passed |
-| flat timing across the hierarchy | setup and hold met | - | setup -20.6 ps at SS on 25 endpoints, TNS -211.4 ps (the write bus gate's enable; the read bus into `u_bank5`'s read lanes -18.3; `u_bank0`'s read lanes into the result pipeline -12.4), hold at FF and shift mode pass (run 14); run 13: -24.2 ps on 25 endpoints |
+| gate-level bench, final netlist | passes | 22 of 22 runs (sign-off) | 24 of 24 runs (sign-off, run 16 closed); 22 of 22 on run 14 |
+| slew, capacitance, fanout | within the kit's and the SDC's limits (320 ps at SS) | pass (sign-off) | pass (sign-off, run 16 closed; 4 pins over before the closing stage, worst 419 ps); run 14: slew over 320 ps on 6 pins at SS (worst wire14538/A 612 ps and slew_eco_621904/A 556 ps, both on `u_bank1`'s scan links), on 3 at TT and FF; capacitance and port buffers pass (sign-off, run 14); run 13: 4 pins, worst 530 ps |
+| memory BIST on the final netlist | March test covers all 16 SRAMs; a planted fault reported for its SRAM alone | - | passes on the closed database of run 16 with the partition's final netlist in every copy: 16 of 16 SRAMs, the planted fault in `u_bank4`'s odd SRAM flagged there alone; passes on run 14's final netlist with the partition's final netlist in every copy: 16 of 16 SRAMs, fault in `u_bank4`'s odd SRAM flagged there alone (`make bist-final`); the same on run 11's |
+| whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS (`da7734b`, built from an empty folder) | SIGNOFF FAIL (run 16 closed): 25 of 29 passed; routing open; slack, electrical and lvs failed on pending rows for misses that were gone, since removed; no run since; run 14: SIGNOFF OPEN, 25 passed; open setup, slew, routing, LVS, each a pending row; DRC passes; run 13: SIGNOFF OPEN, 24 passed |
+| flat timing across the hierarchy | setup and hold met | - | setup -25.1 ps at SS on 126 endpoints, TNS -1,361.5 ps (the read bus into `u_bank5`'s and `u_bank2`'s read lanes on 124; `u_bank0`'s read lanes into `u_result_pipe.res_data[13]` -5.4), hold -4.8 ps at FF on 3 in both modes (`u_bank7`'s read lanes into the result pipeline), shift-mode setup passes (run 16 closed); run 14: setup -20.6 ps at SS on 25 endpoints, TNS -211.4 ps (the write bus gate's enable; the read bus into `u_bank5`'s read lanes -18.3; `u_bank0`'s read lanes into the result pipeline -12.4), hold at FF and shift mode pass (run 14); run 13: -24.2 ps on 25 endpoints |
 
 ## Closed and open
 
@@ -162,6 +159,19 @@ Closed:
   enable, setup and hold, at every corner. In the partition's sign-off the
   worst setup to an SE pin is +3.0 ns, its feedthrough to `scan_en_thru`
   +429 ps at SS (given 1 ns of the shift cycle), and hold +13.5 ps at FF.
+- The top's shift SDC (`af1c6fd`): every path from `scan_en` is held to
+  one shift period less the setup uncertainty (`set_max_delay 9973
+  -ignore_clock_latency -from [get_ports scan_en]`), where its budget
+  against both clocks had put its arrival at the other clock's flops under
+  the 888.9 ps crossing bound (run 16: -4.79 ns on 8,917 endpoints). Shift
+  mode setup now passes at the top, and the exceptions, constrained and sdc
+  checks pass, in early sign-off on the synthesis netlist as well.
+- The closing stage on the routed top (`make closed-top`): on run 16 it
+  took sign-off's setup from -17.8 to +0.9 ps, hold at FF from -2.6 to
+  +1.5 ps, slew from 4 pins over to none, clock-pin slew at TT from 62.5 ps
+  to within 60 ps, and the LVS short of `_06296_` away, by 70 threshold
+  swaps, 5 delay cells, 1 clock buffer and 3 cells moved beside the last
+  route's markers (`runs/counter_write.rst`).
 - CI runs the coverage group at both levels (`5ca476b`).
 - Memory BIST on the final netlists (`make bist-final`): the March test
   covers all 16 SRAMs and passes, and with a stuck-at fault planted in
@@ -235,55 +245,38 @@ Closed:
   site.
 
 Open (each failing check is listed in `signoff/pending` with its figure;
-the rows describe run 14, the last top with a whole sign-off):
-- The top of the current RTL (`a800661`) is laid out as run 16; its whole
-  sign-off had not ended at landing and fails clock-pin slew (62.5 ps at
-  TT, 1 pin), with setup -17.8 ps, hold -2.6 ps at FF, slew on 4 pins and 1
-  LVS short seen; its own checks have not run.
-- The top's shift SDC: with `scan_en` free, its budget against each clock
-  makes every path into the other clock's flops a crossing bound to 888.9
-  ps, so shift mode reads -4.79 ns on 8,917 endpoints. `scan_en` is timed
-  correctly at the partition (+3.0 ns to every SE pin) but not yet at the
-  top.
-- The top's setup at SS: -20.6 ps on 2 endpoints in run 14 (-24.2 in run
-  13), from the operand queue's `front_valid` register into the enable of
-  the operand pipeline's write bus gate, and -6.0 ps on the output
-  `res_data[265]`, new in run 14. The ECO stage gave the gate its SLVT
-  twin; the enable path runs from the operand queue in the bottom band
-  through the operand decode across the die to the gate in the top band,
-  and on run 13 the gate clocked about 245 ps ahead of its launching
-  registers. The next start point, `u_uop_queue.input_data[30]`, is a port
-  register, whose clock the port skew bar holds.
-- Slew over 320 ps on 6 pins at SS in run 14 (4 in run 13): repeaters on
-  `u_bank1`'s scan links, whose routes run long (run 13's went round
-  `u_bank1` on M2 and M3 for about 260 um); buffers at the middle of their
-  routes (run 14) did not mend them, since the new nets took long routes
-  again.
-- The top's routing: 20 router violations at sign-off on run 14 (40 on run
-  13), 2 LVS short groups (3), DRC passing on the sampled windows (4
-  markers on run 13). What is left: M3 shorts to the supply via stacks in
-  the top band's right part and the bottom band, spacing to the notch's
-  obstruction, and 6 M7 shorts where the ECO stage's added strips cover the
-  main route's wires. The ECO stage's own router ended at 5,452 on run 14
-  and did not converge after round 2; about 2,060 of them lay on six nets
-  whose guides the incremental global route had not renewed. Run 13's
-  2,642 at round 8, against sign-off's 40, is still not explained.
-- The tree stage's last legalization cost about 50 ps on run 13. Run 15
-  legalizes each repair before the next and ends with threshold swaps:
-  setup -32.8 ps after the tree and -22.7 ps at global route (run 13:
-  -66.5 and -70.8). Its route, ECO stage and sign-off are still to run.
-- Flat timing across the hierarchy: setup -20.6 ps at SS on 25 endpoints in
-  run 14 (the write bus gate's enable; the read bus into `u_bank5`'s read
-  lanes -18.3 ps, which sign-off reads met; `u_bank0`'s read lanes into the
-  result pipeline -12.4 ps); hold and shift mode pass. Its check passes
-  over `read_spef`'s warning on the tail copies' unconnected chain-end
-  ports; the first bad input written for that rule (`misplaced_port`)
-  raises no warning, since `read_spef` checks no connection entry against
-  its net, so `make test-flat-timing` fails on it, a listed miss; the
-  second (`foreign_port`) reaches the rule.
+the rows describe run 16's closed database):
+- The top's routing: 4 router violations at sign-off. Two wires come within
+  spacing of the notch's obstruction at x 259.2 um (`net21432` on M2, the
+  port net `opnd_data[10]` on M4), where cells and port pins abut the
+  notch's edge; moving the nets' cells by 1 um cleared one of three such
+  markers, and the rest need the floorplan to keep pins and cells off that
+  edge, which is the next layout run's. The clock net `net15409` keeps two
+  M7 spacing markers beside a VSS strap in the channel left of `u_bank3`;
+  routed again in place it came back with four.
+- Flat timing across the hierarchy: setup -25.1 ps at SS on 126 endpoints
+  (the read bus into `u_bank5`'s and `u_bank2`'s read lanes; `u_bank0`'s
+  read lanes into `u_result_pipe.res_data[13]` -5.4 ps) and hold -4.8 ps at
+  FF on 3 (`u_bank7`'s read lanes into the result pipeline's entry 3), both
+  read met by sign-off through the partition's views; the closing stage
+  judges by the views, as sign-off does, and a fix by flat timing is not
+  written. The check passes over `read_spef`'s warning on the tail
+  copies' unconnected chain-end ports; the first bad input written for that
+  rule (`misplaced_port`) raises no warning, since `read_spef` checks no
+  connection entry against its net, so `make test-flat-timing` fails on
+  it, a listed miss; the second (`foreign_port`) reaches the rule.
+- The closing stage's margins are thin: setup +0.9 ps and hold +1.5 ps at
+  sign-off. It keeps 3 ps of hold after its swaps and puts delay cells only
+  at ends under 1 ps.
 - The floorplan's IR estimate (R7) shares power by cell count and is
   superseded by sign-off's figure above; the R1 check's command and read bus
   paths at placement parasitics stay listed.
+- No whole sign-off run of this tree has given the top its verdict: the
+  run whose figures stand at `a0bb6fa` failed on pending rows for misses
+  that the closing stage had removed, and the run after the rows were
+  removed was cut off with its build folder.
+- Phase power and the SRAM enable check stand on run 11's routed top and
+  have not run on run 16; the hand-off views stand on run 13's top.
 - Release 1.0 is not made: the top is not signed off.
 
 ## Tools
