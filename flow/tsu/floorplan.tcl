@@ -63,7 +63,12 @@ set keepout [list [expr {$corner_x - $corner_keepout}] [expr {$corner_y - $corne
 # soft blockage that keeps the placer's logic out of them. The strip along
 # column 2's right edge holds the tie cells of the read data chain ends
 # there. Rows keep one row height from the die
-# edge and the notch, so that their outer rails stay whole.
+# edge and the notch, so that their outer rails stay whole. Beside the
+# notch's vertical edge they end 1.08 um (20 sites) short of it: cells that
+# abutted the notch's obstruction had the router end their M2 and M4 wires
+# within spacing of it (run 16: three markers at x 259.2 um, two of them
+# left after the closing stage had moved the cells by 1 um).
+set notch_margin 1.08
 set areas {}
 foreach rect [concat [lmap name {left_band bottom_band top_band vertical_spine horizontal_spine tie_strip} {
   dict get $geometry $name}] [dict get $geometry channels]] {
@@ -73,6 +78,9 @@ foreach rect [concat [lmap name {left_band bottom_band top_band vertical_spine h
   }
   if {abs($y2 - $die_y) < 1e-6 || abs($y2 - $notch_y) < 1e-6} {
     set y2 [expr {$y2 - $row_height}]
+  }
+  if {abs($x2 - $notch_x) < 1e-6 && $y2 > $notch_y} {
+    set x2 [expr {$x2 - $notch_margin}]
   }
   lappend areas [list $x1 $y1 $x2 $y2]
 }
