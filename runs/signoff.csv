@@ -32,15 +32,15 @@ tsu_bank,bench_idle_end_ns,804.545
 tsu_bank,bench_idle_start_ns,448.945
 tsu_bank,bench_load_cycles,32
 tsu_bank,bench_transpose_cycles,32
-tsu_bank,cell_area_um2,2711.62
+tsu_bank,cell_area_um2,2708.03
 tsu_bank,core_area_um2,7000.03
 tsu_bank,die_area_um2,7187.15
 tsu_bank,excepted_endpoints,0
 tsu_bank,exceptions,1
-tsu_bank,hold_slack_ns,0.003074
+tsu_bank,hold_slack_ns,0.003132
 tsu_bank,period_ns,0.8889
-tsu_bank,power_mw,21.9832
-tsu_bank,setup_slack_ns,0.003159
+tsu_bank,power_mw,21.9819
+tsu_bank,setup_slack_ns,0.003785
 tsu_bank,synth_cells,16303
 tsu_bank,timed_endpoints,18375
-tsu_bank,wire_length_um,237874
+tsu_bank,wire_length_um,238325
