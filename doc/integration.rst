@@ -379,7 +379,8 @@ Equivalence to the synthesized netlist, the RTL match, the gate-level
 bench, the design checks, scan shift through every chain and the memory
 BIST pass on run 16's closed database; the whole unit's phase power and its
 SRAM enable check pass on run 11's routed top and have not run on run 16. The partition with feedthroughs is
-signed off: its whole sign-off run gives SIGNOFF PASS at ``da7734b``, with
+signed off: its whole sign-off run gives SIGNOFF PASS (figures at
+``0a9d2cd``), with
 ``scan_en`` timed in shift mode.
 
 .. _Interface: interface.html

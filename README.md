@@ -24,9 +24,10 @@ made its arrival in the other clock's frame a crossing under the 888.9 ps
 bound.
 
 The partition's RTL did not change. It was built again from an empty build
-folder on this tree, and its whole `signoff run` gives SIGNOFF PASS
-(`da7734b`, record [runs/counter_write.rst](runs/counter_write.rst)); the
-project's own checks on its final netlist pass.
+folder on this tree at eight threads, and its whole `signoff run` gives
+SIGNOFF PASS (figures in `runs/signoff.csv` at `0a9d2cd`, record
+[runs/counter_write.rst](runs/counter_write.rst)); the project's own checks
+on its final netlist pass.
 
 The top of this tree is run 16: synthesized from the RTL of `a800661`, laid
 out from an empty folder on the partition above with the flow of `bd25f05`
@@ -61,8 +62,8 @@ hand-off views were last built on run 13's top. Every open item stands in
 ## Targets and results
 
 Figures name their run; the runs are listed in [runs/index.rst](runs/index.rst).
-Partition figures come from its whole sign-off run on the tree of commit
-`da7734b`, built from an empty folder (record
+Partition figures come from its whole sign-off run on the partition built
+from an empty folder with the flow of this tree (figures at `0a9d2cd`) (record
 [runs/counter_write.rst](runs/counter_write.rst)), but for phase power and
 SRAM enables, which stand on the partition of `58befff` (record
 [runs/partition_feedthroughs.rst](runs/partition_feedthroughs.rst)). Top
@@ -89,17 +90,17 @@ stage reports, and bench figures from the bench of commit `0e1f0fd`
 
 | target | specification | partition (`tsu_bank`) | top (`tsu`) |
 |---|---|---|---|
-| setup at SS, 1.125 GHz (888.9 ps) | slack at least 0 | +3.2 ps at SS, TT +20.6, FF +30.3, shift mode +90.8 at SS with `scan_en` free (sign-off) | +0.9 ps at SS, the worst over both modes and every corner (sign-off, run 16 closed; -17.8 ps on 47 endpoints before the closing stage); -20.6 ps at SS on 2 of 27,500 endpoints (the operand queue's `front_valid` into the write bus gate's enable) and -6.0 ps on the output `res_data[265]`; TT and FF pass (TT +115.4 ps); shift mode +202.4 (sign-off, run 14); -119.5 ps before the ECO stage, -23.0 after it (flow, run 14); run 13: -24.2 ps on 2 endpoints, outputs met (sign-off); run 15 at global route: -22.7 ps (flow); run 16 (RTL of `a800661`): -27.7 ps at global route, -17.9 ps after the ECO stage (flow) |
-| hold at SS, TT and FF | slack at least 0 | +15.9 ps SS, +13.8 ps TT, +3.1 ps FF (sign-off) | +1.5 ps, the worst over both modes and every corner (sign-off, run 16 closed; -2.6 ps at FF before the closing stage); +3.6 ps SS, +5.5 ps TT, +3.1 ps FF in both modes (sign-off, run 14); 5,056 hold cells from the flow and 269 delay cells from the ECO stage; run 13: +1.1 ps at FF (sign-off) |
-| clock skew, clock-pin slew | 44 ps at port registers; 60 ps at TT | 37.9 ps skew, port registers 22.9 ps, clock slew 25.2 ps (sign-off, passes) | clock-pin slew within 60 ps at TT and port registers within 44.4 ps (the clocks check passes, sign-off, run 16 closed; 62.5 ps on 1 pin before the closing stage); port registers 43.9 ps at SS (0 of 1,670 over 44.4), clock-pin slew 48.8 ps at TT (0 of 8,866 over) (sign-off, run 14; the same in run 13); run 11: 40.0 ps and 51.7 ps (sign-off) |
+| setup at SS, 1.125 GHz (888.9 ps) | slack at least 0 | +3.8 ps at SS (the feedthrough `ctl_col_group[1]`), TT +24.2, FF +33.8, shift mode +79.6 at SS with `scan_en` free (sign-off) | +0.9 ps at SS, the worst over both modes and every corner (sign-off, run 16 closed; -17.8 ps on 47 endpoints before the closing stage); -20.6 ps at SS on 2 of 27,500 endpoints (the operand queue's `front_valid` into the write bus gate's enable) and -6.0 ps on the output `res_data[265]`; TT and FF pass (TT +115.4 ps); shift mode +202.4 (sign-off, run 14); -119.5 ps before the ECO stage, -23.0 after it (flow, run 14); run 13: -24.2 ps on 2 endpoints, outputs met (sign-off); run 15 at global route: -22.7 ps (flow); run 16 (RTL of `a800661`): -27.7 ps at global route, -17.9 ps after the ECO stage (flow) |
+| hold at SS, TT and FF | slack at least 0 | +12.3 ps SS, +9.0 ps TT, +3.1 ps FF (sign-off) | +1.5 ps, the worst over both modes and every corner (sign-off, run 16 closed; -2.6 ps at FF before the closing stage); +3.6 ps SS, +5.5 ps TT, +3.1 ps FF in both modes (sign-off, run 14); 5,056 hold cells from the flow and 269 delay cells from the ECO stage; run 13: +1.1 ps at FF (sign-off) |
+| clock skew, clock-pin slew | 44 ps at port registers; 60 ps at TT | port registers 17.6 ps at SS, clock slew 25.6 ps at TT (sign-off, passes) | clock-pin slew within 60 ps at TT and port registers within 44.4 ps (the clocks check passes, sign-off, run 16 closed; 62.5 ps on 1 pin before the closing stage); port registers 43.9 ps at SS (0 of 1,670 over 44.4), clock-pin slew 48.8 ps at TT (0 of 8,866 over) (sign-off, run 14; the same in run 13); run 11: 40.0 ps and 51.7 ps (sign-off) |
 | routing | no violation | 0 router violations, DRC and LVS pass (sign-off) | 4 router violations: two wires by the notch's obstruction at x 259.2 um (`net21432` on M2, `opnd_data[10]` on M4) and two M7 spacing markers of the clock net `net15409` beside a VSS strap; DRC and LVS pass (sign-off, run 16 closed); 20 router violations (12 shorts): 6 M3 shorts and 2 spacing markers at the supply via stacks in the top band's right part, by the notch and in the bottom band; 6 M7 shorts with the M7 strips that the ECO stage added inside the left column's left edge over the main route's wires; 6 spacing markers at the notch's obstruction; DRC passes on the deck's 205 sampled windows; 2 LVS short groups (sign-off, run 14); global route overflow 0; the ECO stage's router ended at 5,452 and did not converge (flow, run 14); run 13: 40 router violations (24 M6 shorts at the middle column's right edge), 4 DRC markers, 3 LVS short groups (sign-off) |
 | static IR drop | partition 0.4% and top 2.0% at the workload's full load, where sign-off measures, so that 1.25 times that load stays within 3% together | at full load VDD 0.299%, VSS 0.286%, both at the even SRAM (sign-off, 22.0 mW); 0.37% and 0.36% scaled to 1.25 times | within 2.0% on both rails (the IR check passes, sign-off, run 16 closed); run 14: at full load VDD 1.800% (12.6 mV) and VSS 1.496% (10.5 mV), within 2.0% (sign-off); 2.25% and 1.87% scaled to 1.25 times; run 13: VDD 1.798%, VSS 1.496%; run 11: VDD 1.664%, VSS 1.688% (sign-off); run 8: 2.445% on VDD (sign-off) |
 | idle and half-rate standard-cell power | at most 15% and 40% of full load | 10.3% and 37.3% at SS, 6.2% and 34.7% at TT (eight copies of the final netlist of `58befff` in the top's RTL) | whole unit 10.7% and 36.4% of 84.9 mW at SS (routed top with the partition's final netlist in every copy, run 11) |
 | SRAM enables | asserted only on access cycles | pass: enabled in exactly the access cycles (eight copies of the final netlist of `58befff` in the top's RTL) | pass on the whole unit: 16 SRAMs, 12,344 enable cycles, 12,344 access cycles (routed top with the partition's final netlist in every copy, run 11) |
 | flops behind clock gates | at least 95% | 98.1% (design checks) | 98.5% of the top's, 98.2% of the unit's (design checks, run 16 closed; the same on run 14) |
-| partition utilization | 47% | 49.5% (design checks on the final database), 46.0% at placement | - |
+| partition utilization | 47% | 49.4% (design checks on the final database), 46.0% at placement | - |
 | channels between partitions | at most 12 um | - | 11.52 um between columns, 11.904 um between rows |
-| SLVT share | at most 25% | 5.0% (design checks) | 6.9% of the top's cells, 5.4% over the unit (design checks, run 16 closed); run 14: 6.5% and 5.5% |
+| SLVT share | at most 25% | 5.2% (design checks) | 6.9% of the top's cells, 5.4% over the unit (design checks, run 16 closed); run 14: 6.5% and 5.5% |
 | column read latency | at most 9 cycles | 8 (bench `workload`) | 8 |
 | tile transpose, tile load at full rate | 32 cycles each | 32, 32 | 32, 32 |
 | chains through the copies | every bus in its stated cycle at every copy | chain run: 11 of 11 settings pass on the RTL | same run |
@@ -108,7 +109,7 @@ stage reports, and bench figures from the bench of commit `0e1f0fd`
 | gate-level bench, final netlist | passes | 22 of 22 runs (sign-off) | 24 of 24 runs (sign-off, run 16 closed); 22 of 22 on run 14 |
 | slew, capacitance, fanout | within the kit's and the SDC's limits (320 ps at SS) | pass (sign-off) | pass (sign-off, run 16 closed; 4 pins over before the closing stage, worst 419 ps); run 14: slew over 320 ps on 6 pins at SS (worst wire14538/A 612 ps and slew_eco_621904/A 556 ps, both on `u_bank1`'s scan links), on 3 at TT and FF; capacitance and port buffers pass (sign-off, run 14); run 13: 4 pins, worst 530 ps |
 | memory BIST on the final netlist | March test covers all 16 SRAMs; a planted fault reported for its SRAM alone | - | passes on the closed database of run 16 with the partition's final netlist in every copy: 16 of 16 SRAMs, the planted fault in `u_bank4`'s odd SRAM flagged there alone; passes on run 14's final netlist with the partition's final netlist in every copy: 16 of 16 SRAMs, fault in `u_bank4`'s odd SRAM flagged there alone (`make bist-final`); the same on run 11's |
-| whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS (`da7734b`, built from an empty folder) | SIGNOFF FAIL (run 16 closed): 25 of 29 passed; routing open; slack, electrical and lvs failed on pending rows for misses that were gone, since removed; no run since; run 14: SIGNOFF OPEN, 25 passed; open setup, slew, routing, LVS, each a pending row; DRC passes; run 13: SIGNOFF OPEN, 24 passed |
+| whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 27 checks (`0a9d2cd`, built from an empty folder) | SIGNOFF FAIL (run 16 closed): 25 of 29 passed; routing open; slack, electrical and lvs failed on pending rows for misses that were gone, since removed; no run since; run 14: SIGNOFF OPEN, 25 passed; open setup, slew, routing, LVS, each a pending row; DRC passes; run 13: SIGNOFF OPEN, 24 passed |
 | flat timing across the hierarchy | setup and hold met | - | setup -25.1 ps at SS on 126 endpoints, TNS -1,361.5 ps (the read bus into `u_bank5`'s and `u_bank2`'s read lanes on 124; `u_bank0`'s read lanes into `u_result_pipe.res_data[13]` -5.4), hold -4.8 ps at FF on 3 in both modes (`u_bank7`'s read lanes into the result pipeline), shift-mode setup passes (run 16 closed); run 14: setup -20.6 ps at SS on 25 endpoints, TNS -211.4 ps (the write bus gate's enable; the read bus into `u_bank5`'s read lanes -18.3; `u_bank0`'s read lanes into the result pipeline -12.4), hold at FF and shift mode pass (run 14); run 13: -24.2 ps on 25 endpoints |
 
 ## Closed and open
@@ -132,12 +133,12 @@ Closed:
   them behind those buffers, and the scan shift simulation passes on a placed
   top with the partition's final netlist in every copy
   (`runs/top_closure.rst`).
-- The partition: SIGNOFF PASS in its whole sign-off run at `da7734b`,
-  built from an empty folder (setup +3.2 ps and hold +3.1 ps at their worst
-  corners, IR 0.299% and 0.286%, port skew 22.9 ps, routing, DRC and LVS
-  clean, gate-level bench 22 of 22, `scan_en` timed in shift mode), and the
-  project's own checks on its final netlist pass: scan shift, four-state
-  simulation and the design checks (49.5% utilization). It passed at
+- The partition: SIGNOFF PASS in its whole sign-off run, built from an
+  empty folder (figures at `0a9d2cd`: setup +3.8 ps and hold +3.1 ps at
+  their worst corners, IR 0.299% and 0.286%, port skew 17.6 ps, routing,
+  DRC and LVS clean, gate-level bench 22 of 22, `scan_en` timed in shift
+  mode), and the project's own checks on its final netlist pass: scan
+  shift, four-state simulation and the design checks (49.4% utilization). It passed at
   `58befff` before, with `scan_en` held in shift mode.
   The ECO stage fixes the last slew, setup and hold misses by
   same-footprint swaps (data cells to SLVT, clock buffers by one threshold
@@ -157,8 +158,8 @@ Closed:
 - Scan enable in shift mode (`b688368`, `da7734b`): both shift SDCs leave
   `scan_en` free, so sign-off times it to every SE pin and clock gate test
   enable, setup and hold, at every corner. In the partition's sign-off the
-  worst setup to an SE pin is +3.0 ns, its feedthrough to `scan_en_thru`
-  +429 ps at SS (given 1 ns of the shift cycle), and hold +13.5 ps at FF.
+  worst setup to an SE pin is +3.0 ns at SS (`0a9d2cd`), and every hold
+  check in shift mode passes (+3.1 ps at FF at its worst).
 - The top's shift SDC (`af1c6fd`): every path from `scan_en` is held to
   one shift period less the setup uncertainty (`set_max_delay 9973
   -ignore_clock_latency -from [get_ports scan_en]`), where its budget
