@@ -1099,6 +1099,36 @@ from the stage reports under ``build/LEVEL/``, sign-off figures from
      - 43 router violations after the main route, 7 after the ECO route
      - 93 pins over the flow's 300 ps slew guard
      - ``counter_write.rst``
+   * - top run 16, whole sign-off run with the shift SDC of ``af1c6fd``
+     - tsu
+     - sign-off (SIGNOFF FAIL, 24 passed)
+     - -17.8 (SS, 47 endpoints)
+     - -
+     - -2.6 FF
+     - 0
+     - 7 router violations, 1 LVS short; clock-pin slew 62.5 ps at TT
+     - slew over 320 ps on 4 pins
+     - ``counter_write.rst``
+   * - top run 16, closing stage (``closed.odb``) and whole sign-off run
+     - tsu
+     - sign-off (SIGNOFF FAIL, 25 passed: slack, electrical and lvs on stale pending rows)
+     - +0.9 (sign-off)
+     - 0
+     - +1.5 (sign-off)
+     - 0
+     - 4 router violations; DRC and LVS pass
+     - 70 swaps, 5 delay cells, 1 clock buffer, 3 cells moved
+     - ``counter_write.rst``
+   * - partition built again from an empty folder (eight threads), on the tree of ``4aade3c``
+     - tsu_bank
+     - GDS, whole sign-off run (SIGNOFF PASS, 27 checks; figures at ``0a9d2cd``)
+     - +3.8 (sign-off; shift mode +79.6)
+     - 0
+     - +3.1 FF (sign-off)
+     - 0
+     - pass (stock classes only)
+     - 7,187 um2 die, 49.4%
+     - ``counter_write.rst``
 
 The checks that the flow makes on its own databases are shown failing in
 ``global_place_checks.rst``, and the scan shift and four-state simulations in
