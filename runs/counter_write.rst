@@ -379,3 +379,62 @@ of the three notch markers are gone; ``net21432`` and the port net
 ``opnd_data[10]`` still come within 13 nm and 61 nm of the notch's
 obstruction, and ``net15409`` keeps its two M7 spacing markers beside a VSS
 strap.
+
+Sign-off of the closed database
+-------------------------------
+
+The whole sign-off run on ``closed.odb`` (``signoff run signoff/tsu.toml -j
+14 --record``, tree of ``cb160c7``, figures in ``runs/signoff.csv`` at
+``a0bb6fa``) gave SIGNOFF FAIL with 25 of 29 checks passed. Clocks, IR,
+DRC, the gate-level bench (24 of 24), power, mutants, exceptions,
+constrained and sdc passed. Setup was +0.9 ps and hold +1.5 ps at their
+worst over both modes and every corner, no pin was over the slew limit and
+LVS matched, but the slack, electrical and lvs checks failed since
+``signoff/pending`` still held rows for misses that no longer existed; the
+rows were removed (``a0bb6fa``). Routing stayed open on the closing route's
+4 violations. The run with the new pending list was cut off before it
+ended, with the build folder.
+
+The project's own checks on the closed database (scripts of ``c95e445``)::
+
+    design checks PASS: top utilization 18.0%, channels 11.52 and
+      11.904 um, top SLVT 6.9%, unit SLVT 5.4%, flops behind gates 98.5%
+      (top) and 98.2% (unit)
+    scan shift PASS: chains 0-3 8,120, 8,120, 8,108 and 8,088 bits through
+      8,056, 8,056, 8,044 and 8,024 flops; chain 4 144 bits through 80
+    memory BIST PASS: 16 of 16 SRAMs; the fault planted in u_bank4's odd
+      SRAM flagged there alone
+    flat timing FAIL: setup -25.1 ps at SS on 126 endpoints (TNS -1,361.5
+      ps), read_bus[118] to u_bank5/u_slice_read.lane_data[14]; partition
+      to top -5.4 ps on 2 (u_bank0 lane_data[13] to res_data[13]); hold
+      -4.8 ps at FF on 3, u_bank7 lane_data[3], [1] and [7] to
+      u_result_pipe.g_entry[3].stored_beat[451], [449] and [455], in both
+      modes; shift-mode setup at SS passes
+
+Second build from an empty folder
+---------------------------------
+
+The build folder was lost with the machine, so both levels were built
+again from the committed files with ``make``, at the Makefile's thread
+counts. The partition's detailed route read 9,447 violations after round 0
+(the build recorded above: 9,221) and none at the end, so its layout is not
+the one above. Its ECO stage swapped 395 cells to SLVT and moved one input
+buffer (``input1785``, feedthrough ``ctl_pop_index[4]``) to its pin; the
+stage's own estimate after the move, on the parasitics from before it, was
+-8.2 ps. Its whole sign-off run (``-j 8 --record``) gave SIGNOFF PASS with
+27 checks, figures in ``runs/signoff.csv`` at ``0a9d2cd``:
+
+::
+
+    setup   SS +3.8 ps (ctl_col_group[1] to ctl_col_group_thru[1]),
+            TT +24.2, FF +33.8; shift mode SS +79.6, scan_en to every SE
+            pin +3.002 ns at SS
+    hold    SS +12.3, TT +9.0, FF +3.1 ps (both modes)
+    clocks  port registers 17.6 ps at SS, clock slew 25.6 ps at TT
+    IR      VDD 0.299%, VSS 0.286%, at the even SRAM
+
+These are the figures of the partition of ``58befff`` in the table above.
+The partition's own checks pass on it (``make -k scan-shift-bank four-state
+four-state-netlist design-checks-bank``): chains 0 to 3 of 795 bits through
+731 flops, four-state on the RTL and the final netlist, utilization 49.4%,
+SLVT 5.2%, flops behind gates 98.1%.
