@@ -438,3 +438,10 @@ The partition's own checks pass on it (``make -k scan-shift-bank four-state
 four-state-netlist design-checks-bank``): chains 0 to 3 of 795 bits through
 731 flops, four-state on the RTL and the final netlist, utilization 49.4%,
 SLVT 5.2%, flops behind gates 98.1%.
+
+Phase power on this partition (``make power-phases-bank``, eight copies of
+its final netlist in the top's RTL, SS)::
+
+    idle / fullload: 6.306 / 61.500 mW = 10.3% (at most 15%) pass
+    halfload / fullload: 22.957 / 61.500 mW = 37.3% (at most 40%) pass
+    POWER PHASES PASS

@@ -63,9 +63,10 @@ hand-off views were last built on run 13's top. Every open item stands in
 
 Figures name their run; the runs are listed in [runs/index.rst](runs/index.rst).
 Partition figures come from its whole sign-off run on the partition built
-from an empty folder with the flow of this tree (figures at `0a9d2cd`) (record
-[runs/counter_write.rst](runs/counter_write.rst)), but for phase power and
-SRAM enables, which stand on the partition of `58befff` (record
+from an empty folder with the flow of this tree (figures at `0a9d2cd`,
+record [runs/counter_write.rst](runs/counter_write.rst)), and its phase
+power from the same partition; the SRAM enables and the TT phase power
+stand on the partition of `58befff` (record
 [runs/partition_feedthroughs.rst](runs/partition_feedthroughs.rst)). Top
 figures marked "run 16 closed" come from run 16's closed database (RTL of
 `a800661`, flow of `bd25f05`, closing stage of `cb160c7`): its whole
@@ -95,7 +96,7 @@ stage reports, and bench figures from the bench of commit `0e1f0fd`
 | clock skew, clock-pin slew | 44 ps at port registers; 60 ps at TT | port registers 17.6 ps at SS, clock slew 25.6 ps at TT (sign-off, passes) | clock-pin slew within 60 ps at TT and port registers within 44.4 ps (the clocks check passes, sign-off, run 16 closed; 62.5 ps on 1 pin before the closing stage); port registers 43.9 ps at SS (0 of 1,670 over 44.4), clock-pin slew 48.8 ps at TT (0 of 8,866 over) (sign-off, run 14; the same in run 13); run 11: 40.0 ps and 51.7 ps (sign-off) |
 | routing | no violation | 0 router violations, DRC and LVS pass (sign-off) | 4 router violations: two wires by the notch's obstruction at x 259.2 um (`net21432` on M2, `opnd_data[10]` on M4) and two M7 spacing markers of the clock net `net15409` beside a VSS strap; DRC and LVS pass (sign-off, run 16 closed); 20 router violations (12 shorts): 6 M3 shorts and 2 spacing markers at the supply via stacks in the top band's right part, by the notch and in the bottom band; 6 M7 shorts with the M7 strips that the ECO stage added inside the left column's left edge over the main route's wires; 6 spacing markers at the notch's obstruction; DRC passes on the deck's 205 sampled windows; 2 LVS short groups (sign-off, run 14); global route overflow 0; the ECO stage's router ended at 5,452 and did not converge (flow, run 14); run 13: 40 router violations (24 M6 shorts at the middle column's right edge), 4 DRC markers, 3 LVS short groups (sign-off) |
 | static IR drop | partition 0.4% and top 2.0% at the workload's full load, where sign-off measures, so that 1.25 times that load stays within 3% together | at full load VDD 0.299%, VSS 0.286%, both at the even SRAM (sign-off, 22.0 mW); 0.37% and 0.36% scaled to 1.25 times | within 2.0% on both rails (the IR check passes, sign-off, run 16 closed); run 14: at full load VDD 1.800% (12.6 mV) and VSS 1.496% (10.5 mV), within 2.0% (sign-off); 2.25% and 1.87% scaled to 1.25 times; run 13: VDD 1.798%, VSS 1.496%; run 11: VDD 1.664%, VSS 1.688% (sign-off); run 8: 2.445% on VDD (sign-off) |
-| idle and half-rate standard-cell power | at most 15% and 40% of full load | 10.3% and 37.3% at SS, 6.2% and 34.7% at TT (eight copies of the final netlist of `58befff` in the top's RTL) | whole unit 10.7% and 36.4% of 84.9 mW at SS (routed top with the partition's final netlist in every copy, run 11) |
+| idle and half-rate standard-cell power | at most 15% and 40% of full load | 10.3% and 37.3% at SS (`make power-phases-bank`: eight copies of this partition's final netlist in the top's RTL); on the partition of `58befff` the same at SS and 6.2% and 34.7% at TT | whole unit 10.7% and 36.4% of 84.9 mW at SS (routed top with the partition's final netlist in every copy, run 11) |
 | SRAM enables | asserted only on access cycles | pass: enabled in exactly the access cycles (eight copies of the final netlist of `58befff` in the top's RTL) | pass on the whole unit: 16 SRAMs, 12,344 enable cycles, 12,344 access cycles (routed top with the partition's final netlist in every copy, run 11) |
 | flops behind clock gates | at least 95% | 98.1% (design checks) | 98.5% of the top's, 98.2% of the unit's (design checks, run 16 closed; the same on run 14) |
 | partition utilization | 47% | 49.4% (design checks on the final database), 46.0% at placement | - |
