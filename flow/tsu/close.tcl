@@ -337,7 +337,12 @@ foreach line [split [read $handle] "\n"] {
     if {$name in {VDD VSS}} {
       continue
     }
+    # A net named after a bus bit of a port keeps the router's escapes in
+    # the database (run 17: fill_word\[247\]), another loses them.
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
     if {$net eq "NULL"} {
       error "net $name of the last route's violations is not in the database"
     }
@@ -420,7 +425,12 @@ if {$step eq "trial"} {
   global_route -start_incremental
   place_closing_cells $block $new_cells $moves
   foreach name $violation_nets {
+    # A net named after a bus bit of a port keeps the router's escapes in
+    # the database (run 17: fill_word\[247\]), another loses them.
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
     if {$net eq "NULL"} {
       error "net $name of the last route's violations is not in the database"
     }
