@@ -445,3 +445,44 @@ its final netlist in the top's RTL, SS)::
     idle / fullload: 6.306 / 61.500 mW = 10.3% (at most 15%) pass
     halfload / fullload: 22.957 / 61.500 mW = 37.3% (at most 40%) pass
     POWER PHASES PASS
+
+Top run 17
+----------
+
+Run 17 is the top built from an empty folder on the partition above, with
+the flow of run 16 and one floorplan change (``4aade3c``): rows beside the
+notch's vertical edge end 1.08 um (20 sites) short of it, so that no cell
+abuts the notch's obstruction, where run 16's route had left M2 and M4
+markers. The stages' reports:
+
+::
+
+    placement       setup -17.4 ps, TNS -36.5 ps (run 16: -3.0)
+    tree            setup -51.7 ps at SS, hold +12.5 SS, +4.5 FF;
+                    clock slew 59.9 ps; 5,419 hold buffers
+    global route    overflow 0; setup -20.2 ps, TNS -934.1 ps; hold +2.7
+                    SS, -0.2 FF; vertical spine's peak bin 87.6%
+    detailed route  rounds 0-16: 27,562 11,511 10,582 2,329 1,198 839 648
+                    479 403 291 155 132 117 110 63 50 41
+    ECO stage       setup -98.1 -> -45.8 ps (1,719 cells to SLVT, one
+                    clock gate for its enable); hold -11.6 -> +0.5 ps
+                    (150 delay cells, estimated); 50 slew buffers, 53
+                    pins over 300 ps; route 3,633 after round 0, 1,678
+                    after round 16
+
+The main route still ended with markers at the notch's edge (an M2 wire at
+x 259.19 um, y 237.3 um, inside the strip that now has no row, and a group
+at the notch's lower corner), so the margin has not shown the gain it was
+made for. The ECO route did not converge: of its 1,678 markers, 938 lie
+in the 60 um of the bottom edge from x 100 to 180 um, on the nets of the
+``fill_data`` pins and of the ECO stage's slew buffers there (``_07919_``
+95, ``slew_eco_49_net22434`` 62, ``_01574_`` 62). Run 16's ECO route, on
+the same flow, ended at 7.
+
+The worst setup path after the ECO stage ends at the operand pipeline's
+write bus gate enable (``u_operand_pipe.u_wbus_gate.u_icg/ENA``), -40.6 ps,
+the endpoint that runs 13 and 14 missed; the closing stage's swaps of its
+launch registers and data cells left it at -40.6 ps. The closing stage
+first stopped at the violation net ``fill_word[247]``, which the database
+holds with the router's escapes; the stage now looks such a name up with
+them as well.

@@ -1129,6 +1129,26 @@ from the stage reports under ``build/LEVEL/``, sign-off figures from
      - pass (stock classes only)
      - 7,187 um2 die, 49.4%
      - ``counter_write.rst``
+   * - top run 17: rows 1.08 um short of the notch (``4aade3c``), global route (six threads)
+     - tsu
+     - global route
+     - -20.2 (tree -51.7)
+     - -934
+     - +2.7 SS, -0.2 FF
+     - 0
+     - -
+     - 5,419 hold buffers; clock slew 59.9 ps (tree)
+     - ``counter_write.rst``
+   * - top run 17, detailed route and ECO stage (14 threads)
+     - tsu
+     - routed (ECO stage's report)
+     - -45.8 (before the ECO stage -98.1)
+     - -
+     - +0.5 (estimated)
+     - 0
+     - 41 router violations after the main route, 1,678 after the ECO route
+     - 53 pins over the flow's 300 ps slew guard
+     - ``counter_write.rst``
 
 The checks that the flow makes on its own databases are shown failing in
 ``global_place_checks.rst``, and the scan shift and four-state simulations in
