@@ -486,3 +486,11 @@ launch registers and data cells left it at -40.6 ps. The closing stage
 first stopped at the violation net ``fill_word[247]``, which the database
 holds with the router's escapes; the stage now looks such a name up with
 them as well.
+
+The closing stage's second run, with the escaped name found, rerouted the
+nets of the ECO route's markers (17,239 violations at 40% of its round 0)
+and stopped in that round with ``DRT-1231`` on
+``u_operand_pipe.input_data[153]/SE``, a pin without an access point. The
+ECO stage reruns after that error with the net's wires destroyed; the
+closing stage has no such rerun, so run 17 has no closed database, no
+sign-off run and no own checks.

@@ -29,8 +29,9 @@ SIGNOFF PASS (figures in `runs/signoff.csv` at `0a9d2cd`, record
 [runs/counter_write.rst](runs/counter_write.rst)); the project's own checks
 on its final netlist pass.
 
-The top of this tree is run 16: synthesized from the RTL of `a800661`, laid
-out from an empty folder on the partition above with the flow of `bd25f05`
+The top's last closed database is run 16's: synthesized from the RTL of
+`a800661`, laid out from an empty folder on the partition as built before
+this one (figures at `da7734b`) with the flow of `bd25f05`
 (main route 43 violations after round 16, ECO stage 7), and then taken
 through the closing stage on the routed database (`make closed-top`,
 `flow/tsu/close.tcl`). That stage swaps the registers that launch the last
@@ -46,7 +47,24 @@ still held rows for the misses that the closing stage had removed; those
 rows are gone now. Routing is open on the 4 router violations. That run's
 verdict was therefore SIGNOFF FAIL. A second run with the present pending
 list was cut off before it ended, and its build folder was lost with the
-machine, so no run of this tree has given the top its verdict yet.
+machine, so no run has given the top its verdict yet.
+
+Run 17 is the top of this tree, built from an empty folder on the
+partition above with one change to the floorplan: rows beside the notch's
+vertical edge end 1.08 um short of it (`4aade3c`). It came out worse than
+run 16 (flow reports): global route setup -20.2 ps with overflow 0, main
+route 41 violations after round 16, but the ECO stage left setup at -45.8
+ps (the operand pipeline's write bus gate enable, -40.6 ps, which no swap
+of the closing stage improved) and its route did not converge (1,678
+violations after round 16, most of them at the bottom edge's `fill_data`
+pins around the ECO stage's slew buffers); the main route still had
+markers at the notch's edge. Its closing stage first stopped on a net name
+(mended in `close.tcl`), and then, with
+the escaped name found, stopped in its route with DRT-1231 on the scan
+enable pin `u_operand_pipe.input_data[153]/SE` (the closing stage has no
+rerun after that error, as the ECO stage has); no closed database exists
+for run 17. Run 17 has no sign-off run, and
+its own checks have not run.
 
 The project's own checks on the closed database: the design checks, the
 scan shift through all five chains and the memory BIST pass. Flat timing
@@ -279,6 +297,12 @@ the rows describe run 16's closed database):
   removed was cut off with its build folder.
 - Phase power and the SRAM enable check stand on run 11's routed top and
   have not run on run 16; the hand-off views stand on run 13's top.
+- Run 17, the top of this tree: setup -45.8 ps after the ECO stage, with
+  -40.6 ps at the operand pipeline's write bus gate enable (run 14 missed
+  there as well, run 16 did not), and an ECO route that did not converge
+  (1,678 violations, mostly at the bottom edge's `fill_data` pins). The
+  rows' margin at the notch (`4aade3c`) is not shown to help: the main
+  route still had markers at the notch's edge. No sign-off run.
 - Release 1.0 is not made: the top is not signed off.
 
 ## Tools
