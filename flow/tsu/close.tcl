@@ -88,32 +88,6 @@ proc faster_twins {inst} {
   return {SL}
 }
 
-# Whether every hold path from a cell that misses the margin ends at a pin
-# where the hold rule below can put a delay cell
-proc hold_misses_coverable {cell margin_ps} {
-  global delay_cells
-  set outputs [get_pins -of_objects $cell -filter "direction == output"]
-  foreach path_end [find_timing_paths -path_delay min -through $outputs -group_path_count 100 \
-      -endpoint_path_count 1 -slack_max $margin_ps] {
-    set need [expr {$margin_ps + 2.0 - [sta::format_time [$path_end slack] 3]}]
-    set setup [get_property [$path_end pin] slack_max]
-    if {![string is double -strict $setup]} {
-      return 0
-    }
-    set covered 0
-    foreach {delay_cell fast_ps slow_ps} $delay_cells {
-      if {$fast_ps >= $need && $setup >= 2.0 * $slow_ps + 10.0} {
-        set covered 1
-        break
-      }
-    }
-    if {!$covered} {
-      return 0
-    }
-  }
-  return 1
-}
-
 proc setup_path_swaps {margin_ps hold_margin_ps clock_insts} {
   set swaps [dict create]
   set ends {}
@@ -147,7 +121,7 @@ proc setup_path_swaps {margin_ps hold_margin_ps clock_insts} {
         }
         $inst swapMaster $twin
         if {[get_property $end slack_max] > $before && ([output_hold_slack $cell] >= $hold_margin_ps \
-            || [hold_misses_coverable $cell $hold_margin_ps])} {
+            || [hold_misses_coverable $cell $hold_margin_ps $::delay_cells 1])} {
           dict set swaps [$inst getName] [$original getName]
           break
         }
@@ -158,6 +132,81 @@ proc setup_path_swaps {margin_ps hold_margin_ps clock_insts} {
   }
   return $swaps
 }
+
+# GROUPS WITH PORT REGISTERS
+# The ECO stage advances register groups whose registers launch missing
+# paths by SLVT twins on their trim chains, but leaves a group with a port
+# register alone. Here such a group may advance by the same rule (see
+# register_group_advance in eco_repairs.tcl), and then takes its swaps back,
+# last first, until each of its port registers is clocked no earlier than
+# the earliest of the other port registers, at the slow and the fast
+# corner, so that the spread of the port registers' clocks does not grow.
+# On run 17 the write bus gate's enable was then launched from such a group
+# (u_sequencer.rmw_parity, u_operand_pipe.count[0]).
+proc port_register_arrivals {ports} {
+  set arrivals [dict create]
+  dict for {name flag} $ports {
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin eq ""} {
+      set pin [get_pins -quiet [string map {\\ {}} $name]/CLK]
+    }
+    if {$pin eq ""} {
+      continue
+    }
+    dict set arrivals $name [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+  return $arrivals
+}
+proc port_group_advance {block margin_ps hold_margin_ps delay_cells ports} {
+  set before [port_register_arrivals $ports]
+  set swaps [dict create]
+  set tried [dict create]
+  for {set round 0} {$round < 4} {incr round} {
+    set round_swaps [register_group_advance_round $block $margin_ps $hold_margin_ps $delay_cells \
+      [dict create] tried]
+    if {$round_swaps eq "none"} {
+      break
+    }
+    set swaps [dict merge $swaps $round_swaps]
+  }
+  # cells in the order swapped; a port register's floor is the earliest
+  # arrival of the other port registers before the swaps
+  set order [dict keys $swaps]
+  while {[llength $order] > 0} {
+    set after [port_register_arrivals $ports]
+    set early {}
+    dict for {name pair} $after {
+      lassign $pair late_now early_now
+      lassign [dict get $before $name] late_was early_was
+      if {$late_now >= $late_was - 1e-3 && $early_now >= $early_was - 1e-3} {
+        continue
+      }
+      set floor_late 1e30
+      set floor_early 1e30
+      dict for {other other_pair} $before {
+        if {$other ne $name} {
+          set floor_late [expr {min($floor_late, [lindex $other_pair 0])}]
+          set floor_early [expr {min($floor_early, [lindex $other_pair 1])}]
+        }
+      }
+      if {$late_now < $floor_late || $early_now < $floor_early} {
+        lappend early $name
+      }
+    }
+    if {[llength $early] == 0} {
+      break
+    }
+    set last [lindex $order end]
+    set order [lrange $order 0 end-1]
+    [$block findInst $last] swapMaster [[ord::get_db] findMaster [dict get $swaps $last]]
+    dict unset swaps $last
+    puts "port group advance: $last taken back ([llength $early] port registers early, first [lindex $early 0])"
+  }
+  return $swaps
+}
+set group_advanced [port_group_advance $block $setup_margin $hold_margin $delay_cells $ports]
+set after_group_wns [worst_path_slack max]
+
 set setup_swapped [setup_path_swaps $setup_margin $hold_margin $clock_insts]
 set after_setup_wns [worst_path_slack max]
 set after_setup_hold_wns [worst_path_slack min]
@@ -413,6 +462,7 @@ proc place_closing_cells {block inserts moves} {
   }
 }
 set route_violations 0
+set reroutes {}
 if {$step eq "trial"} {
   puts "trial: [llength $new_cells] new cells, [dict size $moves] moves and [llength $violation_nets] nets to route left out"
 } elseif {[llength $new_cells] > 0 || [llength $violation_nets] > 0} {
@@ -453,7 +503,10 @@ if {$step eq "trial"} {
       }
     }
   }
-  detailed_route -droute_end_iter 16 -verbose 1 -output_drc $build_dir/close_drc.rpt
+  # a pin without an access point (DRT-1231; run 17 stopped here at
+  # u_operand_pipe.input_data[153]/SE) has its net's wires destroyed and
+  # the route runs again, as in the ECO stage (see eco_repairs.tcl)
+  set reroutes [eco_detailed_route $block 16 $build_dir/close_drc.rpt]
   set handle [open $build_dir/close_drc.rpt]
   set route_violations [regexp -all -line {^violation type} [read $handle]]
   close $handle
@@ -505,6 +558,8 @@ set report [open $build_dir/close.rpt w]
 puts $report "sdc $sdc_file, parasitics $spef at both corners, step $step"
 puts $report "setup_wns_before_ps [sta::format_time $before_wns 1]"
 puts $report "hold_wns_before_ps [sta::format_time $before_hold_wns 1]"
+puts $report "port_group_advance_swaps [dict size $group_advanced]"
+puts $report "setup_wns_after_group_advance_ps [sta::format_time $after_group_wns 1]"
 puts $report "setup_path_swaps [dict size $setup_swapped]"
 puts $report "setup_wns_after_swaps_ps [sta::format_time $after_setup_wns 1]"
 puts $report "hold_wns_after_swaps_ps [sta::format_time $after_setup_hold_wns 1]"
@@ -515,10 +570,14 @@ puts $report "hold_delay_cells [expr {[llength $delay_inserts] / 3}]"
 puts $report "violation_nets_rerouted [llength $violation_nets] $violation_nets"
 puts $report "cells_moved_from_markers [dict size $moves]"
 puts $report "router_violations_after $route_violations"
+puts $report "nets_rerouted_after_drt_1231 [llength $reroutes] [lsort -unique $reroutes]"
 puts $report "setup_wns_after_ps [sta::format_time $after_wns 1] (new cells' wires estimated from the extraction before them)"
 puts $report "hold_wns_after_ps [sta::format_time $after_hold_wns 1] (same)"
 puts $report "pins_over_liberty_slew_after $slew_left (same)"
 puts $report [format "slvt_cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+dict for {name master} $group_advanced {
+  puts $report "group advance $name $master to [[[$block findInst $name] getMaster] getName]"
+}
 dict for {name master} $setup_swapped {
   puts $report "setup swap $name $master to [[[$block findInst $name] getMaster] getName]"
 }

@@ -24,45 +24,6 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# The router can stop in pin access (DRT-1231, a pin without an access
-# point) on a net that the ECO did not touch. That net's wires go too and
-# the route runs again, up to four times; any other error, or a DRT-1231
-# whose pin is not found, stops the stage. Returns the nets destroyed so.
-proc eco_detailed_route {block rounds drc_file} {
-  set destroyed {}
-  for {set attempt 0} {$attempt < 5} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -droute_end_iter $rounds -verbose 1 -output_drc $drc_file
-    } message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return $destroyed
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $output]
-    if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == 4} {
-      error "ECO detailed route stopped: $message"
-    }
-    foreach {match pin} $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        error "ECO detailed route stopped at pin $pin, whose cell is not in the database"
-      }
-      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-      if {$net eq "NULL"} {
-        error "ECO detailed route stopped at pin $pin, which has no net"
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      lappend destroyed [$net getName]
-      puts "ECO detailed route: DRT-1231 at $pin, wires of [$net getName] destroyed"
-    }
-  }
-}
-
 set before_wns [worst_path_slack max]
 set before_hold_wns [worst_path_slack min]
 # Clock cells by name: the swaps leave them alone. (clock_network_insts
@@ -90,9 +51,20 @@ set after_data_swaps_wns [worst_path_slack max]
 # Then the clock gates whose registers launch the paths still missing come
 # earlier, as far as hold from them keeps 3 ps (see eco_repairs.tcl).
 set hold_margin 3.0
+# The kit's delay cells with their delays at FF and SS, in ps (see HOLD
+# DELAY CELLS below)
+set delay_cells {
+  HB1xp67_ASAP7_75t_R 13.0 28.0
+  HB2xp67_ASAP7_75t_R 19.0 42.0
+  HB3xp67_ASAP7_75t_R 27.0 58.0
+  HB4xp67_ASAP7_75t_R 35.0 75.0
+}
 set advanced [clock_gate_advance $block $setup_margin $hold_margin]
+# Registers on no gate that launch the paths still missing clock earlier by
+# SLVT twins on their group's trim chain (see eco_repairs.tcl).
+set group_advanced [register_group_advance $block $setup_margin $hold_margin $delay_cells]
 # Gates whose enables miss take faster twins (see eco_repairs.tcl).
-set enable_swapped [clock_gate_enable_swaps $block $setup_margin $hold_margin]
+set enable_swapped [clock_gate_enable_swaps $block $setup_margin $hold_margin $delay_cells]
 set after_setup_hold_wns [worst_path_slack min]
 
 # Hold last, with 3 ps to spare at either corner, by slower twins on the
@@ -121,12 +93,6 @@ set slew_inserts [slew_buffer_inserts 300.0 10.0 BUFx6f_ASAP7_75t_L $build_dir/e
 # they split lose their wires and are routed again, and the rest of the
 # routing stays. The timing reported after it reads the parasitics
 # extracted before, so it is an estimate; sign-off extracts the new wires.
-set delay_cells {
-  HB1xp67_ASAP7_75t_R 13.0 28.0
-  HB2xp67_ASAP7_75t_R 19.0 42.0
-  HB3xp67_ASAP7_75t_R 27.0 58.0
-  HB4xp67_ASAP7_75t_R 35.0 75.0
-}
 set delay_inserts {}
 # the path objects go stale once setup slack is read: the pins come first
 set misses {}
@@ -241,6 +207,7 @@ puts $report "pins_over_300_ps_after $slew_left"
 puts $report "cells_swapped_to_slvt [dict size $swapped]"
 puts $report "setup_wns_after_data_swaps_ps [sta::format_time $after_data_swaps_wns 1]"
 puts $report "clock_cells_swapped_to_slvt_by_gate_advance [dict size $advanced]"
+puts $report "clock_cells_swapped_to_slvt_by_group_advance [dict size $group_advanced]"
 puts $report "clock_gates_swapped_for_their_enables [dict size $enable_swapped]"
 puts $report "setup_wns_after_ps [sta::format_time $after_wns 1]"
 puts $report "hold_wns_after_setup_swaps_ps [sta::format_time $after_setup_hold_wns 1]"
@@ -260,6 +227,9 @@ dict for {name master} $swapped {
 }
 dict for {name master} $advanced {
   puts $report "gate advance $name $master"
+}
+dict for {name master} $group_advanced {
+  puts $report "group advance $name $master"
 }
 dict for {name master} $enable_swapped {
   puts $report "gate enable swap $name $master to [[[$block findInst $name] getMaster] getName]"

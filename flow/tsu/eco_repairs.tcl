@@ -4,6 +4,7 @@
 # (useful skew for registers that launch the missing paths), faster twins
 # of clock gates whose enables miss setup, and buffers at the drivers of
 # nets whose slew misses the limit after the swaps.
+source flow/tsu/geometry.tcl
 
 # The driving cell of a net, or NULL (a port or a partition pin drives it)
 proc net_driver_inst {net} {
@@ -351,8 +352,13 @@ proc slew_buffer_inserts {target_ps setup_guard_ps cell report_file} {
 
 # The point of a net's route that is nearest to its driver and its farthest
 # load alike: of the centres of its global route guides that stand at least
-# 1.5 um clear of every partition, the one whose larger distance (Manhattan)
-# to the driver or to any load is least. Empty when no guide qualifies. A
+# 1.5 um clear of every partition and 5 um clear of the die's edge and the
+# notch, the one whose larger distance (Manhattan) to the driver or to any
+# load is least. Empty when no guide qualifies. Run 17's ECO stage put
+# buffers 2.6 to 4.8 um from the bottom edge, among the fill_data pins, 0.6
+# to 3 um below the top edge and within 1 um of the notch's vertical edge;
+# its ECO route ended at 1,678 violations, about 900 of them in the bottom
+# band within 40 um of those buffers. A
 # slew buffer beside the driver alone left the far end of a long net as
 # slow as before: on run 13, the buffer that the ECO stage put at u_bank1's
 # scan_out pin drove its scan link's 260 um of M2 and M3 to 530 ps at the
@@ -368,6 +374,11 @@ proc route_center_location {net driver} {
         [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]]
     }
   }
+  set edge_clear [um 5.0]
+  set die [$block getDieArea]
+  lassign [dict get [floorplan_geometry] notch] nx1 ny1 nx2 ny2
+  set notch [list [expr {[um $nx1] - $edge_clear}] [expr {[um $ny1] - $edge_clear}] \
+    [expr {[um $nx2] + $edge_clear}] [expr {[um $ny2] + $edge_clear}]]
   set box [$driver getBBox]
   set driver_point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   set loads {}
@@ -395,7 +406,12 @@ proc route_center_location {net driver} {
         break
       }
     }
-    if {$inside} {
+    lassign $notch x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      set inside 1
+    }
+    if {$inside || $x < [$die xMin] + $edge_clear || $x > [$die xMax] - $edge_clear \
+        || $y < [$die yMin] + $edge_clear || $y > [$die yMax] - $edge_clear} {
       continue
     }
     lassign $driver_point px py
@@ -453,6 +469,193 @@ proc place_new_cells {block inserts} {
   return $new_insts
 }
 
+# Whether every hold path from the cells that misses the margin ends at a
+# pin where a delay cell can go: one of the kit's delay cells (name, delay
+# at FF and at SS in ps) whose delay at FF covers the miss and 2 ps more,
+# where the pin's setup slack keeps its delay at SS twice over and 10 ps. A
+# partition's pin counts only where the caller puts delay cells there too
+# (the closing stage does, the ECO stage does not).
+proc hold_misses_coverable {cells margin_ps delay_cells partition_pins} {
+  set outputs [get_pins -of_objects $cells -filter "direction == output"]
+  # the path objects go stale once setup slack is read (the timer crashed
+  # on run 17's database): the pins and slacks come first
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay min -through $outputs -group_path_count 500 \
+      -endpoint_path_count 1 -slack_max $margin_ps] {
+    lappend misses [$path_end pin] [sta::format_time [$path_end slack] 3]
+  }
+  foreach {pin slack} $misses {
+    set inst [cell_of_pin $pin]
+    if {$inst eq "NULL" || (!$partition_pins && [[$inst getMaster] isBlock])} {
+      return 0
+    }
+    set need [expr {$margin_ps + 2.0 - $slack}]
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup]} {
+      return 0
+    }
+    set covered 0
+    foreach {delay_cell fast_ps slow_ps} $delay_cells {
+      if {$fast_ps >= $need && $setup >= 2.0 * $slow_ps + 10.0} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# REGISTER GROUP ADVANCE
+# A register that launches a missing path and hangs on no clock gate sits
+# below a register group's clock buffer, which a chain of trim buffers
+# delays to the partitions' flops. The chain's cells that feed only that
+# group take SLVT twins one at a time from the trunk down, and then the
+# group's buffer, until the paths from the group's registers keep the setup
+# margin. A swap stays only while setup from the group gains, setup into its
+# registers keeps the setup margin (or what it had, if less), the design's
+# worst setup slack does not get worse, and hold from its registers keeps
+# the hold margin or each of its misses can take a delay cell (see
+# hold_misses_coverable). Groups with a port register or a sink that is
+# not a register are left alone. On run 17's ECO database with the closing
+# stage's parasitics, the write bus gate's enable (-48.9 ps) was launched by
+# three registers of one group (u_uop_queue.front_valid,
+# u_sequencer.col_credit[2] and col_active) behind 23 trim buffers, whose
+# registers kept 41.8 ps of setup at their inputs and 6.8 ps of hold from
+# their outputs. Returns the swaps.
+proc register_group_advance {block margin_ps hold_margin_ps delay_cells} {
+  set ports [port_registers $block]
+  set swaps [dict create]
+  set tried [dict create]
+  # Once a group is advanced, a missing end's worst path may start in
+  # another group (on run 17 the write bus gate's enable moved from
+  # front_valid's group to other launchers): up to four rounds, each on the
+  # groups that the last one had not tried.
+  for {set round 0} {$round < 4} {incr round} {
+    set round_swaps [register_group_advance_round $block $margin_ps $hold_margin_ps $delay_cells \
+      $ports tried]
+    if {$round_swaps eq "none"} {
+      break
+    }
+    set swaps [dict merge $swaps $round_swaps]
+  }
+  return $swaps
+}
+
+# One round of the above on groups not yet in the dictionary named by
+# tried_name;
+# returns "none" when no such group launches a missing path.
+proc register_group_advance_round {block margin_ps hold_margin_ps delay_cells ports tried_name} {
+  upvar $tried_name tried
+  set swaps [dict create]
+  set buffers {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $margin_ps] {
+    set inst [cell_of_pin [get_property $path_end startpoint]]
+    if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] \
+        || [register_gate $inst] ne "NULL"} {
+      continue
+    }
+    set buffer [net_driver_inst [[$inst findITerm CLK] getNet]]
+    if {$buffer eq "NULL" || ![regexp {^BUF} [[$buffer getMaster] getName]] \
+        || [dict exists $tried [$buffer getName]]} {
+      continue
+    }
+    dict set tried [$buffer getName] 1
+    lappend buffers $buffer
+  }
+  if {[llength $buffers] == 0} {
+    return none
+  }
+  foreach buffer $buffers {
+    set registers {}
+    set others 0
+    set port_count 0
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      if {[regexp {^(SDF|DFF)} [[$sink getMaster] getName]]} {
+        lappend registers $sink
+        if {[dict exists $ports [$sink getName]]} {
+          incr port_count
+        }
+      } else {
+        incr others
+      }
+    }
+    if {$others > 0 || $port_count > 0} {
+      puts "register group advance: [$buffer getName] left alone ($port_count port registers, $others other sinks)"
+      continue
+    }
+    set chain [list $buffer]
+    set up [net_driver_inst [[$buffer findITerm A] getNet]]
+    while {$up ne "NULL" && [string match clock_trim* [$up getName]]} {
+      set sinks 0
+      foreach iterm [[[$up findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr sinks
+        }
+      }
+      if {$sinks != 1} {
+        break
+      }
+      set chain [linsert $chain 0 $up]
+      set up [net_driver_inst [[$up findITerm A] getNet]]
+    }
+    set register_cells {}
+    foreach inst $registers {
+      lappend register_cells [get_cells [$inst getName]]
+    }
+    set outputs {Q QN}
+    set setup_from [registers_worst $registers $outputs slack_max]
+    set setup_floor [expr {min([registers_worst $registers {D} slack_max], $margin_ps)}]
+    set hold_floor [expr {min([registers_worst $registers $outputs slack_min], $hold_margin_ps)}]
+    set worst [worst_path_slack max]
+    set kept 0
+    foreach inst $chain {
+      if {$setup_from >= $margin_ps} {
+        break
+      }
+      set master [$inst getMaster]
+      if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        continue
+      }
+      set twin [twin_of $inst SL]
+      if {$twin eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $twin
+      set new_setup_from [registers_worst $registers $outputs slack_max]
+      set new_setup_to [registers_worst $registers {D} slack_max]
+      set new_hold_from [registers_worst $registers $outputs slack_min]
+      set new_worst [worst_path_slack max]
+      set hold_kept [expr {$new_hold_from >= $hold_floor}]
+      if {!$hold_kept && $new_setup_from > $setup_from && $new_setup_to >= $setup_floor \
+          && $new_worst >= $worst} {
+        set hold_kept [hold_misses_coverable $register_cells $hold_margin_ps $delay_cells 0]
+      }
+      if {$new_setup_from <= $setup_from || $new_setup_to < $setup_floor || $new_worst < $worst \
+          || !$hold_kept} {
+        $inst swapMaster $master
+        puts [format "register group advance: %s undone at %s (setup from %.1f ps, setup to %.1f, hold from %.1f)" \
+          [$buffer getName] [$inst getName] $new_setup_from $new_setup_to $new_hold_from]
+        break
+      }
+      dict set swaps [$inst getName] [$master getName]
+      set setup_from $new_setup_from
+      set worst $new_worst
+      incr kept
+    }
+    puts [format "register group advance: %s, %d registers, %d of %d cells swapped, setup from them %.1f ps" \
+      [$buffer getName] [llength $registers] $kept [llength $chain] $setup_from]
+  }
+  return $swaps
+}
+
 # CLOCK GATE ENABLE SWAPS
 # A path into a clock gate's enable is checked against the gate's own clock,
 # which stands a whole branch ahead of the registers (about 220 ps on run
@@ -463,13 +666,16 @@ proc place_new_cells {block inserts} {
 # (u_uop_queue.input_data[31] to the write bus gate, -26.3 ps, 71 ps of
 # setup in RVT). A gate whose enable misses the margin takes its LVT twin,
 # then its SLVT twin, each kept only while its enable gains, hold from its
-# registers keeps the hold margin, setup into them keeps the setup margin
+# registers keeps the hold margin or each of its misses can take a delay
+# cell (see hold_misses_coverable), setup into them keeps the setup margin
 # (or what each had before, if less), the enable's hold keeps its own
 # floor, and the design's worst setup slack does not get worse. The faster
-# twin clocks the branch a few ps earlier, which these checks bound. Gates
+# twin clocks the branch a few ps earlier, which these checks bound. On run
+# 17 the write bus gate's LVT twin took its enable from -45.8 to -31.3 ps
+# and was undone for 2.7 ps of hold from its registers against 3.0. Gates
 # with a port register (sign-off's skew bar), a partition or another gate
 # below them are left alone.
-proc clock_gate_enable_swaps {block margin_ps hold_margin_ps} {
+proc clock_gate_enable_swaps {block margin_ps hold_margin_ps delay_cells} {
   set margin $margin_ps
   set hold_margin $hold_margin_ps
   set ports [port_registers $block]
@@ -504,6 +710,10 @@ proc clock_gate_enable_swaps {block margin_ps hold_margin_ps} {
       puts "clock gate enable swap: $gate_name left alone ($port_count port registers, $others other sinks)"
       continue
     }
+    set register_cells {}
+    foreach inst $registers {
+      lappend register_cells [get_cells [$inst getName]]
+    }
     set enable [get_pins $gate_name/ENA]
     set outputs {Q QN}
     set enable_setup [get_property $enable slack_max]
@@ -528,7 +738,12 @@ proc clock_gate_enable_swaps {block margin_ps hold_margin_ps} {
       set new_hold_from [registers_worst $registers $outputs slack_min]
       set new_setup_to [registers_worst $registers {D} slack_max]
       set new_worst [worst_path_slack max]
-      if {$new_enable_setup <= $enable_setup || $new_hold_from < $hold_floor \
+      set hold_kept [expr {$new_hold_from >= $hold_floor}]
+      if {!$hold_kept && $new_enable_setup > $enable_setup && $new_setup_to >= $setup_floor \
+          && $new_enable_hold >= $enable_hold_floor && $new_worst >= $worst} {
+        set hold_kept [hold_misses_coverable $register_cells $hold_margin $delay_cells 0]
+      }
+      if {$new_enable_setup <= $enable_setup || !$hold_kept \
           || $new_setup_to < $setup_floor || $new_enable_hold < $enable_hold_floor \
           || $new_worst < $worst} {
         $gate swapMaster $previous
@@ -544,4 +759,44 @@ proc clock_gate_enable_swaps {block margin_ps hold_margin_ps} {
       [[$gate getMaster] getName] $enable_setup]
   }
   return $swaps
+}
+
+# ROUTE ON A ROUTED DATABASE
+# The router can stop in pin access (DRT-1231, a pin without an access
+# point) on a net that the ECO did not touch. That net's wires go too and
+# the route runs again, up to four times; any other error, or a DRT-1231
+# whose pin is not found, stops the stage. Returns the nets destroyed so.
+proc eco_detailed_route {block rounds drc_file} {
+  set destroyed {}
+  for {set attempt 0} {$attempt < 5} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -droute_end_iter $rounds -verbose 1 -output_drc $drc_file
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return $destroyed
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $output]
+    if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == 4} {
+      error "ECO detailed route stopped: $message"
+    }
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "ECO detailed route stopped at pin $pin, whose cell is not in the database"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      if {$net eq "NULL"} {
+        error "ECO detailed route stopped at pin $pin, which has no net"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend destroyed [$net getName]
+      puts "ECO detailed route: DRT-1231 at $pin, wires of [$net getName] destroyed"
+    }
+  }
 }
