@@ -136,6 +136,14 @@ proc gate_branch {gate} {
   return [list $levels $registers $others]
 }
 
+# A cell's SLVT twin, or NULL when it is SLVT already or has none
+proc slvt_twin {inst} {
+  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  return [twin_of $inst SL]
+}
+
 # Worst slack of a property over the given pins of the registers (worst
 # over the corners loaded); 1e30 when none is timed
 proc registers_worst {registers pin_names property} {
@@ -218,10 +226,7 @@ proc clock_gate_advance {block margin_ps hold_margin_ps} {
       set level_swaps [dict create]
       foreach inst $level {
         set master [$inst getMaster]
-        if {[string match *_ASAP7_75t_SL [$master getName]]} {
-          continue
-        }
-        set twin [twin_of $inst SL]
+        set twin [slvt_twin $inst]
         if {$twin eq "NULL"} {
           continue
         }
@@ -621,10 +626,7 @@ proc register_group_advance_round {block margin_ps hold_margin_ps delay_cells po
         break
       }
       set master [$inst getMaster]
-      if {[string match *_ASAP7_75t_SL [$master getName]]} {
-        continue
-      }
-      set twin [twin_of $inst SL]
+      set twin [slvt_twin $inst]
       if {$twin eq "NULL"} {
         continue
       }
