@@ -119,16 +119,30 @@ foreach {pin slack} $misses {
 }
 set route_violations 0
 set reroutes {}
+# A trial input: ECO_KEEP_OUT_BELOW_UM leaves out every new cell whose
+# place lies below that height, to see whether the new cells in the bottom
+# band stall the route (run 18: 864 of its 1,566 markers there). The flow
+# leaves it at 0, which leaves nothing out.
+set keep_out_below [input ECO_KEEP_OUT_BELOW_UM 0]
+set left_out 0
 set new_cells {}
 set index 0
 foreach {net_name location cell} $slew_inserts {
-  lappend new_cells net $net_name $cell $location slew_eco_$index
+  if {[lindex $location 1] < $keep_out_below} {
+    incr left_out
+  } else {
+    lappend new_cells net $net_name $cell $location slew_eco_$index
+  }
   incr index
 }
 set index 0
 foreach {pin_name cell need} $delay_inserts {
   set box [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]] getBBox]
-  lappend new_cells pin $pin_name $cell [list [to_um [$box xMin]] [to_um [$box yMin]]] hold_eco_$index
+  if {[to_um [$box yMin]] < $keep_out_below} {
+    incr left_out
+  } else {
+    lappend new_cells pin $pin_name $cell [list [to_um [$box xMin]] [to_um [$box yMin]]] hold_eco_$index
+  }
   incr index
 }
 if {[llength $new_cells] > 0} {
@@ -216,6 +230,7 @@ puts $report "hold_wns_after_swaps_ps [sta::format_time $after_swaps_hold_wns 1]
 puts $report "slew_buffers [expr {[llength $slew_inserts] / 3}]"
 puts $report "hold_delay_cells [expr {[llength $delay_inserts] / 3}]"
 puts $report "router_violations_after_new_cells $route_violations"
+puts $report "new_cells_left_out_below_um $keep_out_below $left_out"
 puts $report "nets_rerouted_after_drt_1231 [llength $reroutes] [lsort -unique $reroutes]"
 puts $report "hold_wns_after_ps [sta::format_time $after_hold_wns 1] (new cells' wires estimated from the extraction before them)"
 puts $report [format "slvt_cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
