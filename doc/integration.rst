@@ -13,9 +13,10 @@ the flow builds now, with every bus passing through the partitions. The
 partition is signed off on the current RTL. The top of the current RTL is
 run 16, routed and taken through the closing stage (``closed.odb``); its
 whole sign-off met every target but routing, whose four router
-violations are open; its databases were lost. The layout of this tree
-(run 17) misses setup by 45.8 ps by the flow's reports and has no sign-off
-run. The top-level views were last built on run 13's top,
+violations are open; its databases were lost. The layouts of this tree
+(runs 17 and 18, one main route with two ECO stages) do not route: their
+ECO routes end at 1,678 and 1,566 violations, their setup misses by 45.8 and
+29.7 ps by the flow's reports, and neither has a sign-off run. The top-level views were last built on run 13's top,
 which predates the register core change of the current RTL, so every
 top-level view describes a block that is not signed off.
 

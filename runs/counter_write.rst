@@ -494,3 +494,102 @@ and stopped in that round with ``DRT-1231`` on
 ECO stage reruns after that error with the net's wires destroyed; the
 closing stage has no such rerun, so run 17 has no closed database, no
 sign-off run and no own checks.
+
+Top run 18: the ECO stage again on run 17's main route
+-------------------------------------------------------
+
+Run 18 is the ECO stage of ``9908e1a`` run again on run 17's routed and
+filled database (its main route is run 17's, 41 violations after round 16),
+at 14 threads; it took 68 minutes. Three changes came from run 17's
+reports:
+
+- Run 17's worst path, the write bus gate's enable
+  (``u_operand_pipe.u_wbus_gate.u_icg/ENA``), runs 390 um from the operand
+  queue at the bottom edge (``u_uop_queue.front_valid`` at x 116 um, y 10
+  um) to the gate at x 246 um, y 275 um, through four BUFx12f repeaters. The
+  gate is clocked at about 377 ps at SS, its 576 registers about 270 ps
+  later, and its launching registers (``front_valid``,
+  ``u_sequencer.col_credit[2]``, ``col_active``) hang on one register group
+  behind 23 trim buffers at about 646 ps. With sign-off's parasitics the
+  group's registers kept 41.8 ps of setup at their inputs and 6.8 ps of hold
+  from their outputs. The ECO stage now takes such a group's trim chain to
+  SLVT a cell at a time (register groups with no gate; one with a port
+  register is left alone).
+- The gate's LVT twin had taken the enable from -45.8 to -31.3 ps and was
+  undone for 2.7 ps of hold from its registers against the 3.0 ps margin; a
+  gate swap now stands where each such hold miss can take one of the stage's
+  delay cells.
+- Slew buffers at the middle of a net's route keep 5 um from the die's edge
+  and from the notch (run 17 put several 2.6 to 4.8 um from the bottom
+  edge, among the ``fill_data`` pins, and within 1 um of the notch).
+
+The stage's report::
+
+    setup_wns_before_ps -98.1
+    setup_wns_after_data_swaps_ps -45.8
+    clock_cells_swapped_to_slvt_by_group_advance 27
+    clock_gates_swapped_for_their_enables 2
+    setup_wns_after_ps -29.7
+    hold_wns_after_swaps_ps -11.6
+    slew_buffers 46
+    hold_delay_cells 153
+    router_violations_after_new_cells 1566
+    hold_wns_after_ps 0.5 (new cells' wires estimated from the extraction
+      before them)
+
+and its log::
+
+    register group advance: register_group_2_clock_buffer15335, 11 registers,
+      11 of 24 cells swapped, setup from them -3.9 ps
+    register group advance: register_group_11_clock_buffer15344, 2 registers,
+      12 of 13 cells swapped, setup from them 8.1 ps
+    register group advance: register_group_4_clock_buffer15337 left alone
+      (1 port registers, 0 other sinks)
+    register group advance: register_group_12_clock_buffer15345, 1 registers,
+      4 of 13 cells swapped, setup from them 7.6 ps
+    clock gate enable swap: u_operand_pipe.u_wbus_gate.u_icg,
+      ICGx1_ASAP7_75t_SL, enable setup -16.3 ps
+
+The enable gained 29.5 ps; once the first group was advanced its worst
+launchers were ``u_sequencer.rmw_parity`` and ``u_operand_pipe.count[0]``,
+in the group with a port register. The stage's worst path is now the read
+bus into ``u_bank2`` (``read_bus[438]``, -29.7 ps), which the closing
+stage's register swaps took to +13.6 ps in run 17.
+
+The ECO route did not converge: 3,365 violations after round 0, 1,721 after
+round 2 and 1,566 from round 13 to 16. Of the 1,566 markers, 864 lie in the
+bottom band (y under 16.1 um), 326 in the top band and 302 in the spines.
+The slew buffers' new position did not change the bottom band: its
+markers are shorts (434) and end-of-line spacing (326) on M2 to M6, 630 of
+them within 5 um of the bottom edge, where the ``fill_data`` pins stand,
+106 on the nets of the 143 delay cells that the stage put in front of the
+fill pipeline's input registers (``u_fill_pipe.input_data``, whose hold
+from the ``fill_data`` ports missed after the main route) and 95 on the
+slew buffers' nets; the other 663 name neither kind. Run 16's ECO stage put
+125 delay cells by the same rule and its route ended at 7 violations; why
+the same kind of repair routes in one layout and stalls in the next has not
+been found.
+
+A trial of the closing stage's timing on run 18's database (``CLOSE_STEP
+= trial``: no route, nothing written), with the closing stage of
+``9908e1a``, which also lets the group with a port register advance as
+long as no port register is clocked earlier than the earliest of the
+others: that group took 6 of its 24 trim cells to SLVT and kept every port
+register in range; the register and data swaps then left the write bus
+gate's enable at -11.3 ps, and every read bus end met (the closing
+report's setup -11.3 ps, hold -20.4 ps before its 12 delay cells, 671 nets
+of the ECO route's markers to route again, 667 cells to move).
+
+The closing stage of ``9908e1a`` then ran on run 18's database (``make
+closed-top``, 14 threads). Its timing part did what the trial above shows;
+its route had 671 nets to route again and 667 cells moved by 1 um. The
+route stopped once in pin access (``DRT-1231`` at
+``u_operand_pipe.input_data[153]/SE``, where run 17's closing stage had
+stopped), destroyed the wires of ``net15099`` and ran again, as the stage
+now does, and read 95,902 violations after its round 0, against 3,365 for
+the ECO stage's own route on the same main route. It was stopped there,
+about an hour after the stage began, to give its cores to the trial
+below; sixteen rounds from that count were not expected to end before this
+record (run 17's closing route stood at 17,239 at 40% of its round 0 when
+it stopped). Run 18 has no closed database and no sign-off run.
+

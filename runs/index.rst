@@ -1149,6 +1149,26 @@ from the stage reports under ``build/LEVEL/``, sign-off figures from
      - 41 router violations after the main route, 1,678 after the ECO route
      - 53 pins over the flow's 300 ps slew guard
      - ``counter_write.rst``
+   * - top run 18: the ECO stage of ``9908e1a`` again on run 17's main route (14 threads)
+     - tsu
+     - routed (ECO stage's report)
+     - -29.7 (write bus gate enable -16.3; run 17 -45.8)
+     - -
+     - +0.5 (estimated)
+     - 0
+     - 1,566 router violations after the ECO route (864 in the bottom band)
+     - 27 trim cells and 2 clock gates to faster twins; 46 slew buffers, 153 delay cells
+     - ``counter_write.rst``
+   * - top run 18, closing stage of ``9908e1a`` (14 threads), stopped in its route
+     - tsu
+     - closing stage, route round 0
+     - -11.3 (timing trial, estimated)
+     - -
+     - -20.4 before its 12 delay cells (trial)
+     - 0
+     - 95,902 router violations after round 0 (one DRT-1231 rerun); no closed database
+     - 6 trim cells of a group with a port register to SLVT, 107 setup swaps
+     - ``counter_write.rst``
 
 The checks that the flow makes on its own databases are shown failing in
 ``global_place_checks.rst``, and the scan shift and four-state simulations in

@@ -66,6 +66,22 @@ rerun after that error, as the ECO stage has); no closed database exists
 for run 17. Run 17 has no sign-off run, and
 its own checks have not run.
 
+Run 18 is the ECO stage of `9908e1a` run again on run 17's main route.
+The stage now also clocks earlier, by SLVT twins on their trim chains, the
+register groups (on no clock gate) whose registers launch the last misses,
+keeps a clock gate's faster twin where the hold misses that it makes can
+take delay cells, and keeps its slew buffers 5 um from the die's edge and
+the notch. The write bus gate's enable went from -45.8 to -16.3 ps (27
+trim cells and the gate to SLVT), and the stage ended at -29.7 ps on the
+read bus into `u_bank2` (flow report), which the closing stage's swaps met
+in run 17. Its route stalled at 1,566 violations from round 13 on, 864 of
+them in the bottom band among the `fill_data` pins, where the stage had put
+143 delay cells before the fill pipeline's input registers.
+The closing stage of `9908e1a` on it (its route now reruns after
+DRT-1231, which stopped run 17's) read 95,902 violations after its route's
+round 0 and was stopped there, so run 18 has no closed database and no
+sign-off run (record [runs/counter_write.rst](runs/counter_write.rst)).
+
 The project's own checks on the closed database: the design checks, the
 scan shift through all five chains and the memory BIST pass. Flat timing
 across the hierarchy (the partition's final netlist and SPEF in every
@@ -297,12 +313,18 @@ the rows describe run 16's closed database):
   removed was cut off with its build folder.
 - Phase power and the SRAM enable check stand on run 11's routed top and
   have not run on run 16; the hand-off views stand on run 13's top.
-- Run 17, the top of this tree: setup -45.8 ps after the ECO stage, with
-  -40.6 ps at the operand pipeline's write bus gate enable (run 14 missed
-  there as well, run 16 did not), and an ECO route that did not converge
-  (1,678 violations, mostly at the bottom edge's `fill_data` pins). The
-  rows' margin at the notch (`4aade3c`) is not shown to help: the main
-  route still had markers at the notch's edge. No sign-off run.
+- Runs 17 and 18, the top of this tree: no layout of this tree routes.
+  Run 17's ECO route ended at 1,678 violations, run 18's (the ECO stage of
+  `9908e1a` on the same main route) stalled at 1,566, most of them at the
+  bottom edge's `fill_data` pins around the ECO stage's delay cells and
+  slew buffers; run 16's ECO route, with the same kinds of repair, ended
+  at 7, and why has not been found. The write bus gate's enable is the
+  worst end of both (run 17 -45.8 ps, run 18 -16.3 ps after the new group
+  advance; run 14 missed there as well, run 16 did not); the rest of its
+  launchers sit in a register group with a port register, which the ECO
+  stage does not move. The rows' margin at the notch (`4aade3c`) is not
+  shown to help: the main route still had markers at the notch's edge. No
+  sign-off run.
 - Release 1.0 is not made: the top is not signed off.
 
 ## Tools
