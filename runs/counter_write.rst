@@ -593,3 +593,21 @@ below; sixteen rounds from that count were not expected to end before this
 record (run 17's closing route stood at 17,239 at 40% of its round 0 when
 it stopped). Run 18 has no closed database and no sign-off run.
 
+A trial of the ECO stage of ``05b1b2c`` on the same filled database, at
+14 threads, with the trial input ``ECO_KEEP_OUT_BELOW_UM=16.128``: the 155
+new cells that would have stood in the bottom band (delay cells before the
+fill pipeline's input registers and slew buffers) were left out, and all
+else was as in run 18. Its ECO route read::
+
+    rounds 0-16: 1,647 822 827 759 749 740 727 727 725 724 721 720 720
+                 718 716 714 714
+    run 18:      3,365 1,752 1,721 ... 1,566
+
+Of its 714 markers, 172 lie in the bottom band (run 18: 864), 286 in the
+top band (326), 228 in the spines (302) and 28 elsewhere. The new cells in
+the bottom band account for about 700 of run 18's markers there; the top
+band and the spines, where the stage's slew buffers on the result
+pipeline's and the write bus's long nets stand, stall on their own. Hold
+stays at -11.6 ps, since the misses that the left-out cells were for
+remain: the trial is no repair, and its database is not used.
+

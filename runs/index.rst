@@ -1169,6 +1169,16 @@ from the stage reports under ``build/LEVEL/``, sign-off figures from
      - 95,902 router violations after round 0 (one DRT-1231 rerun); no closed database
      - 6 trim cells of a group with a port register to SLVT, 107 setup swaps
      - ``counter_write.rst``
+   * - trial: run 18's ECO stage (``05b1b2c``) with no new cell in the bottom band (14 threads)
+     - tsu
+     - routed (ECO stage's report)
+     - -29.7
+     - -
+     - -11.6 (the left-out delay cells' misses)
+     - 0
+     - 714 router violations after the ECO route (172 in the bottom band)
+     - 155 new cells left out; database not used
+     - ``counter_write.rst``
 
 The checks that the flow makes on its own databases are shown failing in
 ``global_place_checks.rst``, and the scan shift and four-state simulations in

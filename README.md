@@ -81,6 +81,10 @@ The closing stage of `9908e1a` on it (its route now reruns after
 DRT-1231, which stopped run 17's) read 95,902 violations after its route's
 round 0 and was stopped there, so run 18 has no closed database and no
 sign-off run (record [runs/counter_write.rst](runs/counter_write.rst)).
+A trial of the same ECO stage with its 155 new cells in the bottom band left
+out (`ECO_KEEP_OUT_BELOW_UM`, no repair) ended its route at 714 violations,
+172 of them in the bottom band: those cells stall that band, and the top
+band and spines stall on their own.
 
 The project's own checks on the closed database: the design checks, the
 scan shift through all five chains and the memory BIST pass. Flat timing
@@ -317,8 +321,9 @@ the rows describe run 16's closed database):
   Run 17's ECO route ended at 1,678 violations, run 18's (the ECO stage of
   `9908e1a` on the same main route) stalled at 1,566, most of them at the
   bottom edge's `fill_data` pins around the ECO stage's delay cells and
-  slew buffers; run 16's ECO route, with the same kinds of repair, ended
-  at 7, and why has not been found. The write bus gate's enable is the
+  slew buffers (left out in a trial, they took the route to 714, with 514
+  left in the top band and the spines); run 16's ECO route, with the same
+  kinds of repair, ended at 7, and why has not been found. The write bus gate's enable is the
   worst end of both (run 17 -45.8 ps, run 18 -16.3 ps after the new group
   advance; run 14 missed there as well, run 16 did not); the rest of its
   launchers sit in a register group with a port register, which the ECO
