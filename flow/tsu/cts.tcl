@@ -628,8 +628,14 @@ foreach inst [clock_network_insts $block {clk reg_clk}] {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
-# repeaters at most 100 um apart, as on the global routes
-repair_design -max_wire_length 100
+# Repeaters at most 100 um apart, as on the global routes, and slews kept
+# 20% under the kit's limit. Run 17's routed top had 53 pins over the ECO
+# stage's 300 ps after extraction (up to 575 ps on u_bank1's scan links;
+# flop outputs of the result pipeline driving 40 to 100 um to the res_data
+# port buffers by the notch at 310 to 400 ps), whose 46 slew buffers were
+# legalized into the routed bands and their nets routed again, on which the
+# ECO route stalled; a net repaired here is routed with the rest.
+repair_design -max_wire_length 100 -slew_margin 20
 global_connect
 
 set tree_wns [sta::format_time [sta::worst_slack_cmd max] 1]
@@ -680,7 +686,21 @@ lappend legalizations [legalize_repairs $block $geometry "setup repair"]
 # every fractional drive: with buffers alone, 10,658 went in
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
+# Flow margin on the ports' hold, for this repair alone: the core clock's
+# data input ports get a second minimum input delay 20 ps before the SDC's.
+# On run 17 hold from the fill_data ports into the fill pipeline's input
+# registers lost 20 ps between this stage's estimate (+8.3 ps at FF) and
+# the routed extraction (-11.6 ps): the capture clock came 11.8 ps later and
+# the reference register 8.4 ps earlier. The ECO stage then put 143 delay
+# cells among the fill_data pins in the bottom band, where its route
+# stalled. The second delay is set back to the SDC's value after the
+# repair, and every later stage reads the SDC afresh.
+set port_hold_reference [at_mean_arrival clk]
+set port_hold_ports [get_ports {uop_valid uop_data fill_valid fill_data opnd_valid opnd_data opnd_mask
+  res_ready rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$port_hold_reference -min -[input PORT_HOLD_MARGIN_PS 20] -add_delay $port_hold_ports
 repair_timing -hold -hold_margin 10 -max_utilization 80 -max_buffer_percent 40
+set_input_delay {*}$port_hold_reference -min 0 -add_delay $port_hold_ports
 set_dont_use $delay_cells
 global_connect
 lappend legalizations [legalize_repairs $block $geometry "hold repair"]
