@@ -366,12 +366,23 @@ foreach {pin_name cell need} $delay_inserts {
 # the M2 and M4 wires 13 nm from the notch's obstruction at cells and a
 # port that abut it; the clock net net15409 came back with four markers for
 # two, so clock nets keep their wires.
+# Cells move only while the last route left few markers (at most
+# CLOSE_MOVE_MARKERS, 50): on run 16 (7 markers) three cells moved and the
+# route ended at 4; on run 18 (1,566 markers) 667 cells moved under the
+# routed wires of their neighbours, and the route read 95,902 violations
+# after its first round. Above that count the nets are routed again with
+# their cells in place.
 set violation_nets {}
 set moves [dict create]
 set violations_file [input CLOSE_VIOLATIONS $build_dir/eco_drc.rpt]
 set handle [open $violations_file]
+set violations_text [read $handle]
+close $handle
+set marker_count [regexp -all -line {^violation type} $violations_text]
+set move_cells [expr {$marker_count <= [input CLOSE_MOVE_MARKERS 50]}]
+puts "last route's markers: $marker_count, cells beside them [expr {$move_cells ? {move} : {stay}}]"
 set marker_nets {}
-foreach line [split [read $handle] "\n"] {
+foreach line [split $violations_text "\n"] {
   if {[regexp {^\s*srcs:} $line]} {
     set marker_nets {}
     foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
@@ -410,7 +421,7 @@ foreach line [split [read $handle] "\n"] {
       set box [$inst getBBox]
       set gap_x [expr {max([to_um [$box xMin]] - $x2, $x1 - [to_um [$box xMax]], 0.0)}]
       set gap_y [expr {max([to_um [$box yMin]] - $y2, $y1 - [to_um [$box yMax]], 0.0)}]
-      if {$gap_x + $gap_y > 2.0 || [dict exists $moves [$inst getName]]} {
+      if {!$move_cells || $gap_x + $gap_y > 2.0 || [dict exists $moves [$inst getName]]} {
         continue
       }
       set centre [expr {([to_um [$box xMin]] + [to_um [$box xMax]]) / 2.0}]
@@ -418,7 +429,6 @@ foreach line [split [read $handle] "\n"] {
     }
   }
 }
-close $handle
 
 # New cells and moved cells are legalized alone, all others locked; the
 # nets on their pins lose their wires.
@@ -569,6 +579,7 @@ puts $report "clock_pin_buffers [expr {[llength $clock_inserts] / 3}]"
 puts $report "hold_delay_cells [expr {[llength $delay_inserts] / 3}]"
 puts $report "violation_nets_rerouted [llength $violation_nets] $violation_nets"
 puts $report "cells_moved_from_markers [dict size $moves]"
+puts $report "last_route_markers $marker_count, cells moved only at or under [input CLOSE_MOVE_MARKERS 50]"
 puts $report "router_violations_after $route_violations"
 puts $report "nets_rerouted_after_drt_1231 [llength $reroutes] [lsort -unique $reroutes]"
 puts $report "setup_wns_after_ps [sta::format_time $after_wns 1] (new cells' wires estimated from the extraction before them)"
