@@ -207,6 +207,13 @@ proc port_group_advance {block margin_ps hold_margin_ps delay_cells ports} {
 set group_advanced [port_group_advance $block $setup_margin $hold_margin $delay_cells $ports]
 set after_group_wns [worst_path_slack max]
 
+# Clock gates whose enables still miss take faster twins by the ECO stage's
+# rule (clock_gate_enable_swaps in eco_repairs.tcl) with this stage's
+# margins. On run 19 the ECO stage undid the write bus gate's LVT twin,
+# which took its enable from -35.0 to -16.5 ps, since setup into the gate's
+# registers fell to 5.0 ps, the ECO stage's margin.
+set enable_swapped [clock_gate_enable_swaps $block $setup_margin $hold_margin $delay_cells]
+
 set setup_swapped [setup_path_swaps $setup_margin $hold_margin $clock_insts]
 set after_setup_wns [worst_path_slack max]
 set after_setup_hold_wns [worst_path_slack min]
@@ -252,6 +259,11 @@ set flop_slew_swapped [flop_slew_swaps 300.0 $hold_margin $build_dir/close_slew.
 # Nets still over it get buffers as in the ECO stage, where their driver
 # keeps 5 ps of setup.
 set slew_inserts [slew_buffer_inserts 300.0 5.0 BUFx6f_ASAP7_75t_L $build_dir/close_slew_buffers.rpt]
+# listed and left out, as in the ECO stage (CLOSE_SLEW_BUFFERS = 0)
+set slew_listed [expr {[llength $slew_inserts] / 3}]
+if {![input CLOSE_SLEW_BUFFERS 0]} {
+  set slew_inserts {}
+}
 
 # CLOCK PIN SLEW
 # Sign-off holds the slew at every register's clock pin to 60 ps at the
@@ -569,12 +581,13 @@ puts $report "sdc $sdc_file, parasitics $spef at both corners, step $step"
 puts $report "setup_wns_before_ps [sta::format_time $before_wns 1]"
 puts $report "hold_wns_before_ps [sta::format_time $before_hold_wns 1]"
 puts $report "port_group_advance_swaps [dict size $group_advanced]"
+puts $report "clock_gate_enable_swaps [dict size $enable_swapped]"
 puts $report "setup_wns_after_group_advance_ps [sta::format_time $after_group_wns 1]"
 puts $report "setup_path_swaps [dict size $setup_swapped]"
 puts $report "setup_wns_after_swaps_ps [sta::format_time $after_setup_wns 1]"
 puts $report "hold_wns_after_swaps_ps [sta::format_time $after_setup_hold_wns 1]"
 puts $report "flop_slew_swaps [dict size $flop_slew_swapped]"
-puts $report "slew_buffers [expr {[llength $slew_inserts] / 3}]"
+puts $report "slew_buffers [expr {[llength $slew_inserts] / 3}] of $slew_listed listed"
 puts $report "clock_pin_buffers [expr {[llength $clock_inserts] / 3}]"
 puts $report "hold_delay_cells [expr {[llength $delay_inserts] / 3}]"
 puts $report "violation_nets_rerouted [llength $violation_nets] $violation_nets"
@@ -588,6 +601,9 @@ puts $report "pins_over_liberty_slew_after $slew_left (same)"
 puts $report [format "slvt_cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 dict for {name master} $group_advanced {
   puts $report "group advance $name $master to [[[$block findInst $name] getMaster] getName]"
+}
+dict for {name master} $enable_swapped {
+  puts $report "gate enable swap $name $master to [[[$block findInst $name] getMaster] getName]"
 }
 dict for {name master} $setup_swapped {
   puts $report "setup swap $name $master to [[[$block findInst $name] getMaster] getName]"

@@ -83,6 +83,17 @@ set after_swaps_hold_wns [worst_path_slack min]
 # slower than the same driver into one buffer's input and a 6x buffer
 # into the net, so the buffer is not expected to cost those paths setup.
 set slew_inserts [slew_buffer_inserts 300.0 10.0 BUFx6f_ASAP7_75t_L $build_dir/eco_slew_buffers.rpt]
+# The buffers are listed and left out (ECO_SLEW_BUFFERS = 0). The nets that
+# they split are routed again from end to end, and on three routed tops in
+# a row the ECO route stalled on them: run 17 at 1,678 violations, run 18 at
+# 1,566, run 19 at 1,101 (52 buffers and 8 delay cells; the most markers on
+# the buffers' nets, lane_data and res_data nets, by the notch's lower
+# corner, in the top band and at the bottom edge). A pin left over the
+# limit stays a slew miss for sign-off to count.
+set slew_listed [expr {[llength $slew_inserts] / 3}]
+if {![input ECO_SLEW_BUFFERS 0]} {
+  set slew_inserts {}
+}
 
 # HOLD DELAY CELLS
 # A miss that no swap takes, a port or a flop into the register through RVT
@@ -227,7 +238,7 @@ puts $report "setup_wns_after_ps [sta::format_time $after_wns 1]"
 puts $report "hold_wns_after_setup_swaps_ps [sta::format_time $after_setup_hold_wns 1]"
 puts $report "cells_swapped_to_slower_twin_for_hold [dict size $hold_swapped]"
 puts $report "hold_wns_after_swaps_ps [sta::format_time $after_swaps_hold_wns 1]"
-puts $report "slew_buffers [expr {[llength $slew_inserts] / 3}]"
+puts $report "slew_buffers [expr {[llength $slew_inserts] / 3}] of $slew_listed listed"
 puts $report "hold_delay_cells [expr {[llength $delay_inserts] / 3}]"
 puts $report "router_violations_after_new_cells $route_violations"
 puts $report "new_cells_left_out_below_um $keep_out_below $left_out"
