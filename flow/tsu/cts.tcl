@@ -693,14 +693,15 @@ unset_dont_use $delay_cells
 # the routed extraction (-11.6 ps): the capture clock came 11.8 ps later and
 # the reference register 8.4 ps earlier. The ECO stage then put 143 delay
 # cells among the fill_data pins in the bottom band, where its route
-# stalled. The second delay is set back to the SDC's value after the
-# repair, and every later stage reads the SDC afresh.
+# stalled. The earlier delay stays for the rest of this stage (with
+# -add_delay the timer keeps the smaller of two minimum delays), so the
+# stage's own hold figures read those ports with the margin; every later
+# stage reads the SDC afresh.
 set port_hold_reference [at_mean_arrival clk]
 set port_hold_ports [get_ports {uop_valid uop_data fill_valid fill_data opnd_valid opnd_data opnd_mask
   res_ready rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$port_hold_reference -min -[input PORT_HOLD_MARGIN_PS 20] -add_delay $port_hold_ports
 repair_timing -hold -hold_margin 10 -max_utilization 80 -max_buffer_percent 40
-set_input_delay {*}$port_hold_reference -min 0 -add_delay $port_hold_ports
 set_dont_use $delay_cells
 global_connect
 lappend legalizations [legalize_repairs $block $geometry "hold repair"]
