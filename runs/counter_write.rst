@@ -611,3 +611,116 @@ pipeline's and the write bus's long nets stand, stall on their own. Hold
 stays at -11.6 ps, since the misses that the left-out cells were for
 remain: the trial is no repair, and its database is not used.
 
+
+Top run 19: repairs before the route, ECO stage without slew buffers
+----------------------------------------------------------------------
+
+Run 19 is the top of this tree laid out again from the tree stage on run
+17's placement (the floorplan, grid and placement did not change), with
+the partition above, at the Makefile's thread counts. Its changes came from
+runs 17 and 18, whose ECO routes stalled around the ECO stage's new cells:
+
+- The tree stage's design repair keeps slews 20% under the kit's limit
+  (``repair_design -slew_margin 20``), so that the long nets that the ECO
+  stage had buffered after the route get their repeaters before it
+  (``f44c872``).
+- Its hold repair gives the core clock's data input ports 20 ps more, by a
+  second minimum input delay for that repair alone. Run 17's hold from the
+  ``fill_data`` ports into ``u_fill_pipe.input_data`` read +8.3 ps at FF at
+  global route and -11.6 ps on the routed extraction (the capture clock
+  11.8 ps later, the reference register 8.4 ps earlier), and the ECO stage
+  put 143 delay cells among the ``fill_data`` pins (``f44c872``). The line
+  that was to take the second delay back after the repair changed nothing,
+  since the timer keeps the smaller of two minimum delays given with
+  ``-add_delay``, so the tree stage's own hold figures below read those
+  ports with the margin; the line is gone in ``0408cfa``.
+- The closing stage moves cells beside markers only when the last route
+  left at most 50 (``c5fe333``).
+
+The stages' reports::
+
+
+    tree            setup -51.3 ps at SS, hold -4.7 ps SS (the 20 ps port
+                    margin included: uop_data[29]), +1.9 FF; design repair
+                    591 buffers on 423 nets; 5,585 hold buffers (run 17:
+                    5,419); clock slew 59.9 ps
+    global route    overflow 0; setup -29.1 ps (u_uop_queue.front_valid
+                    into u_fill_pipe.fill_word, 148 endpoints), write bus
+                    gate enable -6.0 ps; hold +3.4 SS, +0.9 FF
+    detailed route  rounds 0-16: 27,978 11,719 11,724 2,677 1,246 762 506
+                    445 394 346 231 190 172 79 65 62 52 (1 h 20 min at 14
+                    threads)
+
+The ECO stage of ``c5fe333`` (slew buffers as before) then found 72 pins
+over its 300 ps after its swaps, about as many as run 17 (53): the slew
+margin of the tree stage's repair did not reach them. They are the same
+nets as in runs 17 and 18: ``u_bank1``'s scan links to their first
+repeaters (up to 632 ps), flop outputs of the result pipeline running to
+the ``res_data`` port buffers by the notch's lower corner, and
+``lane_data`` from ``u_bank7`` into the result pipeline's entries. Hold
+before its repairs read -4.3 ps (run 17: -11.6), and it put 8 delay cells
+(run 18: 153), none before ``u_fill_pipe.input_data``. With its 52 slew
+buffers its route stalled again::
+
+    rounds 0-16: 2,558 1,278 1,262 1,158 1,144 1,140 1,139 1,135 1,134
+                 1,132 1,118 1,112 1,106 1,106 1,105 1,105 1,101
+
+Of the 1,101 markers, 235 lay in the bottom band, 282 in the top band and
+584 elsewhere, most of them on the nets that the slew buffers had split
+(``slew_eco_*``, ``lane_data[509]`` 56, ``lane_data[494]`` 47,
+``u_result_pipe.res_data[294]`` 34) and around the notch's lower corner
+(x 220 to 260 um, y 200 to 240 um). Three routed tops in a row (1,678,
+1,566, 1,101) stalled on the slew buffers' nets, which are routed again
+from end to end, so the ECO and closing stages now list such buffers and
+leave them out (``9f31bef``); a pin over the limit stays a slew miss.
+
+The ECO stage of ``9f31bef`` on the same routed database (its timing part
+as above: 1,687 cells to SLVT, 24 trim cells of three register groups and
+3 clock gates to faster twins, setup -92.7 -> -35.0 ps, hold -4.3 -> +3.0
+ps estimated with the 8 delay cells) routed::
+
+    rounds 0-16: 375 236 228 207 206 204 201 201 201 201 187 175 174 173
+                 171 ... 165
+
+Its 165 markers: 68 in the bottom band, 56 in the top band, 41 elsewhere;
+three nets hold 74 of them (``net15245`` 29, ``net14528`` 23, ``_08384_``
+22), and 32 VSS markers. Its worst setup path is the write bus gate's enable
+(-35.0 ps): the stage took its gate to the LVT twin (-16.5 ps) and undid
+it, since setup into the gate's registers fell to 5.0 ps against the
+stage's 5 ps margin. The closing stage now makes that swap by the same
+rule with its own 3 ps margins.
+
+The closing stage of ``9f31bef`` on that database (14 threads, 43
+minutes; its timing reads the parasitics extracted from the ECO stage's
+route, so its figures are estimates)::
+
+    setup_wns_before_ps -35.1
+    hold_wns_before_ps 3.3
+    port_group_advance_swaps 6        (register_group_7, 5 registers)
+    clock_gate_enable_swaps 1         (the write bus gate to LVT; its
+                                       SLVT twin undone: setup into its
+                                       registers 1.1 ps)
+    setup_path_swaps 29
+    setup_wns_after_swaps_ps -16.2    (the write bus gate's enable)
+    flop_slew_swaps 7
+    slew_buffers 0 of 44 listed
+    hold_delay_cells 1
+    violation_nets_rerouted 89
+    cells_moved_from_markers 0        (165 markers, over the 50 of c5fe333)
+    router_violations_after 3
+    hold_wns_after_ps 1.6
+    pins_over_liberty_slew_after 33
+
+Its route's counts as logged, from round 0::
+
+    1,278 262 166 72 62 52 9 7 7 4 4 3 3 3 3 3
+
+The three markers are M2 spacing to the notch's obstruction at x 259.19
+um (``opnd_data[212]`` twice, at y 269 and 278 um, and ``net21569`` at y
+240 um), of the kind that run 16 left there; the rows' margin of
+``4aade3c`` keeps cells off that edge, but the port nets' wires still run
+along it. Slew misses (33 pins over the kit's limit by the stage's
+estimate) and the write bus gate's enable are open.
+
+The routed picture of run 19 after its main route is
+``top_run19_routed.png``.

@@ -1179,6 +1179,46 @@ from the stage reports under ``build/LEVEL/``, sign-off figures from
      - 714 router violations after the ECO route (172 in the bottom band)
      - 155 new cells left out; database not used
      - ``counter_write.rst``
+   * - top run 19: tree stage with slew margin and port hold margin (``f44c872``), main route (14 threads)
+     - tsu
+     - routed (main route)
+     - -29.1 (global route)
+     - -
+     - +0.9 at FF (global route)
+     - 0
+     - 52 router violations after round 16
+     - 5,585 hold buffers; 591 design repair buffers
+     - ``counter_write.rst``
+   * - top run 19, ECO stage of ``c5fe333`` (52 slew buffers)
+     - tsu
+     - routed (ECO stage's report)
+     - -35.0
+     - -
+     - +3.0 (estimated)
+     - 0
+     - 1,101 router violations after the ECO route; database replaced
+     - 1,687 cells to SLVT; 52 slew buffers, 8 delay cells
+     - ``counter_write.rst``
+   * - top run 19, ECO stage of ``9f31bef`` (no slew buffer)
+     - tsu
+     - routed (ECO stage's report)
+     - -35.0
+     - -
+     - +3.0 (estimated)
+     - 0
+     - 165 router violations after the ECO route
+     - 8 delay cells; 52 slew buffers listed, left out; 72 pins over 300 ps
+     - ``counter_write.rst``
+   * - top run 19, closing stage of ``9f31bef``
+     - tsu
+     - closed
+     - -16.2 (estimated; the write bus gate's enable)
+     - -
+     - +1.6 (estimated)
+     - 0
+     - 3 router violations (M2 at the notch's edge)
+     - 36 swaps, 1 delay cell; 33 pins over the slew limit (estimated)
+     - ``counter_write.rst``
 
 The checks that the flow makes on its own databases are shown failing in
 ``global_place_checks.rst``, and the scan shift and four-state simulations in
