@@ -14,9 +14,11 @@ partition is signed off on the current RTL. The top of the current RTL is
 run 16, routed and taken through the closing stage (``closed.odb``); its
 whole sign-off met every target but routing, whose four router
 violations are open; its databases were lost. The layouts of this tree
-(runs 17 and 18, one main route with two ECO stages) do not route: their
-ECO routes end at 1,678 and 1,566 violations, their setup misses by 45.8 and
-29.7 ps by the flow's reports, and neither has a sign-off run. The top-level views were last built on run 13's top,
+(runs 17 to 19) do not route clean: run 19, the latest, ends its closing
+stage at 3 router violations at the notch's edge, and sign-off's slack and
+electrical checks on it read setup -15.8 ps at SS on one endpoint (the
+operand pipeline's write bus gate enable) and 33 pins over the slew limit;
+none of them has a whole sign-off run. The top-level views were last built on run 13's top,
 which predates the register core change of the current RTL, so every
 top-level view describes a block that is not signed off.
 

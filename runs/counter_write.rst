@@ -724,3 +724,22 @@ estimate) and the write bus gate's enable are open.
 
 The routed picture of run 19 after its main route is
 ``top_run19_routed.png``.
+
+A sign-off run of four checks on run 19's closed database (``signoff run
+signoff/tsu.toml --only slack,electrical,clocks,routing -j 14``, so no
+verdict)::
+
+    FAIL slack       29 of 30 items: setup/func/SS -15.8 ps,
+                     u_uop_queue.input_data[31] to the write bus gate's
+                     enable; 1 of 27,506 endpoints (launch clock 630.6 ps,
+                     the gate's clock pin 377.0 ps); hold met everywhere
+    FAIL electrical  7 of 13 items: slew over 320 ps on 33 pins at SS and
+                     4 at TT and FF in both modes, worst wire14511/A 632 ps
+                     and wire14510/A 511 ps at SS
+    FAIL clocks      14 of 16 items: port register skew 66.8 ps at SS
+                     (at most 44.4; 140 of 1,670 port registers over, worst
+                     u_fill_pipe.input_data[192]/CLK at 633.2 ps against a
+                     mean of 566.4 ps) and 45.2 ps at TT (2 over)
+
+Its routing check had not ended when this record was written. Each miss
+has a row in the pending list.

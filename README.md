@@ -86,7 +86,39 @@ out (`ECO_KEEP_OUT_BELOW_UM`, no repair) ended its route at 714 violations,
 172 of them in the bottom band: those cells stall that band, and the top
 band and spines stall on their own.
 
-The project's own checks on the closed database: the design checks, the
+Run 19 is the top of this tree laid out again from the tree stage on run
+17's placement. The tree stage's design repair now keeps slews 20% under
+the kit's limit, and its hold repair gives the core clock's data input
+ports 20 ps more (`f44c872`); the ECO and closing stages list slew
+buffers and leave them out (`9f31bef`), and the closing stage swaps clock
+gates for their enables with its own margins. Flow reports: global route
+overflow 0, setup -29.1 ps; main route 52 violations after round 16; the
+ECO stage's hold before repair -4.3 ps (run 17 -11.6) and 8 delay cells
+(run 18 153, none now before the fill pipeline's inputs); setup -92.7 ->
+-35.0 ps, the write bus gate's enable. With its 52 slew buffers (`c5fe333`)
+the ECO route stalled at 1,101, most markers on the buffers' nets; without
+them it ended at 165 (68 in the bottom band, 74 on three nets), and 72 pins
+stay over the ECO stage's 300 ps slew guard (sign-off's limit is 320).
+The closing stage (`9f31bef`) then took 6 trim cells of a register group
+with a port register, the write bus gate and 29 launch and data cells to
+faster twins and 7 flops to SLVT for slew, rerouted the 89 nets of
+the ECO route's markers, and ended at 3 router violations, all M2 spacing
+to the notch's obstruction (`opnd_data[212]`, `net21569`), with setup
+-16.2 ps at that enable, hold +1.6 ps and 33 pins over the slew limit by
+its estimate on the ECO stage's parasitics. The enable, the slew misses
+and the 3 markers are open, so the top is not signed off
+(record [runs/counter_write.rst](runs/counter_write.rst)); a sign-off run of its
+slack, electrical, clocks and routing checks on the closed database
+(`signoff run --only`, no verdict) reads setup -15.8 ps at SS on that one
+endpoint of 27,506, launched by a port register of the operand queue,
+hold met at every corner in both modes, and slew over 320 ps on 33 pins at
+SS (worst 632 ps, `u_bank1`'s scan link into `wire14511`) and 4 at TT and
+FF, and port register skew 66.8 ps at SS against 44.4 (140 of 1,670
+port registers over, the fill pipeline's input registers behind their
+gated tree; run 16 passed); its routing check had not ended when this was
+written.
+
+The project's own checks on run 16's closed database: the design checks, the
 scan shift through all five chains and the memory BIST pass. Flat timing
 across the hierarchy (the partition's final netlist and SPEF in every
 copy) fails: setup -25.1 ps at SS on 126 endpoints, 124 of them the read
@@ -100,6 +132,9 @@ hand-off views were last built on run 13's top. Every open item stands in
 ## Targets and results
 
 Figures name their run; the runs are listed in [runs/index.rst](runs/index.rst).
+The top column keeps run 16's closed database, the last with a whole
+sign-off run; run 19's closed database (this tree) is described above and
+under Open, from the flow's reports and a sign-off run of four checks.
 Partition figures come from its whole sign-off run on the partition built
 from an empty folder with the flow of this tree (figures at `0a9d2cd`,
 record [runs/counter_write.rst](runs/counter_write.rst)), and its phase
@@ -285,15 +320,22 @@ Closed:
   site.
 
 Open (each failing check is listed in `signoff/pending` with its figure;
-the rows describe run 16's closed database):
-- The top's routing: 4 router violations at sign-off. Two wires come within
-  spacing of the notch's obstruction at x 259.2 um (`net21432` on M2, the
-  port net `opnd_data[10]` on M4), where cells and port pins abut the
-  notch's edge; moving the nets' cells by 1 um cleared one of three such
-  markers, and the rest need the floorplan to keep pins and cells off that
-  edge, which is the next layout run's. The clock net `net15409` keeps two
-  M7 spacing markers beside a VSS strap in the channel left of `u_bank3`;
-  routed again in place it came back with four.
+the slack, electrical, clocks and routing rows describe run 19's closed
+database,
+the flat timing row run 16's):
+- The top's routing (run 19 closed): the closing route ended at 3 router
+  violations, all M2 spacing to the notch's obstruction at x 259.19 um
+  (`opnd_data[212]` twice, `net21569`), where port nets run along the
+  notch's edge; the rows ending 1.08 um short of it (`4aade3c`) keep cells
+  off that edge but not these wires. Run 16's closed database left 4
+  (`net21432` and `opnd_data[10]` at the notch, and two M7 markers of the
+  clock net `net15409` beside a VSS strap left of `u_bank3`).
+- Setup, slew and port skew on run 19's closed database (sign-off's
+  slack, electrical and clocks checks): the write bus gate's enable misses
+  by 15.8 ps at SS; 33 pins are over 320 ps at SS (4 at TT and FF), for
+  want of the slew buffers that the ECO stage now leaves out; the fill
+  pipeline's input registers are clocked up to 66.8 ps after the mean at
+  SS against 44.4 ps (140 port registers over).
 - Flat timing across the hierarchy: setup -25.1 ps at SS on 126 endpoints
   (the read bus into `u_bank5`'s and `u_bank2`'s read lanes; `u_bank0`'s
   read lanes into `u_result_pipe.res_data[13]` -5.4 ps) and hold -4.8 ps at
@@ -317,19 +359,24 @@ the rows describe run 16's closed database):
   removed was cut off with its build folder.
 - Phase power and the SRAM enable check stand on run 11's routed top and
   have not run on run 16; the hand-off views stand on run 13's top.
-- Runs 17 and 18, the top of this tree: no layout of this tree routes.
-  Run 17's ECO route ended at 1,678 violations, run 18's (the ECO stage of
-  `9908e1a` on the same main route) stalled at 1,566, most of them at the
-  bottom edge's `fill_data` pins around the ECO stage's delay cells and
-  slew buffers (left out in a trial, they took the route to 714, with 514
-  left in the top band and the spines); run 16's ECO route, with the same
-  kinds of repair, ended at 7, and why has not been found. The write bus gate's enable is the
-  worst end of both (run 17 -45.8 ps, run 18 -16.3 ps after the new group
-  advance; run 14 missed there as well, run 16 did not); the rest of its
-  launchers sit in a register group with a port register, which the ECO
-  stage does not move. The rows' margin at the notch (`4aade3c`) is not
-  shown to help: the main route still had markers at the notch's edge. No
-  sign-off run.
+- Runs 17 to 19, the top of this tree: no layout of this tree routes
+  clean. Runs 17 and 18 stalled in the ECO route at 1,678 and 1,566
+  violations, run 19 with slew buffers at 1,101, most markers on the nets
+  that those buffers split, which are routed again from end to end; run
+  16's ECO route, with the same kinds of repair, ended at 7, and why has not
+  been found. Without slew buffers run 19's ECO route ended at 165 and
+  its closing stage at 3, all M2 spacing where port nets run along the
+  notch's edge (run 16 left 4, two of them there). The slew misses that the buffers were for stay open (72 pins
+  over 300 ps in the ECO stage, on `u_bank1`'s scan links, the result
+  pipeline's flops into the `res_data` port buffers by the notch and
+  `lane_data` from `u_bank7`): the tree stage's repair with a 20% slew
+  margin did not reach them, since their routed slews lie far above the
+  placement estimate. The write bus gate's enable is the worst setup end
+  of runs 17 to 19 (run 19 -15.8 ps at sign-off after the closing stage's
+  swaps; run 14 missed there as well, run 16 did not): its gate is clocked
+  about 250 ps before its launching registers, and its path runs about
+  390 um from the operand queue at the bottom edge. The rows' margin at the notch
+  (`4aade3c`) is not shown to help. No sign-off run of this tree's top.
 - Release 1.0 is not made: the top is not signed off.
 
 ## Tools
@@ -347,7 +394,7 @@ is signed off).
 It runs `make ci`: the function checks, coverage and mutants of both levels,
 the chain run, the partition through global placement with its checks, the
 floorplan and scan check, the top's synthesis, and early sign-off of both
-levels. On `da7734b` it passed 12 of 12 steps in 20 minutes from a clean
+levels. On `c5fe333` it passed 12 of 12 steps in 21 minutes from a clean
 clone with an empty HOME, beside the top's detailed route.
 
 ## Building
