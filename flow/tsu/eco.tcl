@@ -130,6 +130,11 @@ foreach {pin slack} $misses {
 }
 set route_violations 0
 set reroutes {}
+# The last route's markers go to eco_drc.rpt, which the closing stage reads.
+# Without new cells the stage routes nothing (its swaps keep every cell's
+# footprint and wires), so the last route is the main one and its report is
+# copied; a missing report stops the stage.
+set last_route eco
 # A trial input: ECO_KEEP_OUT_BELOW_UM leaves out every new cell whose
 # place lies below that height, to see whether the new cells in the bottom
 # band stall the route (run 18: 864 of its 1,566 markers there). The flow
@@ -199,8 +204,18 @@ if {[llength $new_cells] > 0} {
   filler_placement $fillers
   global_connect
   check_placement -verbose
+} else {
+  set last_route main
+  set main_violations [input ECO_MAIN_ROUTE_VIOLATIONS $build_dir/drt_violations.rpt]
+  if {![file exists $main_violations]} {
+    error "no new cells and no main route report $main_violations to carry to eco_drc.rpt"
+  }
+  file copy -force $main_violations $build_dir/eco_drc.rpt
+  set handle [open $build_dir/eco_drc.rpt]
+  set route_violations [regexp -all -line {^violation type} [read $handle]]
+  close $handle
 }
-puts "slew buffers: [expr {[llength $slew_inserts] / 3}], hold delay cells: [expr {[llength $delay_inserts] / 3}], router violations after: $route_violations"
+puts "slew buffers: [expr {[llength $slew_inserts] / 3}], hold delay cells: [expr {[llength $delay_inserts] / 3}], router violations after the $last_route route: $route_violations"
 
 set after_wns [worst_path_slack max]
 set after_hold_wns [worst_path_slack min]
@@ -240,7 +255,7 @@ puts $report "cells_swapped_to_slower_twin_for_hold [dict size $hold_swapped]"
 puts $report "hold_wns_after_swaps_ps [sta::format_time $after_swaps_hold_wns 1]"
 puts $report "slew_buffers [expr {[llength $slew_inserts] / 3}] of $slew_listed listed"
 puts $report "hold_delay_cells [expr {[llength $delay_inserts] / 3}]"
-puts $report "router_violations_after_new_cells $route_violations"
+puts $report "router_violations_after_last_route $route_violations ($last_route route)"
 puts $report "new_cells_left_out_below_um $keep_out_below $left_out"
 puts $report "nets_rerouted_after_drt_1231 [llength $reroutes] [lsort -unique $reroutes]"
 puts $report "hold_wns_after_ps [sta::format_time $after_hold_wns 1] (new cells' wires estimated from the extraction before them)"
