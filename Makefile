@@ -194,8 +194,8 @@ TOP_RUN = NUM_THREADS=$(TOP_THREADS) BUILD_DIR=$(TOP) BANK_LEF=$(TOP_VIEWS)/tsu_
   $(OPENROAD) -no_init -no_splash -exit
 
 # The top's stages read the partition's views: when they are the flow's own,
-# the views are brought up to date before any stage hashes them (a change of
-# the view scripts alone had left the top on the old views).
+# the views are brought up to date before any stage hashes them, so that a
+# change of the view scripts alone reaches the top.
 ifeq ($(TOP_VIEWS),$(VIEWS))
 $(TOP)/floorplan.hash $(TOP)/place.hash $(TOP)/cts.hash $(TOP)/grt.hash $(TOP)/final.hash $(TOP)/r1.hash: $(VIEWS)/final.stamp
 endif

@@ -26,10 +26,8 @@ set_propagated_clock [all_clocks]
 
 set before_wns [worst_path_slack max]
 set before_hold_wns [worst_path_slack min]
-# Clock cells by name: the swaps leave them alone. (clock_network_insts
-# gives a list of cells; taken as a dictionary, it matched no name, and on
-# run 8's routed database the setup swaps then took 12 clock trim buffers
-# to SLVT and the hold swaps 241 to RVT.)
+# Clock cells by name (clock_network_insts gives a list of cells): the
+# swaps leave them alone.
 set clock_insts [dict create]
 foreach inst [clock_network_insts $block {clk reg_clk}] {
   dict set clock_insts [$inst getName] 1
@@ -72,6 +70,10 @@ set after_setup_hold_wns [worst_path_slack min]
 set hold_swapped [hold_swaps $hold_margin 30.0 $clock_insts 10]
 
 set after_swaps_hold_wns [worst_path_slack min]
+# the timing part's figures in the log, before the route
+puts "setup before [sta::format_time $before_wns 1] ps, after the data swaps [sta::format_time $after_data_swaps_wns 1] ps;\
+  hold before [sta::format_time $before_hold_wns 1] ps, after the setup swaps [sta::format_time $after_setup_hold_wns 1] ps,\
+  after the hold swaps [sta::format_time $after_swaps_hold_wns 1] ps"
 
 # SLEW BUFFERS
 # Drivers that no swap speeds up get a buffer beside them where a pin of
