@@ -10,7 +10,9 @@ page and its organisation in the `Specification`_.
 
 The design is not signed off. The floorplan described here is the one that
 the flow builds now, with every bus passing through the partitions. The
-partition is signed off on the current RTL. The top of the current RTL is
+partition is signed off on the current RTL, and ``make signoff`` from a
+clean checkout builds it and gives it SIGNOFF PASS; for the top that target
+has not yet been seen to end from a clean checkout. The top of the current RTL is
 run 16, routed and taken through the closing stage (``closed.odb``); its
 whole sign-off met every target but routing, whose four router
 violations are open; its databases were lost. The layouts of this tree

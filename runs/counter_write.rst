@@ -743,3 +743,56 @@ verdict)::
 
 Its routing check had not ended when this record was written. Each miss
 has a row in the pending list.
+
+Run 20: make signoff from a clean checkout
+------------------------------------------
+
+``make signoff`` stopped before the top's closing stage whenever the top's
+ECO stage put no new cell: that stage routes only when it has new cells,
+so it wrote no ``eco_drc.rpt``, and the closing stage's input hash reads
+that file (``sha256sum: build/tsu/eco_drc.rpt: No such file or
+directory`` at ``build/tsu/closed.hash``). Clean runs of ``c434d47`` on two
+other machines ended so, with the ECO stage's report reading
+``hold_wns_after_setup_swaps_ps -135.4`` and its log ``slew buffers: 0,
+hold delay cells: 0, router violations after: 0``. The ECO stage now
+copies the main route's marker report to ``eco_drc.rpt`` when it has no
+new cell, counts its markers, and stops if that report is missing
+(``fecd9c5``); it also prints its setup and hold figures to its log before
+its route (``93a05c9``).
+
+Run 20 is ``make -j3 signoff`` on this machine from an empty build folder
+(``build`` linked to an empty folder), started on a clean tree at
+``c434d47``; the commits above changed only the top's ECO stage script
+before that stage ran, and comments. Thread counts are the Makefile's.
+
+Partition. It was built from its RTL to its views in 2 h 48 min (detailed
+route 1 h 31 min with rounds 0-6 at 9,447 1,588 1,555 69 12 5 0; the ECO
+stage 56 min, most of it routing the two nets of one moved input buffer).
+The ECO stage's report::
+
+    setup_wns_before_ps -16.5          hold_wns_before_ps 3.1
+    cells_swapped_to_slvt 395          pins_over_300.0_ps_after 3
+    clock_buffers_swapped_for_setup 2  input_buffers_moved_with_routing 1
+    router_violations_after 0          setup_wns_after_ps -8.2 (its own
+                                       estimate; sign-off below)
+
+Its whole sign-off run (``signoff run signoff/tsu_bank.toml -j 8``, as the
+target runs it) gave ``SIGNOFF PASS tsu_bank: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, goals, faults``, with setup +3.785 ps at
+SS, hold +3.132 ps at FF, IR 0.299%, 0 router violations, DRC and LVS
+clean and 22 of 22 gate-level runs. Every figure that ``signoff.csv``
+holds for the partition (``0a9d2cd``) came out equal, wire length
+(238,325 um) and power (21.98 mW) included; the record check passed. The
+target's own checks on its final netlist then passed: design checks
+(49.4% utilization, 5.2% SLVT, 98.1% of flops gated), four-state
+simulation of the RTL and the netlist, and scan shift through its four
+chains of 731 flops.
+
+Top. The floorplan, grid and placement took 10 minutes, the tree stage 13
+and the global route 19. The tree stage and the global route repeated run
+19's reports figure for figure::
+
+    tree            setup -51.3 ps at SS, hold -4.7 ps SS, +1.9 FF; 5,585
+                    hold buffers; clock slew 59.9 ps
+    global route    overflow 0; setup -29.1 ps at SS; hold +3.4 SS, +0.9 FF
+

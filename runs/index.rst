@@ -1219,6 +1219,26 @@ from the stage reports under ``build/LEVEL/``, sign-off figures from
      - 3 router violations (M2 at the notch's edge)
      - 36 swaps, 1 delay cell; 33 pins over the slew limit (estimated)
      - ``counter_write.rst``
+   * - run 20: ``make -j3 signoff`` from a clean checkout (``c434d47``, partition at eight threads)
+     - tsu_bank
+     - GDS, whole sign-off run (SIGNOFF PASS, 28 checks)
+     - +3.8 (sign-off; every figure as at ``0a9d2cd``)
+     - 0
+     - +3.1 FF (sign-off)
+     - 0
+     - pass
+     - 7,187 um2 die, 49.4%
+     - ``counter_write.rst``
+   * - run 20, top to global route (the same run)
+     - tsu
+     - global route
+     - -29.1 (tree -51.3; both as run 19)
+     - -
+     - +0.9 at FF (global route)
+     - 0
+     - -
+     - 5,585 hold buffers
+     - ``counter_write.rst``
 
 The checks that the flow makes on its own databases are shown failing in
 ``global_place_checks.rst``, and the scan shift and four-state simulations in

@@ -9,125 +9,58 @@ laid out as an L around the vector register file.
 
 ![Top level routed, run 16 after the closing stage](runs/top_routed.png)
 
-**Not signed off.** The first full pass showed that the top could not reach
-the partitions' M6 area pins (review findings R1 and R11), so every bus now
-passes through the partitions on edge pins, re-driven by a buffer in each
-copy. The RTL was frozen at `0e1f0fd` and has changed once since, at
-`a800661`: a register write to `UOP_COUNT` or `RESULT_COUNT` in the cycle of
-a counter event now loads the written value and the event is not counted,
-as the Interface page says (the new bench run `+test=counter_write` failed
-before the change). The shift mode leaves `scan_en` free at both levels, so
-that sign-off times it to every scan flop and clock gate against the shift
-clock (`b688368`, `da7734b`); at the top every path from `scan_en` is held
-to one shift period (`af1c6fd`), since its budget against each clock had
-made its arrival in the other clock's frame a crossing under the 888.9 ps
-bound.
+**Not signed off.** The partition (`tsu_bank`) is signed off; the top
+(`tsu`) is not. Every bus passes through the partitions on edge pins,
+re-driven by a buffer in each copy. The RTL was frozen at `0e1f0fd` and has
+changed once since, at `a800661` (counter writes, see Closed). The shift
+mode leaves `scan_en` free at both levels, so that sign-off times it to
+every scan flop and clock gate against the shift clock; at the top every
+path from `scan_en` is held to one shift period.
 
-The partition's RTL did not change. It was built again from an empty build
-folder on this tree at eight threads, and its whole `signoff run` gives
-SIGNOFF PASS (figures in `runs/signoff.csv` at `0a9d2cd`, record
-[runs/counter_write.rst](runs/counter_write.rst)); the project's own checks
-on its final netlist pass.
+Where each level stands (record [runs/counter_write.rst](runs/counter_write.rst),
+section "Run 20: make signoff from a clean checkout"):
 
-The top's last closed database is run 16's: synthesized from the RTL of
-`a800661`, laid out from an empty folder on the partition as built before
-this one (figures at `da7734b`) with the flow of `bd25f05`
-(main route 43 violations after round 16, ECO stage 7), and then taken
-through the closing stage on the routed database (`make closed-top`,
-`flow/tsu/close.tcl`). That stage swaps the registers that launch the last
-setup misses to faster twins, puts delay cells before the last hold misses
-(at partition pins too) and a buffer before the one clock pin over the
-slew limit, and moves the cells beside the last route's markers before it
-routes their nets again; it ended at 4 router violations. Its whole
-`signoff run` (figures in `runs/signoff.csv` at `a0bb6fa`) passed 25 of its
-29 checks, clocks, IR, DRC, the gate-level bench, power and mutants among
-them. Setup (+0.9 ps at SS), hold (+1.5 ps at FF), slew and LVS were met,
-but the slack, electrical and lvs checks read FAIL, since `signoff/pending`
-still held rows for the misses that the closing stage had removed; those
-rows are gone now. Routing is open on the 4 router violations. That run's
-verdict was therefore SIGNOFF FAIL. A second run with the present pending
-list was cut off before it ended, and its build folder was lost with the
-machine, so no run has given the top its verdict yet.
-
-Run 17 is the top of this tree, built from an empty folder on the
-partition above with one change to the floorplan: rows beside the notch's
-vertical edge end 1.08 um short of it (`4aade3c`). It came out worse than
-run 16 (flow reports): global route setup -20.2 ps with overflow 0, main
-route 41 violations after round 16, but the ECO stage left setup at -45.8
-ps (the operand pipeline's write bus gate enable, -40.6 ps, which no swap
-of the closing stage improved) and its route did not converge (1,678
-violations after round 16, most of them at the bottom edge's `fill_data`
-pins around the ECO stage's slew buffers); the main route still had
-markers at the notch's edge. Its closing stage first stopped on a net name
-(mended in `close.tcl`), and then, with
-the escaped name found, stopped in its route with DRT-1231 on the scan
-enable pin `u_operand_pipe.input_data[153]/SE` (the closing stage has no
-rerun after that error, as the ECO stage has); no closed database exists
-for run 17. Run 17 has no sign-off run, and
-its own checks have not run.
-
-Run 18 is the ECO stage of `9908e1a` run again on run 17's main route.
-The stage now also clocks earlier, by SLVT twins on their trim chains, the
-register groups (on no clock gate) whose registers launch the last misses,
-keeps a clock gate's faster twin where the hold misses that it makes can
-take delay cells, and keeps its slew buffers 5 um from the die's edge and
-the notch. The write bus gate's enable went from -45.8 to -16.3 ps (27
-trim cells and the gate to SLVT), and the stage ended at -29.7 ps on the
-read bus into `u_bank2` (flow report), which the closing stage's swaps met
-in run 17. Its route stalled at 1,566 violations from round 13 on, 864 of
-them in the bottom band among the `fill_data` pins, where the stage had put
-143 delay cells before the fill pipeline's input registers.
-The closing stage of `9908e1a` on it (its route now reruns after
-DRT-1231, which stopped run 17's) read 95,902 violations after its route's
-round 0 and was stopped there, so run 18 has no closed database and no
-sign-off run (record [runs/counter_write.rst](runs/counter_write.rst)).
-A trial of the same ECO stage with its 155 new cells in the bottom band left
-out (`ECO_KEEP_OUT_BELOW_UM`, no repair) ended its route at 714 violations,
-172 of them in the bottom band: those cells stall that band, and the top
-band and spines stall on their own.
-
-Run 19 is the top of this tree laid out again from the tree stage on run
-17's placement. The tree stage's design repair now keeps slews 20% under
-the kit's limit, and its hold repair gives the core clock's data input
-ports 20 ps more (`f44c872`); the ECO and closing stages list slew
-buffers and leave them out (`9f31bef`), and the closing stage swaps clock
-gates for their enables with its own margins. Flow reports: global route
-overflow 0, setup -29.1 ps; main route 52 violations after round 16; the
-ECO stage's hold before repair -4.3 ps (run 17 -11.6) and 8 delay cells
-(run 18 153, none now before the fill pipeline's inputs); setup -92.7 ->
--35.0 ps, the write bus gate's enable. With its 52 slew buffers (`c5fe333`)
-the ECO route stalled at 1,101, most markers on the buffers' nets; without
-them it ended at 165 (68 in the bottom band, 74 on three nets), and 72 pins
-stay over the ECO stage's 300 ps slew guard (sign-off's limit is 320).
-The closing stage (`9f31bef`) then took 6 trim cells of a register group
-with a port register, the write bus gate and 29 launch and data cells to
-faster twins and 7 flops to SLVT for slew, rerouted the 89 nets of
-the ECO route's markers, and ended at 3 router violations, all M2 spacing
-to the notch's obstruction (`opnd_data[212]`, `net21569`), with setup
--16.2 ps at that enable, hold +1.6 ps and 33 pins over the slew limit by
-its estimate on the ECO stage's parasitics. The enable, the slew misses
-and the 3 markers are open, so the top is not signed off
-(record [runs/counter_write.rst](runs/counter_write.rst)); a sign-off run of its
-slack, electrical, clocks and routing checks on the closed database
-(`signoff run --only`, no verdict) reads setup -15.8 ps at SS on that one
-endpoint of 27,506, launched by a port register of the operand queue,
-hold met at every corner in both modes, and slew over 320 ps on 33 pins at
-SS (worst 632 ps, `u_bank1`'s scan link into `wire14511`) and 4 at TT and
-FF, and port register skew 66.8 ps at SS against 44.4 (140 of 1,670
-port registers over, the fill pipeline's input registers behind their
-gated tree; run 16 passed); its routing check had not ended when this was
-written.
-
-The project's own checks on run 16's closed database: the design checks, the
-scan shift through all five chains and the memory BIST pass. Flat timing
-across the hierarchy (the partition's final netlist and SPEF in every
-copy) fails: setup -25.1 ps at SS on 126 endpoints, 124 of them the read
-bus into `u_bank5`'s and `u_bank2`'s read lanes, and hold -4.8 ps at FF on
-3 (`u_bank7`'s read lanes into the result pipeline); sign-off, which times
-the partitions through their views, reads both met. Phase power and the SRAM enable check were last run on
-run 11's routed top. The
-hand-off views were last built on run 13's top. Every open item stands in
-`signoff/pending`.
+- **Partition.** `make signoff` from a clean checkout (run 20: `c434d47`,
+  whose partition flow `fecd9c5` and later leave as it is) built it from
+  an empty build folder at eight threads, and its whole `signoff run` gave
+  SIGNOFF PASS (28 checks passed, the record check among them: setup +3.8
+  ps at SS, hold +3.1 ps at FF, IR 0.299%, 0 router violations, DRC and
+  LVS clean, gate-level bench 22 of 22); scan shift, the four-state
+  simulations and the design checks on its final netlist pass. Every
+  figure that `runs/signoff.csv` holds for it (at `0a9d2cd`) came out the
+  same, wire length included.
+- **Top: `make signoff` is not shown to end.** Up to `c434d47` the target
+  stopped before the closing stage whenever the top's ECO stage put no new
+  cell: the stage then routed nothing and wrote no marker report, whose
+  hash the closing stage's inputs take (`sha256sum: build/tsu/eco_drc.rpt:
+  No such file or directory` at `build/tsu/closed.hash`; so ended clean
+  runs of `c434d47` on two other machines). Since `fecd9c5` the ECO stage
+  copies the main route's marker report in that case, and a missing main
+  route report stops it. The clean run of this tree here (run 20)
+  repeated run 19's tree stage and global route figure for figure (setup
+  -51.3 ps and -29.1 ps at SS, global route overflow 0, hold +3.4 ps SS and
+  +0.9 ps FF) and was in its main detailed route when this was written: no
+  clean run has yet reached the top's ECO stage, closing stage or sign-off
+  on this tree, so the ECO stage's path without new cells has not run on
+  a routed top.
+- **Hold after the ECO stage's setup swaps.** Those runs on other machines
+  read hold -135.4 ps after the ECO stage's setup swaps and clock
+  advances and put no hold delay cell; run 19's ECO stage, with the same
+  scripts on a tree and global route that run 20 repeats, read -4.3 ps
+  before its repairs and put 8 delay cells. The cause of the difference
+  is not found, and where their hold ended after the hold swaps is not
+  known. The ECO stage now prints its setup and hold figures to its log
+  before its route.
+- **Top figures that stand:** run 19's closed database (the flow of this
+  tree to the main route, the ECO and closing stages of `9f31bef`): the
+  closing route ended at 3 router violations (M2 spacing to the notch's
+  obstruction), and `signoff run --only slack,electrical,clocks,routing`
+  read setup -15.8 ps at SS on 1 of 27,506 endpoints (the write bus gate's
+  enable), hold met at every corner, slew over 320 ps on 33 pins at SS, and
+  port register skew 66.8 ps at SS against 44.4 ps; its routing check did
+  not end. The last whole sign-off run of a top is run 16's closed database
+  (RTL of `a800661`, flow of `bd25f05`): SIGNOFF FAIL, 25 of 29 checks
+  passed, figures in `runs/signoff.csv` at `a0bb6fa`.
 
 ## Targets and results
 
@@ -137,7 +70,8 @@ sign-off run; run 19's closed database (this tree) is described above and
 under Open, from the flow's reports and a sign-off run of four checks.
 Partition figures come from its whole sign-off run on the partition built
 from an empty folder with the flow of this tree (figures at `0a9d2cd`,
-record [runs/counter_write.rst](runs/counter_write.rst)), and its phase
+repeated by run 20 from a clean checkout, record
+[runs/counter_write.rst](runs/counter_write.rst)), and its phase
 power from the same partition; the SRAM enables and the TT phase power
 stand on the partition of `58befff` (record
 [runs/partition_feedthroughs.rst](runs/partition_feedthroughs.rst)). Top
@@ -183,7 +117,7 @@ stage reports, and bench figures from the bench of commit `0e1f0fd`
 | gate-level bench, final netlist | passes | 22 of 22 runs (sign-off) | 24 of 24 runs (sign-off, run 16 closed); 22 of 22 on run 14 |
 | slew, capacitance, fanout | within the kit's and the SDC's limits (320 ps at SS) | pass (sign-off) | pass (sign-off, run 16 closed; 4 pins over before the closing stage, worst 419 ps); run 14: slew over 320 ps on 6 pins at SS (worst wire14538/A 612 ps and slew_eco_621904/A 556 ps, both on `u_bank1`'s scan links), on 3 at TT and FF; capacitance and port buffers pass (sign-off, run 14); run 13: 4 pins, worst 530 ps |
 | memory BIST on the final netlist | March test covers all 16 SRAMs; a planted fault reported for its SRAM alone | - | passes on the closed database of run 16 with the partition's final netlist in every copy: 16 of 16 SRAMs, the planted fault in `u_bank4`'s odd SRAM flagged there alone; passes on run 14's final netlist with the partition's final netlist in every copy: 16 of 16 SRAMs, fault in `u_bank4`'s odd SRAM flagged there alone (`make bist-final`); the same on run 11's |
-| whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 27 checks (`0a9d2cd`, built from an empty folder) | SIGNOFF FAIL (run 16 closed): 25 of 29 passed; routing open; slack, electrical and lvs failed on pending rows for misses that were gone, since removed; no run since; run 14: SIGNOFF OPEN, 25 passed; open setup, slew, routing, LVS, each a pending row; DRC passes; run 13: SIGNOFF OPEN, 24 passed |
+| whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 28 checks (run 20, `make signoff` from a clean checkout; 27 checks in the run of `0a9d2cd`) | SIGNOFF FAIL (run 16 closed): 25 of 29 passed; routing open; slack, electrical and lvs failed on pending rows for misses that were gone, since removed; no run since; run 14: SIGNOFF OPEN, 25 passed; open setup, slew, routing, LVS, each a pending row; DRC passes; run 13: SIGNOFF OPEN, 24 passed |
 | flat timing across the hierarchy | setup and hold met | - | setup -25.1 ps at SS on 126 endpoints, TNS -1,361.5 ps (the read bus into `u_bank5`'s and `u_bank2`'s read lanes on 124; `u_bank0`'s read lanes into `u_result_pipe.res_data[13]` -5.4), hold -4.8 ps at FF on 3 in both modes (`u_bank7`'s read lanes into the result pipeline), shift-mode setup passes (run 16 closed); run 14: setup -20.6 ps at SS on 25 endpoints, TNS -211.4 ps (the write bus gate's enable; the read bus into `u_bank5`'s read lanes -18.3; `u_bank0`'s read lanes into the result pipeline -12.4), hold at FF and shift mode pass (run 14); run 13: -24.2 ps on 25 endpoints |
 
 ## Closed and open
@@ -353,30 +287,27 @@ the flat timing row run 16's):
 - The floorplan's IR estimate (R7) shares power by cell count and is
   superseded by sign-off's figure above; the R1 check's command and read bus
   paths at placement parasitics stay listed.
-- No whole sign-off run of this tree has given the top its verdict: the
-  run whose figures stand at `a0bb6fa` failed on pending rows for misses
-  that the closing stage had removed, and the run after the rows were
-  removed was cut off with its build folder.
+- `make signoff` from a clean checkout is not shown to end: run 20 (a
+  clean checkout of this tree) had not reached the top's ECO stage when
+  this was written, so the ECO stage's path without new cells
+  (`fecd9c5`), the closing stage and the top's sign-off have not run from
+  a clean checkout. The failed run's ECO stage read hold -135.4 ps after
+  its setup swaps, against -4.3 ps before the repairs in run 19 on the same
+  flow; the cause is not found. No whole sign-off run of this tree's top
+  exists.
 - Phase power and the SRAM enable check stand on run 11's routed top and
   have not run on run 16; the hand-off views stand on run 13's top.
-- Runs 17 to 19, the top of this tree: no layout of this tree routes
-  clean. Runs 17 and 18 stalled in the ECO route at 1,678 and 1,566
-  violations, run 19 with slew buffers at 1,101, most markers on the nets
-  that those buffers split, which are routed again from end to end; run
-  16's ECO route, with the same kinds of repair, ended at 7, and why has not
-  been found. Without slew buffers run 19's ECO route ended at 165 and
-  its closing stage at 3, all M2 spacing where port nets run along the
-  notch's edge (run 16 left 4, two of them there). The slew misses that the buffers were for stay open (72 pins
-  over 300 ps in the ECO stage, on `u_bank1`'s scan links, the result
-  pipeline's flops into the `res_data` port buffers by the notch and
-  `lane_data` from `u_bank7`): the tree stage's repair with a 20% slew
-  margin did not reach them, since their routed slews lie far above the
-  placement estimate. The write bus gate's enable is the worst setup end
-  of runs 17 to 19 (run 19 -15.8 ps at sign-off after the closing stage's
-  swaps; run 14 missed there as well, run 16 did not): its gate is clocked
-  about 250 ps before its launching registers, and its path runs about
-  390 um from the operand queue at the bottom edge. The rows' margin at the notch
-  (`4aade3c`) is not shown to help. No sign-off run of this tree's top.
+- No layout of this tree routes clean (run 19's closing route: 3). The ECO
+  and closing stages list slew buffers and leave them out, since the nets
+  that they split are routed again from end to end and the ECO route
+  stalled on them (run 19: 1,101 violations with them, 165 without), so
+  the pins that they were for stay over the limit: `u_bank1`'s scan links,
+  the result pipeline's flops into the `res_data` port buffers by the
+  notch, and `lane_data` from `u_bank7`, whose routed slews lie far above
+  the placement estimate that the tree stage repairs by. The write bus
+  gate's enable is the worst setup end (run 19 -15.8 ps at sign-off): its
+  gate is clocked about 250 ps before its launching registers, and its
+  path runs about 390 um from the operand queue at the bottom edge.
 - Release 1.0 is not made: the top is not signed off.
 
 ## Tools
@@ -394,16 +325,22 @@ is signed off).
 It runs `make ci`: the function checks, coverage and mutants of both levels,
 the chain run, the partition through global placement with its checks, the
 floorplan and scan check, the top's synthesis, and early sign-off of both
-levels. On `c5fe333` it passed 12 of 12 steps in 21 minutes from a clean
-clone with an empty HOME, beside the top's detailed route.
+levels. On `fecd9c5` it passed 12 of 12 steps in 24 minutes from a clean
+clone with an empty HOME, at nice 19 beside the partition's detailed
+route.
 
 ## Building
 
-`make signoff` builds both levels from a clean checkout to GDS, runs
-`signoff run` on each, and then the project's own checks on the final
-netlists. From an empty folder the partition took about an hour to its
-views and the top three more to its GDS (run 16), before the sign-off runs. Its stages, each saved as a
-database and rerun only when the content of its inputs changes:
+`make signoff` is meant to build both levels from a clean checkout to GDS,
+run `signoff run` on each, and then the project's own checks on the final
+netlists; from a clean checkout it has so far been seen to reach the top's
+main detailed route (run 20, see Open). In run 20 (`make -j3 signoff` on
+this machine's 15 cores) the partition took 2 h 48 min from its RTL to its
+views (detailed route 1 h 31 min, ECO stage 56 min), its sign-off and own
+checks ran beside the top, and the top took 43 minutes from its floorplan
+to its global route; its detailed route took 1 h 20 min at 14 threads in
+run 19. The stages, each saved as a database and rerun only when the
+content of its inputs changes:
 
 | level | targets |
 |---|---|
