@@ -796,3 +796,14 @@ and the global route 19. The tree stage and the global route repeated run
                     hold buffers; clock slew 59.9 ps
     global route    overflow 0; setup -29.1 ps at SS; hold +3.4 SS, +0.9 FF
 
+The main route (14 threads, 2 h 4 min) repeated run 19's counts round by
+round, 27,978 after round 0 to 52 after round 16. The ECO stage's log
+before its route::
+
+    setup before -92.7 ps, after the data swaps -37.2 ps; hold before
+    -4.3 ps, after the setup swaps -4.3 ps, after the hold swaps -4.3 ps
+
+so the hold of -135.4 ps after the setup swaps that the other machines'
+runs read is not reproduced here, and its cause is not found. The ECO
+stage's route was running when this record was written, and run 20 has
+not reached the closing stage or the top's sign-off.

@@ -1239,6 +1239,16 @@ from the stage reports under ``build/LEVEL/``, sign-off figures from
      - -
      - 5,585 hold buffers
      - ``counter_write.rst``
+   * - run 20, main route and the ECO stage's timing part (the same run)
+     - tsu
+     - routed (main route); ECO stage's log before its route
+     - -92.7 before the ECO stage's swaps, -37.2 after its data swaps
+     - -
+     - -4.3 before and after the ECO stage's swaps
+     - 0
+     - 52 router violations after round 16 (as run 19)
+     - ECO route not ended
+     - ``counter_write.rst``
 
 The checks that the flow makes on its own databases are shown failing in
 ``global_place_checks.rst``, and the scan shift and four-state simulations in

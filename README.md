@@ -39,18 +39,19 @@ section "Run 20: make signoff from a clean checkout"):
   route report stops it. The clean run of this tree here (run 20)
   repeated run 19's tree stage and global route figure for figure (setup
   -51.3 ps and -29.1 ps at SS, global route overflow 0, hold +3.4 ps SS and
-  +0.9 ps FF) and was in its main detailed route when this was written: no
-  clean run has yet reached the top's ECO stage, closing stage or sign-off
-  on this tree, so the ECO stage's path without new cells has not run on
-  a routed top.
+  +0.9 ps FF) and its main route round by round (52 violations after round
+  16, in 2 h 4 min at 14 threads); its ECO stage's timing part read as run
+  19's (below), and its route was running when this was written. No clean
+  run has yet reached the top's closing stage or sign-off on this tree, and
+  the ECO stage's path without new cells has not run on a routed top.
 - **Hold after the ECO stage's setup swaps.** Those runs on other machines
   read hold -135.4 ps after the ECO stage's setup swaps and clock
-  advances and put no hold delay cell; run 19's ECO stage, with the same
-  scripts on a tree and global route that run 20 repeats, read -4.3 ps
-  before its repairs and put 8 delay cells. The cause of the difference
-  is not found, and where their hold ended after the hold swaps is not
-  known. The ECO stage now prints its setup and hold figures to its log
-  before its route.
+  advances and put no hold delay cell. Here run 20's ECO stage, which now
+  prints these figures to its log before its route, read setup -92.7 ps
+  before its swaps and -37.2 ps after its data swaps, and hold -4.3 ps
+  before its repairs, after its setup swaps and after its hold swaps, as
+  run 19 had before its 8 delay cells. The -135.4 ps is not reproduced on
+  this machine and its cause is not found.
 - **Top figures that stand:** run 19's closed database (the flow of this
   tree to the main route, the ECO and closing stages of `9f31bef`): the
   closing route ended at 3 router violations (M2 spacing to the notch's
@@ -288,13 +289,12 @@ the flat timing row run 16's):
   superseded by sign-off's figure above; the R1 check's command and read bus
   paths at placement parasitics stay listed.
 - `make signoff` from a clean checkout is not shown to end: run 20 (a
-  clean checkout of this tree) had not reached the top's ECO stage when
-  this was written, so the ECO stage's path without new cells
-  (`fecd9c5`), the closing stage and the top's sign-off have not run from
-  a clean checkout. The failed run's ECO stage read hold -135.4 ps after
-  its setup swaps, against -4.3 ps before the repairs in run 19 on the same
-  flow; the cause is not found. No whole sign-off run of this tree's top
-  exists.
+  clean checkout of this tree) was in the top's ECO route when this was
+  written, so the ECO stage's path without new cells (`fecd9c5`), the
+  closing stage and the top's sign-off have not run from a clean checkout.
+  Clean runs of `c434d47` on two other machines read hold -135.4 ps after
+  the ECO stage's setup swaps, where run 20 read -4.3 ps; the cause is
+  not found. No whole sign-off run of this tree's top exists.
 - Phase power and the SRAM enable check stand on run 11's routed top and
   have not run on run 16; the hand-off views stand on run 13's top.
 - No layout of this tree routes clean (run 19's closing route: 3). The ECO
@@ -334,12 +334,12 @@ route.
 `make signoff` is meant to build both levels from a clean checkout to GDS,
 run `signoff run` on each, and then the project's own checks on the final
 netlists; from a clean checkout it has so far been seen to reach the top's
-main detailed route (run 20, see Open). In run 20 (`make -j3 signoff` on
+ECO stage's route (run 20, see Open). In run 20 (`make -j3 signoff` on
 this machine's 15 cores) the partition took 2 h 48 min from its RTL to its
 views (detailed route 1 h 31 min, ECO stage 56 min), its sign-off and own
 checks ran beside the top, and the top took 43 minutes from its floorplan
-to its global route; its detailed route took 1 h 20 min at 14 threads in
-run 19. The stages, each saved as a database and rerun only when the
+to its global route and 2 h 4 min in its detailed route at 14 threads
+(1 h 20 min in run 19). The stages, each saved as a database and rerun only when the
 content of its inputs changes:
 
 | level | targets |
