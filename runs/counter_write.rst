@@ -804,6 +804,33 @@ before its route::
     -4.3 ps, after the setup swaps -4.3 ps, after the hold swaps -4.3 ps
 
 so the hold of -135.4 ps after the setup swaps that the other machines'
-runs read is not reproduced here, and its cause is not found. The ECO
-stage's route was running when this record was written, and run 20 has
-not reached the closing stage or the top's sign-off.
+runs read is not reproduced here, and its cause is not found (see the
+probes below). The rest of the ECO stage repeated run 19's ECO stage of
+``9f31bef``: 1,687 cells to SLVT, 24 trim cells of three register groups
+and 3 clock gates to faster twins, 1 hold swap, 8 delay cells (52 slew
+buffers listed, left out), setup -35.0 ps and hold +3.0 ps estimated; one
+net lost its wires after DRT-1231 (``net14953``). Its route, after the run
+was restarted at that stage (``make -j3 signoff`` again on the same build
+folder, at ``ffe1dcb``, whose flow is that of ``93a05c9``; the
+partition's sign-off and checks ran again first and passed again, record
+check included)::
+
+    rounds 0-16: 375 236 228 207 206 204 201 201 201 201 187 175 174 173
+                 171 170 165
+
+as in run 19. The stage took 1 h 52 min at 14 threads, with the
+partition's sign-off beside it for its first 30 minutes; its last
+detailed route, after the one that stopped at DRT-1231, took 1 h 10 min.
+
+The closing stage (14 threads, 1 h 26 min, its route 1 h 18 min) repeated
+run 19's closing stage figure for figure: setup -35.1 -> -16.2 ps and hold
++3.3 -> +1.6 ps by its own estimate, 6 port group swaps, the write bus
+gate to LVT, 29 setup swaps, 7 flop slew swaps, 1 delay cell, 44 slew
+buffers listed and left out, 33 pins over the slew limit by its estimate,
+89 nets rerouted, and its route::
+
+    1,278 262 166 72 62 52 9 7 7 4 4 3 3 3 3 3
+
+ending at the same 3 markers: M2 spacing to the notch's obstruction at x
+259.19 um (``opnd_data[212]`` at y 269 and 278 um, ``net21569`` at y 240
+um). The GDS was streamed from it (202 cells).
