@@ -10,19 +10,15 @@ page and its organisation in the `Specification`_.
 
 The design is not signed off. The floorplan described here is the one that
 the flow builds now, with every bus passing through the partitions. The
-partition is signed off on the current RTL, and ``make signoff`` from a
-clean checkout builds it and gives it SIGNOFF PASS; for the top that target
-has not yet been seen to end from a clean checkout. The top of the current RTL is
-run 16, routed and taken through the closing stage (``closed.odb``); its
-whole sign-off met every target but routing, whose four router
-violations are open; its databases were lost. The layouts of this tree
-(runs 17 to 19) do not route clean: run 19, the latest, ends its closing
-stage at 3 router violations at the notch's edge, and sign-off's slack and
-electrical checks on it read setup -15.8 ps at SS on one endpoint (the
-operand pipeline's write bus gate enable) and 33 pins over the slew limit;
-none of them has a whole sign-off run. The top-level views were last built on run 13's top,
-which predates the register core change of the current RTL, so every
-top-level view describes a block that is not signed off.
+partition is signed off on the current RTL. ``make signoff`` from a clean
+checkout (run 20) builds both levels to GDS and runs their sign-off: the
+partition gives SIGNOFF PASS, and the top SIGNOFF FAIL with 25 checks
+passed: 3 router violations at the notch's edge, setup -15.8 ps at SS on
+one endpoint (the operand pipeline's write bus gate enable), 33 pins over
+the slew limit, port register skew 66.8 ps against 44.4 ps, and the record
+check. The top-level views were last built on run 13's top, which predates
+the register core change of the current RTL, so every top-level view
+describes a block that is not signed off.
 
 Views
 -----
@@ -360,35 +356,29 @@ access pending at a core reset is performed exactly once after it.
 Open items
 ----------
 
-The top is not signed off. On run 16's closed database (RTL of
-``a800661``; sign-off run recorded in the record of the counter write
-change), sign-off's setup and hold pass at every corner in both modes, with
-setup +0.9 ps and hold +1.5 ps at their worst, and so do slew, clock-pin
-slew, port register skew, IR, DRC and LVS. Open, each in ``signoff/pending``:
+The top is not signed off. Its whole sign-off run on run 20's closed
+database (``make signoff`` from a clean checkout) passes equivalence, the
+gate-level bench, hold at every corner in both modes, IR (1.649%), DRC and
+LVS. Open, each in ``signoff/pending``:
 
-- Routing: 4 router violations: two wires within spacing of the notch's
-  obstruction at x 259.2 um (``net21432`` on M2 and the port net
-  ``opnd_data[10]`` on M4), at cells and port pins that abut the notch's
-  edge, and two M7 spacing markers of a clock net beside a VSS strap in
-  the channel left of ``u_bank3``.
+- Routing: 3 router violations, M2 spacing of port-net wires to the
+  notch's obstruction at x 259.19 um.
+- Setup -15.8 ps at SS on the write bus gate's enable; slew over 320 ps on
+  33 pins at SS (``u_bank1``'s scan links, the result pipeline's flops into
+  the ``res_data`` port buffers, ``lane_data`` from ``u_bank7``); port
+  register skew 66.8 ps at SS (the fill pipeline's input registers).
 - Flat timing across the hierarchy, with the partition's netlist and SPEF in
-  every copy: setup -25.1 ps at SS on 126 endpoints (the read bus into the
-  read lanes of ``u_bank5`` and ``u_bank2``) and hold -4.8 ps at FF on 3
-  (``u_bank7``'s read lanes into the result pipeline), which sign-off reads
-  met through the partition's views. A reader who times the unit flat sees
+  every copy: setup -24.7 ps at SS on 93 endpoints (the read bus into the
+  read lanes of ``u_bank5``), which sign-off reads met through the
+  partition's views; hold passes. A reader who times the unit flat sees
   these misses.
 
-Run 13, whose views are the ones built, missed setup by 24.2 ps on the
-write bus gate's enable, slew on 4 pins (up to 530 ps), and routing with 40
-router violations, 4 DRC markers and 3 LVS short groups.
-
-Equivalence to the synthesized netlist, the RTL match, the gate-level
-bench, the design checks, scan shift through every chain and the memory
-BIST pass on run 16's closed database; the whole unit's phase power and its
-SRAM enable check pass on run 11's routed top and have not run on run 16. The partition with feedthroughs is
-signed off: its whole sign-off run gives SIGNOFF PASS (figures at
-``0a9d2cd``), with
-``scan_en`` timed in shift mode.
+Scan shift through every chain, the design checks, the whole unit's phase
+power and SRAM enable check and the four-state simulation pass on run 20's
+closed database; the memory BIST passed on run 16's. The partition with
+feedthroughs is signed off: its whole sign-off run gives SIGNOFF PASS
+(figures at ``0a9d2cd``, repeated in run 20), with ``scan_en`` timed in
+shift mode.
 
 .. _Interface: interface.html
 .. _Specification: specification.html

@@ -834,3 +834,70 @@ buffers listed and left out, 33 pins over the slew limit by its estimate,
 ending at the same 3 markers: M2 spacing to the notch's obstruction at x
 259.19 um (``opnd_data[212]`` at y 269 and 278 um, ``net21569`` at y 240
 um). The GDS was streamed from it (202 cells).
+
+The top's whole sign-off run (``signoff run signoff/tsu.toml -j 14``, as
+the target runs it, 1 h 16 min)::
+
+    SIGNOFF FAIL tsu (not signed off): 25 passed; failed: record; open:
+    routing, slack, clocks, electrical; not applicable: frozen, antenna,
+    rebuilt, faults
+
+    OPEN slack       setup/func/SS -15.8 ps, u_uop_queue.input_data[31]
+                     to the write bus gate's enable, 1 of 27,506
+                     endpoints; TT +115.9, FF +175.1; shift +168.2 at SS;
+                     hold +4.6 SS, +5.7 TT, +1.6 FF in both modes
+    OPEN electrical  slew over 320 ps on 33 pins at SS, 4 at TT and FF,
+                     worst wire14511/A 632 ps and wire14510/A 511 ps
+    OPEN clocks      port register skew 66.8 ps at SS (140 of 1,670 over
+                     44.4), 45.2 ps at TT (2 over); clock slew 44.9 ps
+    OPEN routing     3 M2 spacing markers at the notch's obstruction
+    FAIL record      excepted_endpoints 27,505, recorded as 27,502 (run 16)
+    PASS             equiv, bench, gatesim (24 of 24), mutants, lvs, drc
+                     (205 windows), ir (1.649%), power (205.2 mW with the
+                     SRAMs), crossings, sdc, constrained, exceptions,
+                     corners, parasitics, levels, goals and the rest
+
+Every figure of the four open checks equals run 19's. The top's figures
+were then copied into ``signoff.csv`` (``scripts/record_figures.py tsu
+build/signoff/tsu/report.json``, 7 changed). The target's scripts then
+ran: scan shift through the five chains (8,120, 8,120, 8,108, 8,088 and
+144 bits), the design checks (7.2% SLVT, 98.5% of the top's flops gated,
+channels 11.52 and 11.904 um), phase power (idle 10.9%, half-rate 36.6% of
+85.4 mW at SS), the SRAM enable check and the four-state simulation of the
+netlist pass; flat timing fails setup at SS (-24.7 ps on 93 endpoints, TNS
+-796.2 ps: the read bus into ``u_bank5``'s read lanes on 87, ``u_bank0``'s
+read lanes into the result pipeline -10.4 ps on 5, the write bus gate's
+enable -15.8 ps) and passes hold at FF and shift mode at both corners.
+``make signoff`` exited 2. These scripts were started by hand on the closed
+database while the sign-off run was going, to have their results sooner;
+the target ran them again afterwards, with flat timing, and they passed
+again.
+
+Probes beside run 20 (on its databases, in folders of their own)
+----------------------------------------------------------------
+
+The ECO stage without new cells. The stage was run on run 20's filled
+database and ECO parasitics with ``ECO_KEEP_OUT_BELOW_UM=100000``, which
+leaves every new cell out, so that it took the branch that routes nothing
+(4 threads, 9 minutes). Its timing part read as the flow's run did (setup
+-92.7 -> -37.2 -> -35.0 ps, hold -4.3 ps at each step, 8 delay cells
+listed and all 8 left out); it copied the main route's report to
+``eco_drc.rpt`` (52 markers, the same bytes), reported
+``router_violations_after_last_route 52 (main route)`` and wrote
+``final.odb``.
+
+Timing afresh. The same database read in a new session with the same
+parasitics and the SDC read afresh gave setup -35.0 ps, as the stage's
+session had, but hold -6.7 ps, where the stage's session read -4.3 ps.
+The worst hold end is the input port path ``uop_data[30]`` into
+``u_uop_queue.input_data[30]``. Its input delay counts from the register
+that ``at_mean_arrival`` chooses when the SDC is read: the stage reads the
+SDC once, before its clock swaps, and kept ``u_reg_core.illegal_uop[21]``
+(clock at 527.1 ps at SS); after the swaps the mean clock arrival has moved
+and a fresh read chooses ``u_result_pipe.g_entry[0].stored_beat[419]``
+(524.8 ps), 2.4 ps earlier. The stage's delay cells are sized against the
+first reference; the closing stage and sign-off read the SDC afresh.
+
+Core count. The partition's global placement at eight threads, run once with
+the machine's 15 cores and once held to four by ``taskset``, wrote
+databases identical to the byte, and identical to run 20's.

@@ -1249,6 +1249,16 @@ from the stage reports under ``build/LEVEL/``, sign-off figures from
      - 52 router violations after round 16 (as run 19)
      - ECO route not ended
      - ``counter_write.rst``
+   * - run 20, ECO and closing stages and the top's whole sign-off run (the same run)
+     - tsu
+     - closed, GDS, whole sign-off run (SIGNOFF FAIL, 25 passed)
+     - -15.8 (sign-off; the write bus gate's enable)
+     - -15.8
+     - +1.6 FF (sign-off)
+     - 0
+     - 3 router violations (M2 at the notch's edge); DRC and LVS pass
+     - 62.98% utilisation (sign-off's figure); 7.2% SLVT
+     - ``counter_write.rst``
 
 The checks that the flow makes on its own databases are shown failing in
 ``global_place_checks.rst``, and the scan shift and four-state simulations in

@@ -9,19 +9,19 @@ tsu,bench_idle_end_ns,804.545
 tsu,bench_idle_start_ns,448.945
 tsu,bench_load_cycles,32
 tsu,bench_transpose_cycles,32
-tsu,cell_area_um2,6494.92
+tsu,cell_area_um2,6511.47
 tsu,core_area_um2,102074
 tsu,die_area_um2,102074
-tsu,excepted_endpoints,27502
+tsu,excepted_endpoints,27505
 tsu,exceptions,10
-tsu,hold_slack_ns,0.001512
+tsu,hold_slack_ns,0.001622
 tsu,max_delays_ns,10.8619
 tsu,period_ns,0.8889
-tsu,power_mw,204.826
-tsu,setup_slack_ns,0.000928
+tsu,power_mw,205.164
+tsu,setup_slack_ns,-0.015817
 tsu,synth_cells,24423
-tsu,timed_endpoints,65166
-tsu,wire_length_um,939867
+tsu,timed_endpoints,65169
+tsu,wire_length_um,946987
 tsu_bank,bench_backpressure_rate_pct,100
 tsu_bank,bench_column_latency_cycles,8
 tsu_bank,bench_fullload_end_ns,1288.16

@@ -29,97 +29,76 @@ section "Run 20: make signoff from a clean checkout"):
   simulations and the design checks on its final netlist pass. Every
   figure that `runs/signoff.csv` holds for it (at `0a9d2cd`) came out the
   same, wire length included.
-- **Top: `make signoff` is not shown to end.** Up to `c434d47` the target
-  stopped before the closing stage whenever the top's ECO stage put no new
-  cell: the stage then routed nothing and wrote no marker report, whose
-  hash the closing stage's inputs take (`sha256sum: build/tsu/eco_drc.rpt:
-  No such file or directory` at `build/tsu/closed.hash`; so ended clean
-  runs of `c434d47` on two other machines). Since `fecd9c5` the ECO stage
-  copies the main route's marker report in that case, and a missing main
-  route report stops it. The clean run of this tree here (run 20)
-  repeated run 19's tree stage and global route figure for figure (setup
-  -51.3 ps and -29.1 ps at SS, global route overflow 0, hold +3.4 ps SS and
-  +0.9 ps FF) and its main route round by round (52 violations after round
-  16, in 2 h 4 min at 14 threads); its ECO stage's timing part read as run
-  19's (below), and its route was running when this was written. No clean
-  run has yet reached the top's closing stage or sign-off on this tree, and
-  the ECO stage's path without new cells has not run on a routed top.
-- **Hold after the ECO stage's setup swaps.** Those runs on other machines
-  read hold -135.4 ps after the ECO stage's setup swaps and clock
-  advances and put no hold delay cell. Here run 20's ECO stage, which now
-  prints these figures to its log before its route, read setup -92.7 ps
-  before its swaps and -37.2 ps after its data swaps, and hold -4.3 ps
-  before its repairs, after its setup swaps and after its hold swaps, as
-  run 19 had before its 8 delay cells. The -135.4 ps is not reproduced on
-  this machine and its cause is not found.
-- **Top figures that stand:** run 19's closed database (the flow of this
-  tree to the main route, the ECO and closing stages of `9f31bef`): the
-  closing route ended at 3 router violations (M2 spacing to the notch's
-  obstruction), and `signoff run --only slack,electrical,clocks,routing`
-  read setup -15.8 ps at SS on 1 of 27,506 endpoints (the write bus gate's
-  enable), hold met at every corner, slew over 320 ps on 33 pins at SS, and
-  port register skew 66.8 ps at SS against 44.4 ps; its routing check did
-  not end. The last whole sign-off run of a top is run 16's closed database
-  (RTL of `a800661`, flow of `bd25f05`): SIGNOFF FAIL, 25 of 29 checks
-  passed, figures in `runs/signoff.csv` at `a0bb6fa`.
+- **Top: `make signoff` ran to its end (run 20), and the top is not
+  signed off.** From an empty build folder on this machine (`c434d47`, the
+  flow of `93a05c9` from the top's ECO stage on; restarted once at that
+  stage on the same folder) it built the partition, the top through its
+  ECO and closing stages and GDS, ran the top's whole sign-off and the
+  target's scripts, and exited 2 for the misses below. The top's whole
+  `signoff run`: **SIGNOFF FAIL tsu, 25 passed; failed: record; open:
+  routing, slack, clocks, electrical.** Setup -15.8 ps at SS on 1 of
+  27,506 endpoints (the write bus gate's enable), hold +1.6 ps at FF at
+  its worst, shift mode +168.2 ps setup at SS; 3 router violations (M2
+  spacing to the notch's obstruction at x 259.19 um); 33 pins over 320 ps
+  of slew at SS (worst 632 ps); port register skew 66.8 ps at SS against
+  44.4 ps; equivalence, gate-level bench (24 of 24, `counter_write`
+  among them), LVS, DRC, IR (1.649%) and power pass. The record check
+  failed on one figure (27,505 excepted endpoints against 27,502 recorded
+  from run 16); `runs/signoff.csv` now holds run 20's figures. Scan shift
+  (five chains), the design checks, phase power (10.9% and 36.6%), the
+  SRAM enable check and the four-state simulation of the netlist pass;
+  flat timing fails at SS (-24.7 ps on 93 endpoints) and passes hold.
+  Each miss is a row of `signoff/pending`. Every stage from the tree on
+  repeated run 19's figures.
+- **Hold after the ECO stage's setup swaps.** Clean runs of `c434d47` on
+  two other machines read -135.4 ps there and put no delay cell; run 20
+  read -4.3 ps before and after the swaps, as run 19 had. The cause is not
+  found. What was checked is in the run record (section "Probes beside run
+  20"): the ECO stage's branch without new cells ran on run 20's routed
+  top and carried the main route's 52 markers to `eco_drc.rpt`; global
+  placement at a fixed thread count is the same to the byte on 4 cores as
+  on 15; and the ECO stage times its port paths against the reference
+  register that the SDC chose before its clock swaps (a fresh session read
+  hold -6.7 ps where the stage read -4.3 ps).
 
 ## Targets and results
 
 Figures name their run; the runs are listed in [runs/index.rst](runs/index.rst).
-The top column keeps run 16's closed database, the last with a whole
-sign-off run; run 19's closed database (this tree) is described above and
-under Open, from the flow's reports and a sign-off run of four checks.
-Partition figures come from its whole sign-off run on the partition built
-from an empty folder with the flow of this tree (figures at `0a9d2cd`,
-repeated by run 20 from a clean checkout, record
-[runs/counter_write.rst](runs/counter_write.rst)), and its phase
-power from the same partition; the SRAM enables and the TT phase power
-stand on the partition of `58befff` (record
-[runs/partition_feedthroughs.rst](runs/partition_feedthroughs.rst)). Top
-figures marked "run 16 closed" come from run 16's closed database (RTL of
-`a800661`, flow of `bd25f05`, closing stage of `cb160c7`): its whole
-sign-off run, whose figures `runs/signoff.csv` holds at `a0bb6fa`, and the
-project's own checks on it (record
-[runs/counter_write.rst](runs/counter_write.rst)). Figures marked
-"sign-off" come from the whole sign-off run of run 14's
-routed top ([runs/top_closure.rst](runs/top_closure.rst)): the flow of
-commit `cde27ad` to the main route, with the partition views written by
-that commit's scripts from the partition of `58befff`, and the ECO stage
-of `f21f136`. Its design checks, scan shift, flat timing and memory BIST
-ran on the same database with the scripts of `f21f136`. Figures marked
-"run 13" come from the routed top of `cde27ad` before it, whose sign-off
-and hand-off views are recorded in the same file. Figures marked "run 11" come from the routed top before it (flow
-of `3903616`, placement, tree and global route of `b6efd5f`), whose own
-checks ran with the scripts of `a6cc67f`; the whole unit's phase power,
-SRAM enables and memory BIST stand on run 11. "Run 10" is the routed top
-before that (flow of `d915e69`), and "run 8" the earlier routed top (flow
-of `10f866b`). Figures marked "flow" come from
-stage reports, and bench figures from the bench of commit `0e1f0fd`
-(the same at `a800661`).
+Top figures come from run 20, `make signoff` from a clean checkout
+(record [runs/counter_write.rst](runs/counter_write.rst), section "Run 20:
+make signoff from a clean checkout"): its closed database, the top's whole
+sign-off run on it, whose figures `runs/signoff.csv` holds, and the
+target's own checks. The memory BIST on the final netlist (not part of
+`make signoff`) stands on run 16's closed database. Partition figures come
+from its whole sign-off run (the same figures at `0a9d2cd` and in run 20),
+and the partition's SRAM enables and TT phase power from the partition of
+`58befff` ([runs/partition_feedthroughs.rst](runs/partition_feedthroughs.rst)).
+Bench figures come from the bench of commit `0e1f0fd` (the same at
+`a800661`).
 
 | target | specification | partition (`tsu_bank`) | top (`tsu`) |
 |---|---|---|---|
-| setup at SS, 1.125 GHz (888.9 ps) | slack at least 0 | +3.8 ps at SS (the feedthrough `ctl_col_group[1]`), TT +24.2, FF +33.8, shift mode +79.6 at SS with `scan_en` free (sign-off) | +0.9 ps at SS, the worst over both modes and every corner (sign-off, run 16 closed; -17.8 ps on 47 endpoints before the closing stage); -20.6 ps at SS on 2 of 27,500 endpoints (the operand queue's `front_valid` into the write bus gate's enable) and -6.0 ps on the output `res_data[265]`; TT and FF pass (TT +115.4 ps); shift mode +202.4 (sign-off, run 14); -119.5 ps before the ECO stage, -23.0 after it (flow, run 14); run 13: -24.2 ps on 2 endpoints, outputs met (sign-off); run 15 at global route: -22.7 ps (flow); run 16 (RTL of `a800661`): -27.7 ps at global route, -17.9 ps after the ECO stage (flow) |
-| hold at SS, TT and FF | slack at least 0 | +12.3 ps SS, +9.0 ps TT, +3.1 ps FF (sign-off) | +1.5 ps, the worst over both modes and every corner (sign-off, run 16 closed; -2.6 ps at FF before the closing stage); +3.6 ps SS, +5.5 ps TT, +3.1 ps FF in both modes (sign-off, run 14); 5,056 hold cells from the flow and 269 delay cells from the ECO stage; run 13: +1.1 ps at FF (sign-off) |
-| clock skew, clock-pin slew | 44 ps at port registers; 60 ps at TT | port registers 17.6 ps at SS, clock slew 25.6 ps at TT (sign-off, passes) | clock-pin slew within 60 ps at TT and port registers within 44.4 ps (the clocks check passes, sign-off, run 16 closed; 62.5 ps on 1 pin before the closing stage); port registers 43.9 ps at SS (0 of 1,670 over 44.4), clock-pin slew 48.8 ps at TT (0 of 8,866 over) (sign-off, run 14; the same in run 13); run 11: 40.0 ps and 51.7 ps (sign-off) |
-| routing | no violation | 0 router violations, DRC and LVS pass (sign-off) | 4 router violations: two wires by the notch's obstruction at x 259.2 um (`net21432` on M2, `opnd_data[10]` on M4) and two M7 spacing markers of the clock net `net15409` beside a VSS strap; DRC and LVS pass (sign-off, run 16 closed); 20 router violations (12 shorts): 6 M3 shorts and 2 spacing markers at the supply via stacks in the top band's right part, by the notch and in the bottom band; 6 M7 shorts with the M7 strips that the ECO stage added inside the left column's left edge over the main route's wires; 6 spacing markers at the notch's obstruction; DRC passes on the deck's 205 sampled windows; 2 LVS short groups (sign-off, run 14); global route overflow 0; the ECO stage's router ended at 5,452 and did not converge (flow, run 14); run 13: 40 router violations (24 M6 shorts at the middle column's right edge), 4 DRC markers, 3 LVS short groups (sign-off) |
-| static IR drop | partition 0.4% and top 2.0% at the workload's full load, where sign-off measures, so that 1.25 times that load stays within 3% together | at full load VDD 0.299%, VSS 0.286%, both at the even SRAM (sign-off, 22.0 mW); 0.37% and 0.36% scaled to 1.25 times | within 2.0% on both rails (the IR check passes, sign-off, run 16 closed); run 14: at full load VDD 1.800% (12.6 mV) and VSS 1.496% (10.5 mV), within 2.0% (sign-off); 2.25% and 1.87% scaled to 1.25 times; run 13: VDD 1.798%, VSS 1.496%; run 11: VDD 1.664%, VSS 1.688% (sign-off); run 8: 2.445% on VDD (sign-off) |
-| idle and half-rate standard-cell power | at most 15% and 40% of full load | 10.3% and 37.3% at SS (`make power-phases-bank`: eight copies of this partition's final netlist in the top's RTL); on the partition of `58befff` the same at SS and 6.2% and 34.7% at TT | whole unit 10.7% and 36.4% of 84.9 mW at SS (routed top with the partition's final netlist in every copy, run 11) |
-| SRAM enables | asserted only on access cycles | pass: enabled in exactly the access cycles (eight copies of the final netlist of `58befff` in the top's RTL) | pass on the whole unit: 16 SRAMs, 12,344 enable cycles, 12,344 access cycles (routed top with the partition's final netlist in every copy, run 11) |
-| flops behind clock gates | at least 95% | 98.1% (design checks) | 98.5% of the top's, 98.2% of the unit's (design checks, run 16 closed; the same on run 14) |
+| setup at SS, 1.125 GHz (888.9 ps) | slack at least 0 | +3.8 ps at SS (the feedthrough `ctl_col_group[1]`), TT +24.2, FF +33.8, shift mode +79.6 at SS with `scan_en` free (sign-off) | -15.8 ps at SS on 1 of 27,506 endpoints (the write bus gate's enable, launched by `u_uop_queue.input_data[31]`); TT +115.9, FF +175.1; shift mode +168.2 at SS with `scan_en` free (sign-off, run 20) |
+| hold at SS, TT and FF | slack at least 0 | +12.3 ps SS, +9.0 ps TT, +3.1 ps FF (sign-off) | +4.6 ps SS, +5.7 ps TT, +1.6 ps FF, the same in shift mode (sign-off, run 20) |
+| clock skew, clock-pin slew | 44 ps at port registers; 60 ps at TT | port registers 17.6 ps at SS, clock slew 25.6 ps at TT (sign-off, passes) | port registers 66.8 ps at SS (140 of 1,670 over 44.4 ps, the fill pipeline's input registers) and 45.2 ps at TT (2 over); clock-pin slew within 60 ps at TT (sign-off, run 20) |
+| routing | no violation | 0 router violations, DRC and LVS pass (sign-off) | 3 router violations: M2 spacing to the notch's obstruction at x 259.19 um (`opnd_data[212]` twice, `net21569`); DRC on the deck's 205 sampled windows and LVS pass (sign-off, run 20) |
+| static IR drop | partition 0.4% and top 2.0% at the workload's full load, where sign-off measures, so that 1.25 times that load stays within 3% together | at full load VDD 0.299%, VSS 0.286%, both at the even SRAM (sign-off, 22.0 mW); 0.37% and 0.36% scaled to 1.25 times | VDD 1.649% (11.5 mV) at full load, within 2.0% (sign-off, run 20) |
+| idle and half-rate standard-cell power | at most 15% and 40% of full load | 10.3% and 37.3% at SS (`make power-phases-bank`: eight copies of this partition's final netlist in the top's RTL); on the partition of `58befff` the same at SS and 6.2% and 34.7% at TT | whole unit 10.9% and 36.6% of 85.4 mW at SS (run 20's closed top with the partition's final netlist in every copy) |
+| SRAM enables | asserted only on access cycles | pass: enabled in exactly the access cycles (eight copies of the final netlist of `58befff` in the top's RTL) | pass on the whole unit, 16 SRAMs enabled in their access cycles only (run 20) |
+| flops behind clock gates | at least 95% | 98.1% (design checks) | 98.5% of the top's, 98.2% of the unit's (design checks, run 20) |
 | partition utilization | 47% | 49.4% (design checks on the final database), 46.0% at placement | - |
 | channels between partitions | at most 12 um | - | 11.52 um between columns, 11.904 um between rows |
-| SLVT share | at most 25% | 5.2% (design checks) | 6.9% of the top's cells, 5.4% over the unit (design checks, run 16 closed); run 14: 6.5% and 5.5% |
+| SLVT share | at most 25% | 5.2% (design checks) | 7.2% of the top's cells, 5.6% over the unit (design checks, run 20) |
 | column read latency | at most 9 cycles | 8 (bench `workload`) | 8 |
 | tile transpose, tile load at full rate | 32 cycles each | 32, 32 | 32, 32 |
 | chains through the copies | every bus in its stated cycle at every copy | chain run: 11 of 11 settings pass on the RTL | same run |
-| scan shift through every chain | every bit out as shifted in | 4 chains of 731 flops pass on the final netlist | passes through all five chains on the closed database with the partition's final netlist in every copy: chains 0 to 3 of 8,120, 8,120, 8,108 and 8,088 bits, chain 4 of 144 (run 16 closed); the same on run 14 |
-| four-state simulation | no control output unknown after reset | passes on the final netlist | not rerun |
-| gate-level bench, final netlist | passes | 22 of 22 runs (sign-off) | 24 of 24 runs (sign-off, run 16 closed); 22 of 22 on run 14 |
-| slew, capacitance, fanout | within the kit's and the SDC's limits (320 ps at SS) | pass (sign-off) | pass (sign-off, run 16 closed; 4 pins over before the closing stage, worst 419 ps); run 14: slew over 320 ps on 6 pins at SS (worst wire14538/A 612 ps and slew_eco_621904/A 556 ps, both on `u_bank1`'s scan links), on 3 at TT and FF; capacitance and port buffers pass (sign-off, run 14); run 13: 4 pins, worst 530 ps |
+| scan shift through every chain | every bit out as shifted in | 4 chains of 731 flops pass on the final netlist | passes through all five chains on run 20's closed database with the partition's final netlist in every copy: 8,120, 8,120, 8,108, 8,088 and 144 bits |
+| four-state simulation | no control output unknown after reset | passes on the final netlist | passes on run 20's closed netlist with the partition's final netlist |
+| gate-level bench, final netlist | passes | 22 of 22 runs (sign-off) | 24 of 24 runs, `counter_write` among them (sign-off, run 20); equivalence of the final netlist passes |
+| slew, capacitance, fanout | within the kit's and the SDC's limits (320 ps at SS) | pass (sign-off) | slew over 320 ps on 33 pins at SS, 4 at TT and FF (worst `wire14511/A` 632 ps, `u_bank1`'s scan link); capacitance passes (sign-off, run 20) |
 | memory BIST on the final netlist | March test covers all 16 SRAMs; a planted fault reported for its SRAM alone | - | passes on the closed database of run 16 with the partition's final netlist in every copy: 16 of 16 SRAMs, the planted fault in `u_bank4`'s odd SRAM flagged there alone; passes on run 14's final netlist with the partition's final netlist in every copy: 16 of 16 SRAMs, fault in `u_bank4`'s odd SRAM flagged there alone (`make bist-final`); the same on run 11's |
-| whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 28 checks (run 20, `make signoff` from a clean checkout; 27 checks in the run of `0a9d2cd`) | SIGNOFF FAIL (run 16 closed): 25 of 29 passed; routing open; slack, electrical and lvs failed on pending rows for misses that were gone, since removed; no run since; run 14: SIGNOFF OPEN, 25 passed; open setup, slew, routing, LVS, each a pending row; DRC passes; run 13: SIGNOFF OPEN, 24 passed |
-| flat timing across the hierarchy | setup and hold met | - | setup -25.1 ps at SS on 126 endpoints, TNS -1,361.5 ps (the read bus into `u_bank5`'s and `u_bank2`'s read lanes on 124; `u_bank0`'s read lanes into `u_result_pipe.res_data[13]` -5.4), hold -4.8 ps at FF on 3 in both modes (`u_bank7`'s read lanes into the result pipeline), shift-mode setup passes (run 16 closed); run 14: setup -20.6 ps at SS on 25 endpoints, TNS -211.4 ps (the write bus gate's enable; the read bus into `u_bank5`'s read lanes -18.3; `u_bank0`'s read lanes into the result pipeline -12.4), hold at FF and shift mode pass (run 14); run 13: -24.2 ps on 25 endpoints |
+| whole `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 28 checks (run 20, `make signoff` from a clean checkout; 27 checks in the run of `0a9d2cd`) | SIGNOFF FAIL (run 20, `make signoff` from a clean checkout): 25 passed; failed: record (27,505 excepted endpoints against run 16's 27,502; the table now holds run 20's); open: routing, slack, clocks, electrical |
+| flat timing across the hierarchy | setup and hold met | - | setup -24.7 ps at SS on 93 endpoints, TNS -796.2 ps (the read bus into `u_bank5`'s read lanes on 87; `u_bank0`'s read lanes into the result pipeline -10.4 on 5; the write bus gate's enable -15.8); hold at FF and shift mode pass (run 20) |
 
 ## Closed and open
 
@@ -254,50 +233,45 @@ Closed:
   against 96 of run 11's 185); the vertical spine's cells padded by one
   site.
 
-Open (each failing check is listed in `signoff/pending` with its figure;
-the slack, electrical, clocks and routing rows describe run 19's closed
-database,
-the flat timing row run 16's):
-- The top's routing (run 19 closed): the closing route ended at 3 router
-  violations, all M2 spacing to the notch's obstruction at x 259.19 um
-  (`opnd_data[212]` twice, `net21569`), where port nets run along the
-  notch's edge; the rows ending 1.08 um short of it (`4aade3c`) keep cells
-  off that edge but not these wires. Run 16's closed database left 4
-  (`net21432` and `opnd_data[10]` at the notch, and two M7 markers of the
-  clock net `net15409` beside a VSS strap left of `u_bank3`).
-- Setup, slew and port skew on run 19's closed database (sign-off's
-  slack, electrical and clocks checks): the write bus gate's enable misses
-  by 15.8 ps at SS; 33 pins are over 320 ps at SS (4 at TT and FF), for
-  want of the slew buffers that the ECO stage now leaves out; the fill
-  pipeline's input registers are clocked up to 66.8 ps after the mean at
-  SS against 44.4 ps (140 port registers over).
-- Flat timing across the hierarchy: setup -25.1 ps at SS on 126 endpoints
-  (the read bus into `u_bank5`'s and `u_bank2`'s read lanes; `u_bank0`'s
-  read lanes into `u_result_pipe.res_data[13]` -5.4 ps) and hold -4.8 ps at
-  FF on 3 (`u_bank7`'s read lanes into the result pipeline's entry 3), both
-  read met by sign-off through the partition's views; the closing stage
-  judges by the views, as sign-off does, and a fix by flat timing is not
-  written. The check passes over `read_spef`'s warning on the tail
-  copies' unconnected chain-end ports; the first bad input written for that
-  rule (`misplaced_port`) raises no warning, since `read_spef` checks no
-  connection entry against its net, so `make test-flat-timing` fails on
-  it, a listed miss; the second (`foreign_port`) reaches the rule.
+Open (each failing check is listed in `signoff/pending` with its figure
+from run 20):
+- The top's routing: 3 router violations, all M2 spacing to the notch's
+  obstruction at x 259.19 um (`opnd_data[212]` twice, `net21569`), where
+  port nets run along the notch's edge; the rows ending 1.08 um short of
+  it (`4aade3c`) keep cells off that edge but not these wires.
+- Setup, slew and port skew: the write bus gate's enable misses by 15.8 ps
+  at SS; 33 pins are over 320 ps at SS (4 at TT and FF), for want of the
+  slew buffers that the ECO stage leaves out; the fill pipeline's input
+  registers are clocked up to 66.8 ps after the mean at SS against 44.4 ps
+  (140 port registers over).
+- The record check of run 20's sign-off failed on its excepted endpoints
+  (27,505 against run 16's 27,502); the table now holds run
+  20's figures, and no sign-off run has read it since.
+- Flat timing across the hierarchy (run 20): setup -24.7 ps at SS on 93
+  endpoints (the read bus into `u_bank5`'s read lanes on 87, `u_bank0`'s
+  read lanes into the result pipeline -10.4 ps on 5, and the write bus
+  gate's enable), the first two read met by sign-off through the
+  partition's views; hold passes. The closing stage judges by the views, as
+  sign-off does, and a fix by flat timing is not written. The check passes
+  over `read_spef`'s warning on the tail copies' unconnected chain-end
+  ports; the first bad input written for that rule (`misplaced_port`)
+  raises no warning, since `read_spef` checks no connection entry against
+  its net, so `make test-flat-timing` fails on it, a listed miss; the
+  second (`foreign_port`) reaches the rule.
 - The closing stage's margins are thin: setup +0.9 ps and hold +1.5 ps at
   sign-off. It keeps 3 ps of hold after its swaps and puts delay cells only
   at ends under 1 ps.
 - The floorplan's IR estimate (R7) shares power by cell count and is
   superseded by sign-off's figure above; the R1 check's command and read bus
   paths at placement parasitics stay listed.
-- `make signoff` from a clean checkout is not shown to end: run 20 (a
-  clean checkout of this tree) was in the top's ECO route when this was
-  written, so the ECO stage's path without new cells (`fecd9c5`), the
-  closing stage and the top's sign-off have not run from a clean checkout.
-  Clean runs of `c434d47` on two other machines read hold -135.4 ps after
-  the ECO stage's setup swaps, where run 20 read -4.3 ps; the cause is
-  not found. No whole sign-off run of this tree's top exists.
-- Phase power and the SRAM enable check stand on run 11's routed top and
-  have not run on run 16; the hand-off views stand on run 13's top.
-- No layout of this tree routes clean (run 19's closing route: 3). The ECO
+- The -135.4 ps of hold after the ECO stage's setup swaps, read by clean
+  runs of `c434d47` on two other machines, is not reproduced here (run 20:
+  -4.3 ps) and its cause is not found. The ECO stage times port paths
+  against the SDC's reference register as chosen before its clock swaps,
+  so its hold figures and delay cells can be off by a few ps (run 20: -4.3
+  ps against -6.7 ps afresh); the closing stage and sign-off choose again.
+- The hand-off views stand on run 13's top.
+- No layout of this tree routes clean (run 20's closing route: 3, as run 19's). The ECO
   and closing stages list slew buffers and leave them out, since the nets
   that they split are routed again from end to end and the ECO route
   stalled on them (run 19: 1,101 violations with them, 165 without), so
@@ -305,7 +279,7 @@ the flat timing row run 16's):
   the result pipeline's flops into the `res_data` port buffers by the
   notch, and `lane_data` from `u_bank7`, whose routed slews lie far above
   the placement estimate that the tree stage repairs by. The write bus
-  gate's enable is the worst setup end (run 19 -15.8 ps at sign-off): its
+  gate's enable is the worst setup end (run 20 -15.8 ps at sign-off): its
   gate is clocked about 250 ps before its launching registers, and its
   path runs about 390 um from the operand queue at the bottom edge.
 - Release 1.0 is not made: the top is not signed off.
